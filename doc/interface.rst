@@ -1,0 +1,418 @@
+Interfaces
+==========
+
+The unit has one clock domain for the data path (``clk``) and one for the
+register port (``axi_clk``). Every port is synchronous to one of the two
+clocks. The two clocks are synchronous, since ``axi_clk`` is ``clk`` divided
+by two with rising edges aligned at the boundary.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 10 62
+
+   * - Port
+     - Dir
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     -
+     - Core clock, 1.0 GHz in func mode, 100 MHz in shift mode.
+   * - ``axi_clk``
+     - in
+     -
+     - Register-port clock, ``clk`` divided by two in func mode, 100 MHz
+       and in phase with ``clk`` in shift mode.
+   * - ``rst_n``
+     - in
+     - clk
+     - Core reset, synchronous, active low.
+   * - ``axi_rst_n``
+     - in
+     - axi_clk
+     - Register-port reset, synchronous, active low.
+   * - ``in_data[255:0]``
+     - in
+     - clk
+     - Ingress beat, four 64-bit coefficients. Word k is bits
+       ``64k+63:64k``.
+   * - ``in_valid``
+     - in
+     - clk
+     - Ingress beat valid.
+   * - ``in_first``
+     - in
+     - clk
+     - Marks beat 0 of an accumulator. Qualified by ``in_valid``.
+   * - ``in_last``
+     - in
+     - clk
+     - Marks beat 513 of an accumulator. Qualified by ``in_valid``.
+   * - ``in_ready``
+     - out
+     - clk
+     - The unit takes the beat in a cycle in which ``in_valid`` and
+       ``in_ready`` are both high. Registered.
+   * - ``resK_data[255:0]``
+     - out
+     - clk
+     - Result stream K (K = 0 to 3), one beat. Registered.
+   * - ``resK_valid``
+     - out
+     - clk
+     - Beat valid. Each beat uses one credit. Registered.
+   * - ``resK_last``
+     - out
+     - clk
+     - Marks the last beat of an accumulator. Registered.
+   * - ``resK_up``
+     - out
+     - clk
+     - High while the stream's credit counter is live. Registered.
+   * - ``resK_credit``
+     - in
+     - clk
+     - One credit returned for each cycle in which it is high, counted only
+       while ``resK_up`` is high.
+   * - ``s_axi_awaddr[11:0]``, ``s_axi_awvalid``, ``s_axi_awready``
+     - in, in, out
+     - axi_clk
+     - AXI4-Lite write address channel.
+   * - ``s_axi_wdata[31:0]``, ``s_axi_wstrb[3:0]``, ``s_axi_wvalid``,
+       ``s_axi_wready``
+     - in, in, in, out
+     - axi_clk
+     - AXI4-Lite write data channel.
+   * - ``s_axi_bresp[1:0]``, ``s_axi_bvalid``, ``s_axi_bready``
+     - out, out, in
+     - axi_clk
+     - AXI4-Lite write response channel.
+   * - ``s_axi_araddr[11:0]``, ``s_axi_arvalid``, ``s_axi_arready``
+     - in, in, out
+     - axi_clk
+     - AXI4-Lite read address channel.
+   * - ``s_axi_rdata[31:0]``, ``s_axi_rresp[1:0]``, ``s_axi_rvalid``,
+       ``s_axi_rready``
+     - out, out, out, in
+     - axi_clk
+     - AXI4-Lite read data channel.
+   * - ``scan_in[12:0]``, ``scan_out[12:0]``
+     - in, out
+     -
+     - Scan chains: 0 to 7 in the lanes (two a lane, lane k has chains 2k
+       and 2k+1), 8 to 10 in the hub, 11 for the top's ``clk`` registers
+       and 12 for its ``axi_clk`` registers.
+   * - ``scan_en``
+     - in
+     -
+     - Scan shift enable.
+   * - ``test_mode``
+     - in
+     -
+     - Holds every clock gate open. Low in functional operation.
+
+The AXI4-Lite ``AxPROT`` signals are not used and have no ports.
+
+Function
+--------
+
+The accumulator is a GLWE sample (A, B) with N = 2048 and k = 1. Every
+coefficient is a 64-bit torus value and all arithmetic is modulo 2^64. For
+each of four tables t, the unit takes the factor polynomial
+f_t(X) = sum of w_tj X^(256 j) over j = 0 to 7, with 4-bit two's-complement
+weights w_tj from -8 to 7, and forms C_t = A f_t modulo X^N + 1. With
+p = 256 s + o (segment s from 0 to 7, offset o from 0 to 255)::
+
+    C_t[256 s + o] = sum over j of w_tj * sign(s, j) * A[256 ((s - j) mod 8) + o]
+    sign(s, j) = +1 if j <= s, else -1
+
+Extraction of coefficient 0 gives the mask a'_t[0] = C_t[0] and
+a'_t[i] = -C_t[N - i] for i = 1 to N - 1, and the body
+b'_t = w_t0 B[0] - sum over j = 1 to 7 of w_tj B[N - 256 j]. The body equals
+coefficient 0 of B f_t, and the unit computes it that way.
+
+Ingress
+-------
+
+An accumulator is 514 beats, beat 0 with ``in_first`` and beat 513 with
+``in_last``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Beat
+     - Word 0
+     - Word 1
+     - Word 2
+     - Word 3
+   * - 0
+     - B[0]
+     - B[256]
+     - B[512]
+     - B[768]
+   * - 1
+     - B[1024]
+     - B[1280]
+     - B[1536]
+     - B[1792]
+   * - j = 2 to 513, m = j - 2
+     - A[256 (0 + m mod 2) + m/2]
+     - A[256 (2 + m mod 2) + m/2]
+     - A[256 (4 + m mod 2) + m/2]
+     - A[256 (6 + m mod 2) + m/2]
+
+Here m/2 is rounded down. Word k of a mask beat goes to lane k, which holds
+segments 2k and 2k+1, so each beat writes one coefficient in every lane.
+
+The unit counts the beats that it takes. A beat taken with ``in_first``
+always starts a new accumulator as its beat 0. An accumulator is complete
+when beat 513 is taken with ``in_last``. Any other combination is a framing
+error: ``in_last`` on a beat other than 513, beat 513 without ``in_last``,
+or ``in_first`` on a beat other than 0. After a framing error the partial
+accumulator is discarded and the error is counted in ``FRAME_ERRORS``. The
+unit then takes and drops every beat until one arrives with ``in_first``,
+which it takes as beat 0. A beat with both ``in_first`` and ``in_last`` is
+a framing error. An ``in_first`` on a beat that arrives while the unit is
+mid-accumulator is counted as one framing error and starts a new
+accumulator. After a core reset the unit drops beats in the same way until
+one arrives with ``in_first``.
+
+A discarded accumulator produces no result beat. An accumulator's results
+depend only on its own beats: a late or stalled beat never changes them.
+
+``in_ready`` is low:
+
+- while the core is in reset, and for 2 clk cycles after ``rst_n`` is
+  sampled low (beats taken in those cycles belong to an accumulator that the
+  reset discards);
+- at beat 0 or while dropping beats, when ``CTRL.ENABLE`` is 0 or all three
+  body-tap sets hold accumulators whose last body beat has not been formed;
+- at beat 2, until the segment bank that the accumulator will use has been
+  released by the sequencer.
+
+Otherwise ``in_ready`` is high, and the engine may hold ``in_valid`` low for
+any number of cycles between beats. Results are computed only after the
+whole accumulator, beat 513 included, has been taken. In steady state, with
+``in_valid`` always high and credits returned at once, the unit takes one
+beat every cycle.
+
+Result streams
+--------------
+
+Each accumulator gives 2 x 257 beats on every stream at
+``TABLES_PER_PASS = 2``: for each pass p (0 and 1, tables 2p and 2p+1), 256
+mask beats for offsets 0 to 255 in order, then one body beat. At
+``TABLES_PER_PASS = 1`` it gives 4 x 257 beats, one pass for each table.
+The four streams send their beats in the same cycles.
+
+A mask beat on stream K at offset o carries the extracted values of lane K,
+that is of segments 2K and 2K+1. With X_t(p) = C_t[0] for p = 0 and
+X_t(p) = -C_t[p] otherwise (X_t(p) equals a'_t[(N - p) mod N]):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - TABLES_PER_PASS = 2, pass p
+     - TABLES_PER_PASS = 1, pass p
+   * - 0
+     - X_(2p)(256 (2K) + o)
+     - X_p(256 (2K) + o)
+   * - 1
+     - X_(2p)(256 (2K+1) + o)
+     - X_p(256 (2K+1) + o)
+   * - 2
+     - X_(2p+1)(256 (2K) + o)
+     - 0
+   * - 3
+     - X_(2p+1)(256 (2K+1) + o)
+     - 0
+
+A body beat carries b' of the pass's tables on stream 0, in word 0 (table
+2p, or p at ``TABLES_PER_PASS = 1``) and word 2 (table 2p+1, or 0 at
+``TABLES_PER_PASS = 1``). Every other word of a body beat, on every stream,
+is 0. ``resK_last`` is high on the final body beat of each accumulator.
+
+Latency
+-------
+
+The read of a lane's segment SRAM reaches the result port in exactly 8 clk
+cycles: the SRAM samples the read at edge E0, and the beat is presented on
+the result port from edge E8. The key-switch array times its key prefetch to
+this bound.
+
+Seen from the ports, when the lanes are idle and every stream holds a
+credit, the first mask beat of an accumulator is presented 12 cycles after
+the edge at which its beat 513 is taken: beat 513 is taken at edge L and
+``resK_valid`` is high after edge L + 12.
+
+Credits
+-------
+
+A stream sends a beat only with a credit. The sequencer issues a slot (one
+offset of one pass, or a body beat) only when every stream has a credit, and
+each slot takes one credit from every stream. The credit counters hold up to
+63 credits each. A receiver gives at most 63 credits in all to one stream.
+
+A pulse on ``resK_credit`` sampled at edge t is usable for an issue at edge
+t + 2, and an issue at edge I gives the beat on the port from edge I + 10.
+A receiver that returns a credit in the same cycle in which it sees the beat
+(sampled at edge I + 11) therefore closes the loop in 13 cycles, so 13
+credits a stream sustain one beat every cycle. Each further cycle that the
+receiver takes to return a credit needs one more credit.
+
+``resK_up`` is low while the core is in reset and rises 1 to 3 cycles after
+the core leaves reset, once the credit counter is live at zero. While
+``resK_up`` is low, ``resK_credit`` is ignored. When ``resK_up`` falls, the
+receiver drops any accumulator of which it has not received the beat with
+``resK_last``, and treats every credit that it had given as void. After
+``resK_up`` rises, the receiver sends one credit for each free slot, and
+then one more as each beat kept from before the reset drains.
+
+Throughput
+----------
+
+With ``in_valid`` always high and every credit returned in the cycle of its
+beat, an accumulator is taken and its results sent every 514 cycles at
+``TABLES_PER_PASS = 2`` and every 1,028 cycles at ``TABLES_PER_PASS = 1``.
+Segment SRAMs are ping-pong banks: one is loaded while the other is read.
+Three sets of body taps are kept, so that an accumulator's body beats can be
+taken while two earlier accumulators still await their last body beat.
+
+Register map
+------------
+
+Registers are 32 bits wide at 4-byte aligned byte addresses. Reads of
+unmapped addresses return 0 with ``SLVERR``, and writes to them are ignored
+with ``SLVERR``. Writes to read-only registers are ignored with ``OKAY``.
+``s_axi_wstrb`` selects the bytes written. Unaligned address bits 1:0 are
+ignored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 8 14 48
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - CTRL
+     - RW
+     - 0x0000_0000
+     - bit 0 ENABLE: accept new accumulators at ingress. Bit 1 CLEAR: write 1
+       to clear both counters, reads 0. Other bits read 0.
+   * - 0x004
+     - TABLE_SELECT
+     - RW
+     - 0x0302_0100
+     - bits ``8t+7:8t``: index (0 to 255) of the factor used for table t.
+   * - 0x008
+     - STATUS
+     - RO
+     - 0
+     - bit 0 WAITING: ingress has a beat at the start of a buffer (beat 0 or
+       beat 2) that it cannot take because the tap set or bank is not
+       released (live). Bit 1: reserved, reads 0. Bit 2 ACTIVE: the
+       sequencer holds an accumulator (live). Other bits read 0.
+   * - 0x00C
+     - ACC_COUNT
+     - RO
+     - 0
+     - accumulators whose final slot has been issued, modulo 2^32.
+   * - 0x010
+     - FRAME_ERRORS
+     - RO
+     - 0
+     - framing errors counted at ingress, modulo 2^32.
+   * - 0x400 + 4i
+     - FACTOR[i], i = 0 to 255
+     - RW
+     - not reset
+     - bits ``4j+3:4j``: weight w_j of tap j, two's complement.
+
+CTRL, TABLE_SELECT and the counters are core registers: ``rst_n`` resets
+them and ``axi_rst_n`` does not. The factors are held in the factor SRAM,
+which no reset clears.
+
+Every register access, read or write, is carried out by the core. The
+register port takes one transaction at a time, a write before a read when
+both are presented in the same cycle, and holds it until the core has
+completed it. A factor write is a read-modify-write of the SRAM row that
+holds factors 2r and 2r+1.
+
+Configuration sampling
+----------------------
+
+TABLE_SELECT is sampled when beat 0 of an accumulator is taken, and the
+four selected factors are read from the factor SRAM within 8 clk cycles
+after that edge. The accumulator uses those four factors in every pass.
+Changing TABLE_SELECT or a factor later never changes an accumulator
+already started. A factor write whose response was given before beat 0 was
+taken is seen by that accumulator. A factor write accepted on the register
+port more than 8 clk cycles after beat 0 was taken is not. For a write in
+between the order is free: either the old or the new factor is used, never a
+mix of the two. CTRL.ENABLE is looked at only at beat 0 and while dropping
+beats.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Effect
+   * - ``rst_n``
+     - 1 clk cycle
+     - From 2 cycles after it is sampled low until 2 cycles after it is
+       sampled high, every core register is held at reset: ``in_ready``,
+       ``resK_valid`` and ``resK_up`` are low, partial and loaded
+       accumulators are discarded, credits are zero, CTRL, TABLE_SELECT and
+       the counters return to their reset values. Factors are kept. A
+       register-port transaction in progress is held and carried out once
+       the core leaves reset.
+   * - ``axi_rst_n``
+     - 1 axi_clk cycle
+     - From 1 axi_clk cycle after it is sampled low until 1 axi_clk cycle
+       after it is sampled high, the register port accepts nothing and gives
+       no response. A transaction the core has already taken is completed
+       in the core and its response is dropped. The core keeps running on
+       its configuration.
+
+Both resets may be asserted together or alone, at any time. The first access
+after either reset ends is served normally.
+
+The register port accepts a new transaction only after the core has
+finished the one before it, so no response from before an AXI reset can be
+given after it.
+
+Concurrent requests
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests that meet
+     - Outcome
+   * - Factor fetch at beat 0 and a register-port access to the factor SRAM
+     - The fetch goes first; the access waits.
+   * - TABLE_SELECT written while an accumulator is loaded or computed
+     - The accumulator keeps the factors it fetched. The next beat 0 uses
+       the new value.
+   * - A factor rewritten while an accumulator that selects it is loaded or
+       computed
+     - As in Configuration sampling.
+   * - CTRL.ENABLE cleared mid-accumulator
+     - The accumulator is completed; no new one starts.
+   * - AXI write and read presented together
+     - The write is taken first.
+   * - ``rst_n`` during a register-port transaction
+     - The transaction is held and completed after the core reset.
+   * - ``axi_rst_n`` during a register-port transaction
+     - See Resets.

@@ -1,0 +1,202 @@
+Microarchitecture
+=================
+
+This part gives the partitions' ports and the cycle of every pipeline
+register. ``TPP`` is ``mvpbs_pkg::TABLES_PER_PASS`` (1 or 2), and
+``RES_W = 2 * TPP * 64`` is the width of one lane's result word.
+
+Cycle reference
+---------------
+
+Edges are counted from the sequencer's issue register, which is updated at
+edge I for one slot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Where
+     - Register
+   * - I
+     - top, sequencer
+     - issue: ``rd_en``, ``rd_bank``, ``rd_addr`` to the lanes and
+       ``slot_*`` to the hub
+   * - I+1
+     - lane
+     - read request at the macros; hub: slot input register
+   * - I+2 (E0)
+     - lane
+     - the SRAM samples the read
+   * - I+3 (E1)
+     - lane
+     - read data register, ``rd_data`` to the hub
+   * - I+4 (E2)
+     - hub
+     - gather register: read data of the eight segments, or the body taps
+       in a body slot; drives ``bc_*``
+   * - I+5 (E3)
+     - lane
+     - broadcast register
+   * - I+6 (E4)
+     - lane
+     - odd multiples (A, 3A, 5A, 7A of each word) and decoded tap selects
+   * - I+7 (E5)
+     - lane
+     - tap select, sign and carry-save reduction: sum and carry per tree
+   * - I+8 (E6)
+     - lane
+     - final carry-propagate adder, ``res_data`` to the hub
+   * - I+9 (E7)
+     - hub
+     - result capture and extraction negation
+   * - I+10 (E8)
+     - hub
+     - result stream output register at the pins
+
+Writes: the hub's ingress registers the beat and its decoded address at edge
+A (the beat is taken at A), the lane registers the write at A+1 next to its
+macros, and the SRAM writes at A+2.
+
+Slots
+-----
+
+With TPP = 2 an accumulator is 514 slots: pass 0 reads offsets 0 to 255
+(slots 0 to 255), slot 256 is pass 0's body slot, pass 1 reads offsets 0 to
+255 (slots 257 to 512) and slot 513 is pass 1's body slot and the final
+slot. With TPP = 1 there are four passes of 257 slots. A body slot reads no
+SRAM: the hub's gather register takes the accumulator's eight body taps
+(B[0], B[256], ..., B[1792] as words 0 to 7), and lane 0's tree for segment
+0 then gives b' for the pass's tables.
+
+The sequencer releases a bank with its last read slot. The hub frees a tap
+set when the final body slot is captured in the gather register.
+
+Lane (mvpbs_lane)
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Function
+   * - ``clk``, ``rst_n``
+     - in
+     - clock and synchronous reset (from the top's reset register)
+   * - ``lane_id[1:0]``
+     - in
+     - static lane number, tied at the top
+   * - ``wr_en``, ``wr_bank``, ``wr_seg``, ``wr_addr[7:0]``, ``wr_data[63:0]``
+     - in
+     - write of one coefficient: segment ``2*lane_id + wr_seg``, bank, offset;
+       registered in the lane
+   * - ``rd_en``, ``rd_bank``, ``rd_addr[7:0]``
+     - in
+     - read of both segments of one bank at one offset; registered in the lane
+   * - ``rd_data[127:0]``
+     - out
+     - E1 read data: bits 63:0 segment ``2*lane_id``, bits 127:64 segment
+       ``2*lane_id+1``
+   * - ``fac_en``, ``fac_bank``, ``fac_data[127:0]``
+     - in
+     - the four factors of the accumulator that is starting on bank
+       ``fac_bank``; table t at bits ``32t+31:32t``; registered in the lane
+   * - ``bc_data[511:0]``, ``bc_valid``, ``bc_bank``, ``bc_pass[1:0]``
+     - in
+     - E2 broadcast: word s (bits ``64s+63:64s``) is segment s; registered
+       at E3
+   * - ``res_data[RES_W-1:0]``
+     - out
+     - E6 results: word ``2*u + v`` is table ``TPP*pass + u`` of segment
+       ``2*lane_id + v`` (u from 0 to TPP-1, v 0 or 1), as C, not negated
+   * - ``scan_in[1:0]``, ``scan_out[1:0]``, ``scan_en``, ``test_mode``
+     - in, out, in, in
+     - scan; ``scan_out`` is driven low until chains are stitched;
+       ``test_mode`` holds the clock gates open
+
+Each lane holds two factor registers, one per bank. The weight map turns
+the factors of the slot's bank and pass into effective weights for each
+tree and source segment u: for segment s, the weight on A_u is
+``w_((s - u) mod 8)``, negated when u > s. The odd multiples and even shifts
+give every magnitude from 0 to 8; a negative term is the one's complement,
+with the count of negative terms added in the carry-save reduction.
+
+Hub (mvpbs_hub)
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Function
+   * - ``clk``, ``rst_n``
+     - in
+     - clock and synchronous reset
+   * - ``in_*``, ``resK_*``
+     - as the top
+     - ingress and result streams, connected straight to the top's ports
+   * - ``lane_wr_en``, ``lane_wr_bank``, ``lane_wr_seg``, ``lane_wr_addr[7:0]``
+     - out
+     - write command common to all lanes, registered at edge A
+   * - ``lane_wr_data[255:0]``
+     - out
+     - word k to lane k
+   * - ``lane_rd_data[511:0]``
+     - in
+     - bits ``128k+127:128k`` from lane k (segments 2k and 2k+1)
+   * - ``bc_data[511:0]``, ``bc_valid``, ``bc_bank``, ``bc_pass[1:0]``
+     - out
+     - gather register to all lanes
+   * - ``lane_res_data[4*RES_W-1:0]``
+     - in
+     - bits ``RES_W*k+RES_W-1:RES_W*k`` from lane k
+   * - ``slot_valid``, ``slot_body``, ``slot_pass[1:0]``, ``slot_bank``,
+       ``slot_zero``, ``slot_last``
+     - in
+     - slot issued at edge I: a body slot, the pass, the bank, offset 0 of a
+       read slot, the final slot of an accumulator
+   * - ``acc_begin``, ``acc_begin_bank``
+     - out
+     - one-cycle pulse when beat 0 is taken, and the bank it will use
+   * - ``acc_ready``, ``acc_ready_bank``
+     - out
+     - one-cycle pulse when beat 513 is taken with ``in_last``
+   * - ``frame_error``
+     - out
+     - one-cycle pulse for each framing error
+   * - ``bank_release``, ``bank_release_bank``
+     - in
+     - one-cycle pulse from the sequencer's last read of a bank
+   * - ``ingress_waiting``
+     - out
+     - registered STATUS.WAITING
+   * - ``enable``
+     - in
+     - CTRL.ENABLE
+   * - ``credit_pulse[3:0]``
+     - out
+     - ``resK_credit`` registered at the pins and qualified by ``resK_up``
+   * - ``credit_live``
+     - in
+     - the sequencer's credit counters are live; ``resK_up`` follows it by
+       one register
+   * - ``scan_in[2:0]``, ``scan_out[2:0]``, ``scan_en``, ``test_mode``
+     - in, out, in, in
+     - scan
+
+Top (mvpbs)
+-----------
+
+The top holds the reset registers, the register port (``mvpbs_axi_regs`` on
+``axi_clk``), the core side of the registers (``mvpbs_core_regs``), the
+sequencer and the factor store. The register port passes one transaction at
+a time to the core as a four-phase handshake: ``req`` (axi_clk) rises with
+the address, data and strobes held, the core copies them when it takes the
+request, raises ``ack`` (clk) with the read data when done, ``req`` falls,
+then ``ack`` falls. The register port takes a new transaction only while
+``req`` and ``ack`` are both low and the core is not busy.
+
+Each domain's reset passes through one register at the top. Each partition
+and the top's own core logic register ``rst_n`` once more, so every core
+register is reset 2 edges after ``rst_n`` is sampled.

@@ -315,9 +315,8 @@ ignored.
      - STATUS
      - RO
      - 0
-     - bit 0 WAITING: ingress has a beat at the start of a buffer (beat 0 or
-       beat 2) that it cannot take because the tap set or bank is not
-       released (live). Bit 1: reserved, reads 0. Bit 2 ACTIVE: the
+     - bit 0 WAITING: ingress holds beat 2 of an accumulator, the start of
+       its segment buffer, because the bank has not been released (live). Bit 1: reserved, reads 0. Bit 2 ACTIVE: the
        sequencer holds an accumulator (live). Other bits read 0.
    * - 0x00C
      - ACC_COUNT

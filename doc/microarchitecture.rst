@@ -170,7 +170,8 @@ Hub (mvpbs_hub)
      - one-cycle pulse from the sequencer's last read of a bank
    * - ``ingress_waiting``
      - out
-     - registered STATUS.WAITING
+     - registered STATUS.WAITING: ``in_valid`` is high at beat 2 while the
+       bank is not released
    * - ``enable``
      - in
      - CTRL.ENABLE

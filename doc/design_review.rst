@@ -1,0 +1,179 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it,
+working concrete cases through it. DR-1 to DR-14 are the findings of the
+first review and R2-1 to R2-6 those of a second review of the plan. The
+specification holds every fix listed here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 8 30 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1 Rounding at ties
+     - A[0] = 2^47 with w_1 = 1 gives C[256] = 2^47, which rounded half up
+       and then negated is sent as 0xFFFF_0000_0000_0000, while a'[1792]
+       rounded half up is 0.
+     - serious
+     - The delivered value is a' rounded half up. The lane rounds C half
+       down for every value but a'[0], which it rounds half up.
+     - reference model and weights in the rounding revision, with exact
+       ties and ties plus one on a'[0] and on a negated value (not yet run)
+   * - DR-2 Hub bisection
+     - About 640 nets cross every cut along the hub against 656 M4 and M6
+       tracks in an 18 um hub, before the hub's own wiring.
+     - serious
+     - The broadcast is split between the hub and the channel above it,
+       body taps cross on a narrow bus, the box is rescaled, and the hub's
+       height comes from the track budget.
+     - trial placement, track budget per cut, and first global route, hub
+       and channel congestion (not yet run)
+   * - DR-3 Core reset in mid-traffic
+     - With every credit held by the receiver, ``rst_n`` clears the
+       counters and the credits returned during reset are lost, so the unit
+       deadlocks after release. Stream framing and an accepted factor write
+       are lost too.
+     - serious
+     - Registered ``resK_up`` per stream with credits void when it falls,
+       ``resK_last`` on each accumulator, register-port requests held until
+       the core completes them, and one credit from every stream for each
+       slot. Resynchronization at ingress was later replaced (R2-4).
+     - reset_core, with ``rst_n`` alone in mid-traffic, full rate afterwards
+       and a factor write in flight, and credits (not yet run)
+   * - DR-4 Sustained rate
+     - A pass that starts only on a full bank, with registered hand-overs
+       both ways, cannot turn the bank round in time, and the rate falls to
+       515 or 516 cycles.
+     - serious
+     - The bank is released with its last read and the hand-over fits in
+       the spare cycles. The start condition later moved to the last beat,
+       with the body beats first (R2-1).
+     - workload, ``cycles_per_acc`` (not yet run)
+   * - DR-5 IR split
+     - At about 1.7 W/mm2 in the lanes the top alone drops 1.3 to 2.7% with
+       its bumps 50 um apart, more than a 2.0% share, while a partition
+       drops about 0.2% of a 1.0% share.
+     - serious
+     - 2.5% to the top and 0.5% to each partition, each rail on its own
+       bump grid, and sources as points under each pad.
+     - ir check at every level (not yet run)
+   * - DR-6 a'[0] not negated
+     - A[1792] = 1 with w_1 = 1 gives a'[0] = C[0] = -1, but a stream that
+       negates every value sends +1.
+     - minor
+     - The hub negates every value but lane 0's segment-0 value at
+       offset 0.
+     - weights, directed a'[0] case (not yet run)
+   * - DR-7 Overrun flag clock
+     - Ingress waits exactly one ``clk`` cycle between two ``axi_clk``
+       edges, and a flag on ``axi_clk`` never sets.
+     - minor
+     - The sticky flip-flop is on ``clk``, set over clear, and read back to
+       ``axi_clk`` as a timed path.
+     - ingress and regs in the overrun revision, with a one-cycle wait (not
+       yet run)
+   * - DR-8 Latency
+     - The latency was both bounded and allowed to change, so the
+       key-switch array could not time its key prefetch to it.
+     - minor
+     - The latency is exactly 8 cycles, with the output register as the
+       eighth stage.
+     - latency, and the latency script on the netlist (not yet run)
+   * - DR-9 Port budgets and insertion delay
+     - Charging up to 480 ps of clock insertion to the 450 ps result budget
+       leaves nothing for the port. Sign-off counts from the mean arrival,
+       but a port register far from the mean still loses slack.
+     - minor
+     - Port registers are placed at their pins and clocked near the mean
+       arrival.
+     - sign-off clocks and slack checks, and the flat timing script (not
+       yet run)
+   * - DR-10 Lane size
+     - 3,700 to 4,000 um2 of lane cells before routing, plus 8 to 24%
+       growth, exceed the 4,136 um2 that 46% of the first-cut lane allows.
+     - minor
+     - Lanes are 125 x 105 um and are sized again from routed area.
+     - routed utilization script (not yet run)
+   * - DR-11 M7 over lane 1
+     - Lane 0's 1,070 nets take 58% of the 1,843 M7 tracks over lane 1, and
+       about 70% with straps.
+     - minor
+     - Lane 0 is offset so that its bus spreads over lane 1 and the channel
+       beside it, and the top has only vias on M7 there.
+     - first global route (not yet run)
+   * - DR-12 Stage budget
+     - After LVT clock to output and derate a stage has about 815 ps of
+       logic, not 840, and E5 fits only in LVT or faster cells.
+     - minor
+     - Budgets are stated for LVT, and SLVT is used only where needed,
+       within its limit.
+     - trial placement, timing at SS (not yet run)
+   * - DR-13 Throughput of 514 against 512
+     - The lanes compute for 512 cycles but an accumulator takes 514.
+     - none
+     - Not a fault. Ingress carries 2,056 coefficients at four a beat, which
+       sets 514.
+     - workload, ``cycles_per_acc`` (not yet run)
+   * - DR-14 Cell ceilings at twice the estimates
+     - A ceiling near the estimate would fail on synthesis settings alone,
+       which move the count by half.
+     - none
+     - Not changed. The size is steered by TABLES_PER_PASS and reported
+       against 122,000 cells, and the throughput goal is tightened to the
+       chosen configuration at RTL freeze.
+     - sign-off size check at the first synthesis (not yet run)
+   * - R2-1 Pass start
+     - With TABLES_PER_PASS = 2, a 300-cycle stall after beat 511 lets the
+       first pass reach its body slot with stale taps, and an early
+       ``in_last`` leaves the sequencer waiting with the bank held.
+     - serious
+     - The body beats are sent first (beats 0 and 1), and a pass starts
+       only when beat 513 is taken with ``in_last``.
+     - ingress, with a long stall before the last beat and an early
+       ``in_last``, and workload (not yet run)
+   * - R2-2 Body-tap sets
+     - Three accumulators are live but only two tap sets exist, so new body
+       beats overwrite the taps of an accumulator whose last body slot waits
+       for a credit.
+     - serious
+     - Three tap sets. A set is freed only when its final body slot is
+       gathered, and ingress holds beat 0 while no set is free.
+     - credits, withheld at a final body slot while ingress runs ahead (not
+       yet run)
+   * - R2-3 Credits after a core reset
+     - After a core reset the receiver either returns the credits it had
+       given, overflowing the counter, or waits for beats that never come,
+       leaving the unit without credits.
+     - serious
+     - After ``resK_up`` rises the receiver sends one credit for each free
+       slot, then one for each kept beat as it drains.
+     - reset_core and credits (not yet run)
+   * - R2-4 Ingress after a reset
+     - Ingress cannot tell a reset in mid-accumulator from a power-up
+       reset, and dropping to the next ``in_last`` throws away a good
+       accumulator.
+     - serious
+     - An ``in_first`` input marks beat 0. After a reset or a framing error
+       ingress drops beats until one arrives with ``in_first``.
+     - ingress and reset_core (not yet run)
+   * - R2-5 Factor choice
+     - Nothing selects the four factors or says when the choice is
+       sampled, so a write during an accumulator has no defined result.
+     - serious
+     - TABLE_SELECT holds four 8-bit indices and is sampled at beat 0. The
+       factors are fetched then and carried with the bank.
+     - regs and weights (not yet run)
+   * - R2-6 AXI reset during a factor write
+     - ``axi_rst_n`` in the middle of a factor read-modify-write changes
+       the address or data under the core and corrupts factors that were
+       not addressed.
+     - serious
+     - The core copies address, data and strobes when it takes a request
+       and finishes regardless of ``axi_rst_n``. The register port takes a
+       new transaction only after the core is idle.
+     - reset_axi and reset_both (not yet run)

@@ -1,0 +1,610 @@
+Specification
+=============
+
+The mvpbs unit is the multi-value programmable-bootstrapping stage of one
+cluster of the TFHE accelerator. It takes the accumulator that the
+blind-rotation engine leaves after rotating the common test polynomial,
+multiplies it by four small-integer factor polynomials, one per lookup table,
+extracts one LWE sample per table and sends the samples to the key-switch
+array on four credit-based result streams. It is built in ASAP7 for a 1.0 GHz
+core clock, as four identical lane partitions and one hub partition under a
+top level. The function, ports and registers are specified in Interfaces, and
+the partition ports and the cycle of every register in Microarchitecture.
+
+Partitions
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 68
+
+   * - Level
+     - Instances
+     - Units
+   * - ``mvpbs``
+     - top
+     - register port (``mvpbs_axi_regs``, on ``axi_clk``), core registers
+       (``mvpbs_core_regs``), sequencer, factor store with one
+       ``fakeram7_128x64``, reset registers
+   * - ``mvpbs_hub``
+     - ``u_hub``
+     - ingress with three body-tap sets, gather and broadcast register,
+       extraction negation, four result streams with their credit registers
+   * - ``mvpbs_lane``
+     - ``u_lane0`` to ``u_lane3``
+     - segment store with four ``fakeram_256x64``, factor registers, weight
+       map, odd multiples, product trees, result register
+
+Lane k holds segments 2k and 2k+1, each in two SRAMs used as ping-pong banks.
+The four lanes are one hardened design, instantiated with no parameter
+override, and each learns its number from the static ``lane_id`` input, which
+is tied at the top.
+
+The product array reuses constant multiples. A lane forms 3A, 5A and 7A of
+each broadcast word once, and every product tree selects from them, with the
+even multiples taken as shifts. This applies to integer multiples the reuse
+of common doublings across constant multipliers described in "High Scalable
+Circuit Architectures of the Hash Function Whirlpool", section 4.3.
+
+Sizing parameter
+----------------
+
+``mvpbs_pkg::TABLES_PER_PASS`` is 1 or 2. It is set after the first synthesis
+to the value that brings the placed total nearest 122,000 cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - TABLES_PER_PASS = 2
+     - TABLES_PER_PASS = 1
+   * - Product trees in a lane
+     - 4
+     - 2
+   * - Passes per accumulator
+     - 2
+     - 4
+   * - Sustained cycles per accumulator
+     - 514, set by ingress
+     - 1,028, set by compute
+
+A pass is 256 read slots and one body slot in both configurations. At 1 the
+body keeps its own slot instead of sharing the last mask beat, so an
+accumulator takes 4 x 257 cycles, not 4 x 256.
+
+Pipeline and throughput
+-----------------------
+
+The data path has nine register stages, E0 to E8, whose edges and registers
+are listed in Microarchitecture, Cycle reference. The read sampled by a
+segment SRAM at E0 is presented on the result port from E8, exactly 8 cycles
+later, in both configurations. The latency is fixed because the key-switch
+array times its key prefetch to it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 50 38
+
+   * - Into
+     - Path
+     - Placement
+   * - E1
+     - SRAM clock to output, route to the read-data register
+     - lane, beside the macros
+   * - E2
+     - lane to hub, gather mux
+     - top-level wire, up to about 450 um
+   * - E3
+     - hub to all four lanes
+     - top-level wire, up to about 450 um
+   * - E4
+     - odd multiples
+     - lane
+   * - E5
+     - tap select, sign, 8-to-2 carry-save reduction
+     - lane
+   * - E6
+     - 64-bit carry-propagate adder
+     - lane
+   * - E7
+     - lane to hub, extraction negation
+     - top-level wire, up to about 450 um
+   * - E8
+     - result output register
+     - hub, at the result pins
+
+The sequencer issues a slot only when every stream holds a credit, and each
+slot, body slots included, takes one credit from every stream. The credit
+loop and the credits needed for one beat a cycle are derived in Interfaces,
+Credits, and the sustained rate is stated in Interfaces, Throughput. The
+testbench's workload run measures it as ``cycles_per_acc``.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Size
+     - Place
+     - Use
+   * - ``fakeram_256x64``
+     - 16
+     - 16.72 x 42.0 um
+     - four in each lane
+     - accumulator segments, two banks a segment
+   * - ``fakeram7_128x64``
+     - 1
+     - 16.72 x 21.6 um
+     - top, in the vertical arm
+     - 256 factors, two a row
+
+Each macro is used only through its wrapper (``mvpbs_sram_256x64``,
+``mvpbs_sram_128x64``). Both macros have a typical view only. Timing derates
+them by 10%, so a clock to output of 218 ps is taken as 240 ps, and every
+figure that rests on them is an estimate. Neither has a write mask, so a
+factor write is a read-modify-write of its row. A segment SRAM is either read
+or written in a cycle, never both, and is written at most every other cycle.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - func
+     - shift
+   * - ``clk``
+     - ``clk``
+     - 1.0 GHz
+     - 100 MHz
+   * - ``axi_clk``
+     - ``axi_clk``
+     - ``clk`` divided by 2, declared as a generated clock at its port
+     - 100 MHz, in phase with ``clk``
+
+No clock is asynchronous. The register port and register file run on
+``axi_clk``, everything else on ``clk``, and the lanes and the hub see
+``clk`` alone. Transfers between the two clocks are timed paths with no
+synchronizer.
+
+Each clock has its own synchronous, active-low reset (``rst_n``,
+``axi_rst_n``). A reset passes one register at the top, and each partition and
+the top's core logic register it once more. What each reset does alone or
+together, and its minimum length, is specified in Interfaces, Resets.
+
+The modes are func and shift. Full scan replaces every flip-flop with a scan
+flip-flop, and chains are stitched by placement location, 13 in all: two in
+each lane, three in the hub and one for each clock domain at the top. Their
+numbering is given in Interfaces, Ports. In shift mode ``scan_en`` and
+``test_mode`` are 1. Clock gates are ICG cells behind ``mvpbs_clock_gate`` on
+the lane and hub pipeline registers, enabled by the stage valid bits and held
+open by ``test_mode``.
+
+Floorplan
+---------
+
+The outline is an L. The engine's twiddle store, placed earlier, takes the
+top-right 30% of a 1.5:1 bounding box, and nothing of this unit lies in that
+notch, on any layer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - First cut
+   * - Bounding box
+     - 420 x 280 um
+   * - Notch
+     - 260 x 135 um
+   * - Vertical arm, width
+     - 160 um
+   * - Bottom strip, height (hub, channel, lane, channel)
+     - 145 um
+   * - Channels between partitions
+     - 12 um at most
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 56 20
+
+   * - Block
+     - Place
+     - First cut
+   * - ``u_hub``
+     - strip along the bottom edge, under lanes 1 to 3
+     - 400 x 16 um
+   * - ``u_lane1``, ``u_lane2``, ``u_lane3``
+     - side by side above the hub, left to right, R0
+     - 125 x 105 um each
+   * - ``u_lane0``
+     - vertical arm, above ``u_lane1`` and offset to the right, R0
+     - 125 x 105 um
+   * - top logic, factor SRAM
+     - vertical arm left of ``u_lane0``, and the channels
+     - about 4,000 um2
+
+Lane 0 is offset to the right so that its bus to the hub spreads over lane 1
+and the channel beside it.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 58
+
+   * - Ports
+     - Place
+   * - ``in_data`` words 0 and 1
+     - notch, vertical inner edge
+   * - ``in_data`` words 2 and 3
+     - notch, horizontal inner edge
+   * - ``in_valid``, ``in_first``, ``in_last``, ``in_ready``
+     - notch, at the inner corner
+   * - ``res0_*``, ``res1_*``
+     - bottom edge, below ``u_lane1``
+   * - ``res2_*``, ``res3_*``
+     - bottom edge, below ``u_lane2`` and ``u_lane3``
+   * - ``s_axi_*``, clocks, resets, ``scan_*``, ``test_mode``
+     - left edge, beside the top logic
+
+Each ingress group drops on M7 to the hub below the lanes it feeds, so no
+write data runs along the hub. Each result stream leaves the hub straight down
+to its pins, below the lane that feeds it. Every lane has all its pins on its
+bottom edge, on M5, facing the hub. At TABLES_PER_PASS = 2 a lane has 1,125
+pins, 43% of the 2,604 M5 tracks along that edge. The hub has the result
+streams and their credits on its bottom edge and every other pin on its top
+edge, with the sequencer's ports at its left end.
+
+Inside a lane, the four SRAMs are placed along the top edge as two mirrored
+pairs, one pair a segment, with the pin edges of each pair facing each other.
+The product trees sit between the SRAMs and the pin edge, so the broadcast
+enters at the bottom and fans out upward into every tree.
+
+Routing
+~~~~~~~
+
+The partitions route on M1 to M6 and the top on M1 to M7. Over a partition
+the top has only M7, which is vertical, so every horizontal top-level route
+runs in a channel.
+
+Every lane needs every segment, so each of the 516 broadcast nets
+(``bc_*``) crosses every vertical cut between lanes. With the write command,
+the body-tap bus and control, a cut along the hub carries about 640 nets. They
+run horizontally on M4 and M6 in the hub and in the channel above it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Pitch
+     - Tracks in the 16 um hub
+     - Tracks in the 12 um channel
+   * - M4
+     - 0.048 um
+     - 333
+     - 250
+   * - M6
+     - 0.064 um
+     - 250
+     - 187
+   * - Total
+     -
+     - 583
+     - 437
+
+The 1,020 tracks hold the 640 nets at 63% before the hub's own wiring and its
+M6 straps. The channel alone cannot carry the broadcast, so part of it runs
+inside the hub and leaves through pins under each lane. Planned at 80% of its
+tracks, the channel takes about 350 nets and the hub the remaining 290, half
+of its tracks. The split and the hub's height are set from the first global
+route, and each extra micron of hub height adds about 36 tracks. The read and
+factor commands to lanes 2 and 3 run in the channel above the lanes and drop
+on M7, to keep them out of this cut.
+
+Lane 0 reaches the hub on the top's M7 over lane 1. Its 975 nets to the hub
+(at TABLES_PER_PASS = 2) and ingress words 0 and 1 make about 1,100 nets,
+against 2,140 M7 tracks over lane 1 and the channel beside it, about 52%
+before the via stacks. The top has no M7 straps, so M7 over lane 1 carries
+only these nets and the vias down to the partitions' supply pins.
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Rails
+     - Straps
+     - Supply connection
+   * - ``mvpbs_lane``, ``mvpbs_hub``
+     - M1, M2
+     - M5, M6
+     - supply pins on M6
+   * - ``mvpbs``
+     - M1, M2 in the top's own rows
+     - M8, M9, with M7 vias only
+     - micro-bumps, each rail on its own 50 um grid, the two grids offset by
+       25 um
+
+Sign-off feeds the top from points on the straps under each bump pad. The
+static drop limit of 3% per rail is divided between the levels, since their
+drops add.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share of the 3%
+     - At 0.63 V
+   * - ``mvpbs``
+     - 2.5%
+     - 15.8 mV
+   * - each partition
+     - 0.5%
+     - 3.2 mV
+
+IR drop is analysed at SS, with 3 mW for each ``fakeram_256x64`` and 1.5 mW
+for the ``fakeram7_128x64``.
+
+Budgets
+-------
+
+Stage timing
+~~~~~~~~~~~~
+
+Setup is timed at SS, 0.63 V, 100 C, and hold at SS and FF with 8 ps of
+uncertainty. Both carry 5% derates on cells and nets. Logic is mapped to LVT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - Period
+     - 1,000
+   * - Setup uncertainty
+     - 30
+   * - Flip-flop setup, about
+     - 30
+   * - 5% derate on the remaining path
+     - 45
+   * - LVT flip-flop clock to output (``DFFHQNx1_ASAP7_75t_L``, SS)
+     - 78
+   * - Logic and wire in a stage, about
+     - 815
+
+In the stage into E1 the SRAM's 240 ps replaces the flip-flop's clock to
+output, which leaves about 650 ps for the route to the read-data register.
+The stage into E6 must keep at least 300 ps of setup slack in the base design,
+reserved for the rounding change.
+
+Ports
+~~~~~
+
+Port budgets count from the mean clock arrival at the port registers, so
+insertion delay is not charged to them. Every port register is therefore
+placed at its pins and clocked near that mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top-level ports
+     - Mode
+     - Delay outside, max
+   * - ``in_*``
+     - func
+     - 400 ps
+   * - ``resK_*``
+     - func
+     - 450 ps
+   * - ``s_axi_*``
+     - func
+     - 1,000 ps
+   * - resets and every other port
+     - func
+     - 500 ps
+   * - every port
+     - shift
+     - 3 ns
+
+Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output drives
+10 fF, at every level.
+
+Every transfer between partitions, or between a partition and the top's
+registers, is registered at both ends, so the period is split between the
+sending partition, the top-level wire and the receiving partition. A
+partition gets the following budgets in func mode. Minimum delays are in
+parentheses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 12 12 32
+
+   * - Level
+     - Ports
+     - Input delay
+     - Output delay
+     - Split
+   * - ``mvpbs_lane``
+     - ``wr_*``, ``rd_*``, ``fac_*``, ``bc_*``
+     - 650 (50) ps
+     -
+     - driving register and wire of up to about 450 um, leaving 350 ps in
+       the lane to reach the registers at the macros
+   * - ``mvpbs_lane``
+     - ``rd_data``, ``res_data``
+     -
+     - 700 (0) ps
+     - wire and the hub's gather mux or negation, leaving 300 ps for the
+       lane's register and route to its pin
+   * - ``mvpbs_lane``
+     - ``rst_n``, ``lane_id``
+     - 500 (50) ps
+     -
+     - reset register at the top, ``lane_id`` static
+   * - ``mvpbs_hub``
+     - ``lane_rd_data``, ``lane_res_data``
+     - 600 (50) ps
+     -
+     - the lane's 300 ps and the wire
+   * - ``mvpbs_hub``
+     - ``lane_wr_*``, ``bc_*``
+     -
+     - 650 (0) ps
+     - the wire and the lane's 350 ps
+   * - ``mvpbs_hub``
+     - ``slot_*``, ``bank_release*``, ``credit_live``, ``enable``,
+       ``rst_n``
+     - 550 (50) ps
+     -
+     - top register and wire across the top
+   * - ``mvpbs_hub``
+     - ``acc_*``, ``frame_error``, ``ingress_waiting``, ``credit_pulse``
+     -
+     - 550 (0) ps
+     - wire across the top and the sequencer's input logic
+   * - ``mvpbs_hub``
+     - ``in_*``
+     - 500 (0) ps
+     - 500 (0) ps
+     - the top's 400 ps and about 100 ps of wire from the notch
+   * - ``mvpbs_hub``
+     - ``resK_*``
+     - 500 (0) ps
+     - 500 (0) ps
+     - the top's 450 ps and about 50 ps of wire to the bottom edge
+   * - every level
+     - ``scan_in``, ``scan_en``, ``test_mode``, ``scan_out`` in shift mode
+     - 3,000 ps
+     - 3,000 ps
+     - the shift budget
+
+Area and cells
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells, estimate
+     - Instances
+     - Utilization
+   * - ``mvpbs_lane``
+     - 24,000
+     - 4
+     - 46%
+   * - ``mvpbs_hub``
+     - 17,000
+     - 1
+     - 50%
+   * - ``mvpbs``, own logic
+     - 9,000
+     - 1
+     -
+   * - Total
+     - 122,000
+     -
+     -
+
+Utilization is standard cells and taps, without fill or decap, over core area
+less macro area, measured on the routed database. A partition is sized so
+that its routed utilization is at least its target. Each level's cell
+ceiling is twice its estimate. SLVT cells are used only on paths that need
+them and make up at most 32% of the cells at every level.
+
+The outline and partition sizes are derived again from the first synthesized
+netlist, in this order:
+
+#. Lane: core area is cell and tap area over 46%, plus the four macros and
+   their halos. The width holds the four SRAMs along the top edge and the
+   pins along the bottom edge.
+#. Hub: the height comes from the track budget above, and the length from
+   three lanes and two channels. The area must hold the hub's cells at 50%.
+#. Bottom strip: hub, channel, lane height and channel.
+#. Arm: lane 0's width plus the top logic's strip.
+#. Box: the width is set by the hub strip and the height by the 1.5:1 ratio.
+   The notch must stay at 30% of the box, which is met by trading lane height
+   against lane width.
+
+These sizes are derived again from the routed areas of the first full pass.
+
+ECO provisions
+--------------
+
+After netlist freeze, floorplan, pins, macros and clock trees are frozen.
+Each change adds or moves at most 300 cells in each partition and at the top,
+and its new flip-flops go on existing clock leaves and scan chains.
+
+Rounding
+~~~~~~~~
+
+Every delivered mask value becomes a' rounded half up to its top 16 bits,
+with the low 48 bits cleared. Body values are not rounded. The lane rounds C
+in E6, before the hub negates it. It therefore rounds half down (bit 47 is
+added to bits 63 to 48 only when bits 46 to 0 are not all zero) for every
+value but a'[0], which it rounds half up. The change is a 16-bit increment, a
+47-input OR and tie cells for the cleared bits, about 60 cells a value and
+under 300 a lane. It uses the slack reserved in the stage into E6.
+
+a'[0] is lane 0's segment-0 value at offset 0 in every table. No lane port
+marks offset 0 or a body slot, so the lane carries both from its own read
+request register to E6: a read at offset 0 marks a'[0], and a slot with no
+read is a body slot.
+
+Overrun flag
+~~~~~~~~~~~~
+
+A sticky status bit is set when ingress waits at the start of a buffer that
+has not been released. It is one flip-flop on ``clk`` at the top, on a leaf of
+the sequencer's clock tree, set from the hub's ``ingress_waiting`` with
+priority over its clear from the register port, and read back to
+``axi_clk`` as a timed path. It takes the reserved STATUS bit 1, beside the
+live WAITING bit, and needs no port or signal that the base design lacks.
+
+Sign-off
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Levels
+     - Modes
+     - Corners
+   * - ``mvpbs_lane``, ``mvpbs_hub``, ``mvpbs``
+     - func, shift
+     - SS, TT, FF
+
+The limits of each level stand in ``signoff/NAME.limits.toml``. The
+``signoff`` command checks the testbench on RTL and netlists, coverage and
+mutants, equivalence, clock-domain crossings, setup and hold in every mode at
+the slow and fast corners with extracted parasitics and 5% OCV, port budgets
+and clock arrival at port registers, slew, capacitance and fanout, placement,
+routing, antennas, the power grid, static IR drop, DRC and LVS. The project's
+own scripts cover the rest:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Checks
+   * - scan shift
+     - a pattern shifted through every chain
+   * - four-state simulation
+     - no control output is unknown after reset (Icarus)
+   * - flat timing
+     - the top with every partition's routed netlist and parasitics
+   * - utilization
+     - each partition against its target, on the routed database
+   * - channels
+     - every channel between partitions against the limit
+   * - Vt mix
+     - SLVT share of cells at every level
+   * - latency
+     - SRAM read to result port on the netlist

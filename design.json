@@ -13,6 +13,7 @@
     "rtl/mvpbs_lane.sv",
     "rtl/mvpbs_ingress.sv",
     "rtl/mvpbs_body_taps.sv",
+    "rtl/mvpbs_body_terms.sv",
     "rtl/mvpbs_gather.sv",
     "rtl/mvpbs_extract.sv",
     "rtl/mvpbs_result_stream.sv",
@@ -53,7 +54,6 @@
   "bench": {
     "top": "mvpbs_tb",
     "files": [
-      "tb/mvpbs_tb_pkg.sv",
       "tb/mvpbs_tb.sv"
     ],
     "inc": [],

@@ -3,8 +3,10 @@
   "files": [
     "rtl/mvpbs_pkg.sv",
     "rtl/mvpbs_clock_gate.sv",
+    "rtl/mvpbs_adder.sv",
     "rtl/mvpbs_ingress.sv",
     "rtl/mvpbs_body_taps.sv",
+    "rtl/mvpbs_body_terms.sv",
     "rtl/mvpbs_gather.sv",
     "rtl/mvpbs_extract.sv",
     "rtl/mvpbs_result_stream.sv",
@@ -26,7 +28,6 @@
   "bench": {
     "top": "mvpbs_tb",
     "files": [
-      "rtl/mvpbs_adder.sv",
       "rtl/mvpbs_carry_save.sv",
       "rtl/mvpbs_sram_256x64.sv",
       "rtl/mvpbs_segment_store.sv",
@@ -41,7 +42,6 @@
       "rtl/mvpbs_sram_128x64.sv",
       "rtl/mvpbs_factor_store.sv",
       "rtl/mvpbs.sv",
-      "tb/mvpbs_tb_pkg.sv",
       "tb/mvpbs_tb.sv"
     ],
     "inc": [],

@@ -30,6 +30,7 @@
     "files": [
       "rtl/mvpbs_ingress.sv",
       "rtl/mvpbs_body_taps.sv",
+      "rtl/mvpbs_body_terms.sv",
       "rtl/mvpbs_gather.sv",
       "rtl/mvpbs_extract.sv",
       "rtl/mvpbs_result_stream.sv",
@@ -41,7 +42,6 @@
       "rtl/mvpbs_sram_128x64.sv",
       "rtl/mvpbs_factor_store.sv",
       "rtl/mvpbs.sv",
-      "tb/mvpbs_tb_pkg.sv",
       "tb/mvpbs_tb.sv"
     ],
     "inc": [],

@@ -141,10 +141,12 @@ specification holds every fix listed here.
        beats overwrite the taps of an accumulator whose last body slot waits
        for a credit.
      - serious
-     - Three tap sets. A set is freed only when its final body slot is
-       gathered, and ingress holds beat 0 while no set is free.
-     - credits, withheld at a final body slot while ingress runs ahead (not
-       yet run)
+     - The hub computes the body terms from the taps within 160 cycles of
+       the accumulator's start, whatever the credits, and frees the set
+       then. Two sets are kept and ingress holds beat 0 while neither is
+       free, which the 160-cycle bound makes unreachable in operation.
+     - credits, with an accumulator held for hundreds of cycles at its
+       start while the next one loads
    * - R2-3 Credits after a core reset
      - After a core reset the receiver either returns the credits it had
        given, overflowing the counter, or waits for beats that never come,

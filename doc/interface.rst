@@ -132,7 +132,7 @@ p = 256 s + o (segment s from 0 to 7, offset o from 0 to 255)::
 Extraction of coefficient 0 gives the mask a'_t[0] = C_t[0] and
 a'_t[i] = -C_t[N - i] for i = 1 to N - 1, and the body
 b'_t = w_t0 B[0] - sum over j = 1 to 7 of w_tj B[N - 256 j]. The body equals
-coefficient 0 of B f_t, and the unit computes it that way.
+coefficient 0 of B f_t.
 
 Ingress
 -------
@@ -188,8 +188,10 @@ depend only on its own beats: a late or stalled beat never changes them.
 - while the core is in reset, and for 2 clk cycles after ``rst_n`` is
   sampled low (beats taken in those cycles belong to an accumulator that the
   reset discards);
-- at beat 0 or while dropping beats, when ``CTRL.ENABLE`` is 0 or all three
-  body-tap sets hold accumulators whose last body beat has not been formed;
+- at beat 0 or while dropping beats, when ``CTRL.ENABLE`` is 0 or both
+  body-tap sets hold accumulators whose body terms the hub has not yet
+  computed. The hub computes the terms within 160 cycles after the
+  accumulator's first slot is issued, and frees the set then;
 - at beat 2, until the segment bank that the accumulator will use has been
   released by the sequencer.
 
@@ -202,10 +204,12 @@ beat every cycle.
 Result streams
 --------------
 
-Each accumulator gives 2 x 257 beats on every stream at
-``TABLES_PER_PASS = 2``: for each pass p (0 and 1, tables 2p and 2p+1), 256
-mask beats for offsets 0 to 255 in order, then one body beat. At
-``TABLES_PER_PASS = 1`` it gives 4 x 257 beats, one pass for each table.
+At ``TABLES_PER_PASS = 1``, the configuration built, each accumulator gives
+4 x 256 beats on every stream: for each pass p (table p), one mask beat for
+each offset o from 0 to 255 in order. The body b'_p of the pass's table rides
+in word 2 of stream 0 in the pass's last beat (offset 255). At
+``TABLES_PER_PASS = 2`` each accumulator gives 2 x 257 beats: for each pass p
+(tables 2p and 2p+1), 256 mask beats for offsets 0 to 255, then one body beat.
 The four streams send their beats in the same cycles.
 
 A mask beat on stream K at offset o carries the extracted values of lane K,
@@ -216,25 +220,26 @@ X_t(p) = -C_t[p] otherwise (X_t(p) equals a'_t[(N - p) mod N]):
    :header-rows: 1
 
    * - Word
-     - TABLES_PER_PASS = 2, pass p
      - TABLES_PER_PASS = 1, pass p
+     - TABLES_PER_PASS = 2, pass p
    * - 0
-     - X_(2p)(256 (2K) + o)
      - X_p(256 (2K) + o)
+     - X_(2p)(256 (2K) + o)
    * - 1
-     - X_(2p)(256 (2K+1) + o)
      - X_p(256 (2K+1) + o)
+     - X_(2p)(256 (2K+1) + o)
    * - 2
+     - b'_p on stream 0 at o = 255, else 0
      - X_(2p+1)(256 (2K) + o)
-     - 0
    * - 3
-     - X_(2p+1)(256 (2K+1) + o)
      - 0
+     - X_(2p+1)(256 (2K+1) + o)
 
-A body beat carries b' of the pass's tables on stream 0, in word 0 (table
-2p, or p at ``TABLES_PER_PASS = 1``) and word 2 (table 2p+1, or 0 at
-``TABLES_PER_PASS = 1``). Every other word of a body beat, on every stream,
-is 0. ``resK_last`` is high on the final body beat of each accumulator.
+At ``TABLES_PER_PASS = 2`` a body beat carries b' of the pass's tables on
+stream 0, b'_(2p) in word 0 and b'_(2p+1) in word 2. Every other word of a
+body beat, on every stream, is 0. ``resK_last`` is high on the final beat of
+each accumulator: the beat of pass 3 at offset 255 at ``TABLES_PER_PASS =
+1``, the body beat of pass 1 at ``TABLES_PER_PASS = 2``.
 
 Latency
 -------
@@ -253,7 +258,7 @@ Credits
 -------
 
 A stream sends a beat only with a credit. The sequencer issues a slot (one
-offset of one pass, or a body beat) only when every stream has a credit, and
+offset of one pass, or a body beat at ``TABLES_PER_PASS = 2``) only when every stream has a credit, and
 each slot takes one credit from every stream. The credit counters hold up to
 63 credits each. A receiver gives at most 63 credits in all to one stream.
 
@@ -276,11 +281,12 @@ Throughput
 ----------
 
 With ``in_valid`` always high and every credit returned in the cycle of its
-beat, an accumulator is taken and its results sent every 514 cycles at
-``TABLES_PER_PASS = 2`` and every 1,028 cycles at ``TABLES_PER_PASS = 1``.
-Segment SRAMs are ping-pong banks: one is loaded while the other is read.
-Three sets of body taps are kept, so that an accumulator's body beats can be
-taken while two earlier accumulators still await their last body beat.
+beat, an accumulator's results are sent every 1,024 cycles at
+``TABLES_PER_PASS = 1``, set by compute, and every 514 cycles at
+``TABLES_PER_PASS = 2``, set by ingress. Segment SRAMs are ping-pong banks:
+one is loaded while the other is read. The body taps are held apart from the banks, in two sets, so the next
+accumulator's body beats are taken while the previous one still waits for
+its start, and ingress then waits at beat 2 for the bank.
 
 Register map
 ------------

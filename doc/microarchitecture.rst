@@ -32,8 +32,8 @@ edge I for one slot.
      - read data register, ``rd_data`` to the hub
    * - I+4 (E2)
      - hub
-     - gather register: read data of the eight segments, or the body taps
-       in a body slot; drives ``bc_*``
+     - gather register: read data of the eight segments; drives
+       ``lane_bc_*``
    * - I+5 (E3)
      - lane
      - broadcast register
@@ -60,16 +60,23 @@ macros, and the SRAM writes at A+2.
 Slots
 -----
 
-With TPP = 2 an accumulator is 514 slots: pass 0 reads offsets 0 to 255
-(slots 0 to 255), slot 256 is pass 0's body slot, pass 1 reads offsets 0 to
-255 (slots 257 to 512) and slot 513 is pass 1's body slot and the final
-slot. With TPP = 1 there are four passes of 257 slots. A body slot reads no
-SRAM: the hub's gather register takes the accumulator's eight body taps
-(B[0], B[256], ..., B[1792] as words 0 to 7), and lane 0's tree for segment
-0 then gives b' for the pass's tables.
+With TPP = 1 an accumulator is 1,024 slots, four passes of 256 read slots
+(offsets 0 to 255), one pass a table. With TPP = 2 it is 514 slots: pass 0
+reads offsets 0 to 255 (slots 0 to 255), slot 256 is pass 0's body slot,
+pass 1 reads offsets 0 to 255 (slots 257 to 512) and slot 513 is pass 1's
+body slot. A body slot reads no SRAM, and the hub replaces the lanes' values
+in its beat. ``slot_body`` marks the slot whose beat carries the body terms:
+the body slot at TPP = 2, the read slot at offset 255 at TPP = 1.
+``slot_last`` marks the final slot of the accumulator.
 
-The sequencer releases a bank with its last read slot. The hub frees a tap
-set when the final body slot is captured in the gather register.
+The hub computes the body terms itself. When an accumulator starts, the hub
+takes its factors from ``fac_*`` (the same command that the lanes load) and
+forms b'_t for the four tables from the accumulator's tap set, one weight
+bit a step, in at most 160 cycles, into a register for the accumulator's bank. The
+tap set is then freed. There are two sets (``mvpbs_pkg::TAP_SETS``). b'_t = w_t0 B[0] - sum over j = 1 to 7 of
+w_tj B[256 (8 - j)], where tap word x of the set is B[256 x].
+
+The sequencer releases a bank with its last read slot.
 
 Lane (mvpbs_lane)
 -----------------
@@ -145,17 +152,26 @@ Hub (mvpbs_hub)
    * - ``lane_rd_data[511:0]``
      - in
      - bits ``128k+127:128k`` from lane k (segments 2k and 2k+1)
-   * - ``bc_data[511:0]``, ``bc_valid``, ``bc_bank``, ``bc_pass[1:0]``
+   * - ``lane_bc_data[2047:0]``, ``lane_bc_valid[3:0]``, ``lane_bc_bank[3:0]``,
+       ``lane_bc_pass[7:0]``
      - out
-     - gather register to all lanes
+     - gather register to lane k on bits ``512k+511:512k``, ``k``,
+       ``k`` and ``2k+1:2k``; the four pin groups carry the same values,
+       so that the broadcast runs along the hub to a group under each lane
+       and only part of it uses the channel above
    * - ``lane_res_data[4*RES_W-1:0]``
      - in
      - bits ``RES_W*k+RES_W-1:RES_W*k`` from lane k
    * - ``slot_valid``, ``slot_body``, ``slot_pass[1:0]``, ``slot_bank``,
        ``slot_zero``, ``slot_last``
      - in
-     - slot issued at edge I: a body slot, the pass, the bank, offset 0 of a
-       read slot, the final slot of an accumulator
+     - slot issued at edge I: the slot's beat carries the body terms, the
+       pass, the bank, offset 0 of a read slot, the final slot of an
+       accumulator
+   * - ``fac_en``, ``fac_bank``, ``fac_data[127:0]``
+     - in
+     - the factors of the accumulator that is starting on ``fac_bank``, as
+       sent to the lanes; starts the body computation
    * - ``acc_begin``, ``acc_begin_bank``
      - out
      - one-cycle pulse when beat 0 is taken, and the bank it will use

@@ -28,7 +28,7 @@ Partitions
        ``fakeram7_128x64``, reset registers
    * - ``mvpbs_hub``
      - ``u_hub``
-     - ingress with three body-tap sets, gather and broadcast register,
+     - ingress with its body-tap store, body terms, gather and broadcast register,
        extraction negation, four result streams with their credit registers
    * - ``mvpbs_lane``
      - ``u_lane0`` to ``u_lane3``
@@ -49,28 +49,33 @@ Circuit Architectures of the Hash Function Whirlpool", section 4.3.
 Sizing parameter
 ----------------
 
-``mvpbs_pkg::TABLES_PER_PASS`` is 1 or 2. It is set after the first synthesis
-to the value that brings the placed total nearest 122,000 cells.
+``mvpbs_pkg::TABLES_PER_PASS`` is 1 or 2. It was set after the first synthesis
+to the value that brings the total nearest 122,000 cells, which is 1 (the
+counts are recorded in runs/, Sizing by the first synthesis).
 
 .. list-table::
    :header-rows: 1
 
    * -
+     - TABLES_PER_PASS = 1 (built)
      - TABLES_PER_PASS = 2
-     - TABLES_PER_PASS = 1
    * - Product trees in a lane
-     - 4
      - 2
+     - 4
    * - Passes per accumulator
-     - 2
-     - 4
+     - 4 x 256 slots
+     - 2 x 257 slots
    * - Sustained cycles per accumulator
+     - 1,024, set by compute
      - 514, set by ingress
-     - 1,028, set by compute
+   * - Body-tap sets
+     - 2
+     - 2
 
-A pass is 256 read slots and one body slot in both configurations. At 1 the
-body keeps its own slot instead of sharing the last mask beat, so an
-accumulator takes 4 x 257 cycles, not 4 x 256.
+The hub computes the body terms from the tap set and the factors while the
+first pass runs. At 1 each table's b' rides in the unused half of its pass's
+last beat, so no slot is spent on it. At 2 the beats are full, and each pass
+ends with a body slot that reads nothing.
 
 Pipeline and throughput
 -----------------------
@@ -274,7 +279,7 @@ the top has only M7, which is vertical, so every horizontal top-level route
 runs in a channel.
 
 Every lane needs every segment, so each of the 516 broadcast nets
-(``bc_*``) crosses every vertical cut between lanes. With the write command,
+(``lane_bc_*``) crosses every vertical cut between lanes. With the write command,
 the body-tap bus and control, a cut along the hub carries about 640 nets. They
 run horizontally on M4 and M6 in the hub and in the channel above it.
 
@@ -451,14 +456,17 @@ parentheses.
      - reset register at the top, ``lane_id`` static
    * - ``mvpbs_hub``
      - ``lane_rd_data``, ``lane_res_data``
-     - 600 (50) ps
+     - 400 (50) ps
      -
-     - the lane's 300 ps and the wire
+     - the lane's 300 ps and about 100 ps of wire from the lane above,
+       leaving 600 ps for the run along the hub to the gather register or
+       the negation
    * - ``mvpbs_hub``
-     - ``lane_wr_*``, ``bc_*``
+     - ``lane_wr_*``, ``lane_bc_*``
      -
-     - 650 (0) ps
-     - the wire and the lane's 350 ps
+     - 450 (0) ps
+     - about 100 ps of wire to the lane above and the lane's 350 ps, leaving
+       550 ps for the run along the hub to the pin group under each lane
    * - ``mvpbs_hub``
      - ``slot_*``, ``bank_release*``, ``credit_live``, ``enable``,
        ``rst_n``
@@ -554,9 +562,9 @@ value but a'[0], which it rounds half up. The change is a 16-bit increment, a
 under 300 a lane. It uses the slack reserved in the stage into E6.
 
 a'[0] is lane 0's segment-0 value at offset 0 in every table. No lane port
-marks offset 0 or a body slot, so the lane carries both from its own read
-request register to E6: a read at offset 0 marks a'[0], and a slot with no
-read is a body slot.
+marks offset 0, so the lane carries it from its own read request register to
+E6: a read at offset 0 marks a'[0]. At TABLES_PER_PASS = 1 the body terms
+are formed in the hub and never pass the lane's rounding.
 
 Overrun flag
 ~~~~~~~~~~~~

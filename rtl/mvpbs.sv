@@ -70,10 +70,10 @@ module mvpbs
   logic [7:0]         lane_wr_addr;
   logic [255:0]       lane_wr_data;
   logic [511:0]       lane_rd_data;
-  logic [511:0]       bc_data;
-  logic               bc_valid;
-  logic               bc_bank;
-  logic [1:0]         bc_pass;
+  logic [2047:0]      lane_bc_data;
+  logic [3:0]         lane_bc_valid;
+  logic [3:0]         lane_bc_bank;
+  logic [7:0]         lane_bc_pass;
   logic [4*RES_W-1:0] lane_res_data;
 
   logic               rd_en;
@@ -177,10 +177,10 @@ module mvpbs
     .lane_wr_addr      (lane_wr_addr),
     .lane_wr_data      (lane_wr_data),
     .lane_rd_data      (lane_rd_data),
-    .bc_data           (bc_data),
-    .bc_valid          (bc_valid),
-    .bc_bank           (bc_bank),
-    .bc_pass           (bc_pass),
+    .lane_bc_data      (lane_bc_data),
+    .lane_bc_valid     (lane_bc_valid),
+    .lane_bc_bank      (lane_bc_bank),
+    .lane_bc_pass      (lane_bc_pass),
     .lane_res_data     (lane_res_data),
     .slot_valid        (slot_valid),
     .slot_body         (slot_body),
@@ -188,6 +188,9 @@ module mvpbs
     .slot_bank         (slot_bank),
     .slot_zero         (slot_zero),
     .slot_last         (slot_last),
+    .fac_en            (fac_en),
+    .fac_bank          (fac_bank),
+    .fac_data          (fac_data),
     .acc_begin         (acc_begin),
     .acc_begin_bank    (acc_begin_bank),
     .acc_ready         (acc_ready),
@@ -221,10 +224,10 @@ module mvpbs
     .fac_en    (fac_en),
     .fac_bank  (fac_bank),
     .fac_data  (fac_data),
-    .bc_data   (bc_data),
-    .bc_valid  (bc_valid),
-    .bc_bank   (bc_bank),
-    .bc_pass   (bc_pass),
+    .bc_data   (lane_bc_data[512*0 +: 512]),
+    .bc_valid  (lane_bc_valid[0]),
+    .bc_bank   (lane_bc_bank[0]),
+    .bc_pass   (lane_bc_pass[2*0 +: 2]),
     .res_data  (lane_res_data[RES_W*0 +: RES_W]),
     .scan_in   (scan_in[1:0]),
     .scan_out  (scan_out[1:0]),
@@ -248,10 +251,10 @@ module mvpbs
     .fac_en    (fac_en),
     .fac_bank  (fac_bank),
     .fac_data  (fac_data),
-    .bc_data   (bc_data),
-    .bc_valid  (bc_valid),
-    .bc_bank   (bc_bank),
-    .bc_pass   (bc_pass),
+    .bc_data   (lane_bc_data[512*1 +: 512]),
+    .bc_valid  (lane_bc_valid[1]),
+    .bc_bank   (lane_bc_bank[1]),
+    .bc_pass   (lane_bc_pass[2*1 +: 2]),
     .res_data  (lane_res_data[RES_W*1 +: RES_W]),
     .scan_in   (scan_in[3:2]),
     .scan_out  (scan_out[3:2]),
@@ -275,10 +278,10 @@ module mvpbs
     .fac_en    (fac_en),
     .fac_bank  (fac_bank),
     .fac_data  (fac_data),
-    .bc_data   (bc_data),
-    .bc_valid  (bc_valid),
-    .bc_bank   (bc_bank),
-    .bc_pass   (bc_pass),
+    .bc_data   (lane_bc_data[512*2 +: 512]),
+    .bc_valid  (lane_bc_valid[2]),
+    .bc_bank   (lane_bc_bank[2]),
+    .bc_pass   (lane_bc_pass[2*2 +: 2]),
     .res_data  (lane_res_data[RES_W*2 +: RES_W]),
     .scan_in   (scan_in[5:4]),
     .scan_out  (scan_out[5:4]),
@@ -302,10 +305,10 @@ module mvpbs
     .fac_en    (fac_en),
     .fac_bank  (fac_bank),
     .fac_data  (fac_data),
-    .bc_data   (bc_data),
-    .bc_valid  (bc_valid),
-    .bc_bank   (bc_bank),
-    .bc_pass   (bc_pass),
+    .bc_data   (lane_bc_data[512*3 +: 512]),
+    .bc_valid  (lane_bc_valid[3]),
+    .bc_bank   (lane_bc_bank[3]),
+    .bc_pass   (lane_bc_pass[2*3 +: 2]),
     .res_data  (lane_res_data[RES_W*3 +: RES_W]),
     .scan_in   (scan_in[7:6]),
     .scan_out  (scan_out[7:6]),

@@ -7,9 +7,9 @@ module mvpbs_adder (
 
   localparam int LEVELS = 6;
 
-  logic [63:0]             half_sum;
-  logic [LEVELS:0][63:0]   g;
-  logic [LEVELS-1:0][63:0] p;
+  logic [63:0] half_sum;
+  logic [63:0] g [LEVELS+1];
+  logic [63:0] p [LEVELS];
 
   // bit generate and propagate, carry in folded into bit 0
   assign half_sum = a ^ b;
@@ -21,22 +21,15 @@ module mvpbs_adder (
   for (genvar level = 1; level <= LEVELS; level++) begin : g_level
     localparam int SPAN = 1 << (level - 1);
 
-    for (genvar bit_index = 0; bit_index < 64; bit_index++) begin : g_bit
-      localparam int SOURCE = ((bit_index >> level) << level) + SPAN - 1;
+    for (genvar low = 0; low < 64; low += 2 * SPAN) begin : g_block
+      localparam int HIGH = low + SPAN;
 
-      if ((bit_index & SPAN) != 0) begin : g_merge
-        assign g[level][bit_index] = g[level-1][bit_index] | (p[level-1][bit_index] & g[level-1][SOURCE]);
-      end else begin : g_pass
-        assign g[level][bit_index] = g[level-1][bit_index];
-      end
+      assign g[level][low +: SPAN] = g[level-1][low +: SPAN];
+      assign g[level][HIGH +: SPAN] = g[level-1][HIGH +: SPAN] | (p[level-1][HIGH +: SPAN] & {SPAN{g[level-1][HIGH-1]}});
 
-      // the last level needs no group propagate
       if (level < LEVELS) begin : g_propagate
-        if ((bit_index & SPAN) != 0) begin : g_merge
-          assign p[level][bit_index] = p[level-1][bit_index] & p[level-1][SOURCE];
-        end else begin : g_pass
-          assign p[level][bit_index] = p[level-1][bit_index];
-        end
+        assign p[level][low +: SPAN] = p[level-1][low +: SPAN];
+        assign p[level][HIGH +: SPAN] = p[level-1][HIGH +: SPAN] & {SPAN{p[level-1][HIGH-1]}};
       end
     end
   end

@@ -9,39 +9,32 @@ module mvpbs_body_taps (
   input  logic         frame_done,
   input  logic         set_release,
 
-  output logic [511:0] body_data,
-  output logic         full,
+  input  logic [2:0]   read_word,
+  output logic [63:0]  read_data,
   output logic         full_next,
   output logic         full_after_done
 );
 
-  localparam int SETS = 3;
+  localparam int SETS = mvpbs_pkg::TAP_SETS;
+  localparam int COUNT_W = $clog2(SETS + 1);
 
-  logic [SETS-1:0] write_set;
-  logic [SETS-1:0] read_set;
-  logic [1:0]      pending;
+  // sets holding a complete accumulator whose body terms are not yet formed
+  logic [COUNT_W-1:0] pending;
 
-  // set pointers and count
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      write_set <= SETS'(1);
-      read_set <= SETS'(1);
-      pending <= 2'd0;
-    end else begin
-      if (frame_done)
-        write_set <= {write_set[SETS-2:0], write_set[SETS-1]};
-      if (set_release)
-        read_set <= {read_set[SETS-2:0], read_set[SETS-1]};
-      pending <= pending + 2'(frame_done) - 2'(set_release);
-    end
+    if (!rst_n)
+      pending <= '0;
+    else
+      pending <= pending + COUNT_W'(frame_done) - COUNT_W'(set_release);
   end
 
-  assign full = pending == 2'd3;
-  assign full_next = full & !set_release;
-  assign full_after_done = pending == 2'd2 & !set_release;
+  assign full_next = pending == COUNT_W'(SETS) & !set_release;
+  assign full_after_done = pending == COUNT_W'(SETS - 1) & !set_release;
 
   // tap sets, beat 0 in words 0 to 3 and beat 1 in words 4 to 7
-  logic [SETS-1:0][511:0] taps;
+  logic [SETS-1:0]            write_select;
+  logic [SETS-1:0][7:0][63:0] taps;
+  logic [7:0][63:0]           read_taps;
 
   for (genvar s = 0; s < SETS; s++) begin : g_set
     logic         low_clk;
@@ -51,14 +44,14 @@ module mvpbs_body_taps (
 
     mvpbs_clock_gate u_low_gate (
       .clk       (clk),
-      .enable    (write_low & write_set[s]),
+      .enable    (write_low & write_select[s]),
       .test_mode (test_mode),
       .gated_clk (low_clk)
     );
 
     mvpbs_clock_gate u_high_gate (
       .clk       (clk),
-      .enable    (write_high & write_set[s]),
+      .enable    (write_high & write_select[s]),
       .test_mode (test_mode),
       .gated_clk (high_clk)
     );
@@ -74,11 +67,23 @@ module mvpbs_body_taps (
     assign taps[s] = {high_taps, low_taps};
   end
 
-  // oldest pending set
-  always_comb begin
-    body_data = '0;
-    for (int s = 0; s < SETS; s++)
-      body_data = body_data | taps[s] & {512{read_set[s]}};
+  // set pointers, written in arrival order and read oldest first
+  logic write_set;
+  logic read_set;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_set <= 1'b0;
+      read_set <= 1'b0;
+    end else begin
+      write_set <= write_set ^ frame_done;
+      read_set <= read_set ^ set_release;
+    end
   end
+
+  assign write_select = {write_set, !write_set};
+  assign read_taps = taps[read_set];
+
+  assign read_data = read_taps[read_word];
 
 endmodule

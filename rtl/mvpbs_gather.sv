@@ -11,8 +11,6 @@ module mvpbs_gather (
   input  logic         slot_last,
 
   input  logic [511:0] lane_rd_data,
-  input  logic [511:0] body_data,
-  output logic         set_release,
 
   output logic [511:0] bc_data,
   output logic         bc_valid,
@@ -22,7 +20,9 @@ module mvpbs_gather (
   output logic         result_valid,
   output logic         result_body,
   output logic         result_zero,
-  output logic         result_last
+  output logic         result_last,
+  output logic         result_bank,
+  output logic [1:0]   result_pass
 );
 
   // stage i is loaded at edge I + i + 1, so GATHER is E2 and RESULT is E6
@@ -33,8 +33,8 @@ module mvpbs_gather (
   logic [RESULT:0]       body_stage;
   logic [RESULT:0]       zero_stage;
   logic [RESULT:0]       last_stage;
-  logic [GATHER:0]       bank_stage;
-  logic [GATHER:0][1:0]  pass_stage;
+  logic [RESULT:0]       bank_stage;
+  logic [RESULT:0][1:0]  pass_stage;
 
   // slot descriptor
   always_ff @(posedge clk) begin
@@ -50,8 +50,8 @@ module mvpbs_gather (
       body_stage <= {body_stage[RESULT-1:0], slot_body};
       zero_stage <= {zero_stage[RESULT-1:0], slot_zero};
       last_stage <= {last_stage[RESULT-1:0], slot_last};
-      bank_stage <= {bank_stage[GATHER-1:0], slot_bank};
-      pass_stage <= {pass_stage[GATHER-1:0], slot_pass};
+      bank_stage <= {bank_stage[RESULT-1:0], slot_bank};
+      pass_stage <= {pass_stage[RESULT-1:0], slot_pass};
     end
   end
 
@@ -63,11 +63,10 @@ module mvpbs_gather (
   assign result_body = body_stage[RESULT];
   assign result_zero = zero_stage[RESULT];
   assign result_last = last_stage[RESULT];
+  assign result_bank = bank_stage[RESULT];
+  assign result_pass = pass_stage[RESULT];
 
-  // the final body slot frees its tap set as it is gathered
-  assign set_release = valid_stage[GATHER-1] & last_stage[GATHER-1];
-
-  // gather register
+  // gather register, the beat of a slot that reads nothing is replaced at extraction
   logic gather_clk;
 
   mvpbs_clock_gate u_gather_gate (
@@ -78,7 +77,7 @@ module mvpbs_gather (
   );
 
   always_ff @(posedge gather_clk) begin
-    bc_data <= body_stage[GATHER-1] ? body_data : lane_rd_data;
+    bc_data <= lane_rd_data;
   end
 
 endmodule

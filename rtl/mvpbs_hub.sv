@@ -35,10 +35,10 @@ module mvpbs_hub (
   output logic [7:0]                    lane_wr_addr,
   output logic [255:0]                  lane_wr_data,
   input  logic [511:0]                  lane_rd_data,
-  output logic [511:0]                  bc_data,
-  output logic                          bc_valid,
-  output logic                          bc_bank,
-  output logic [1:0]                    bc_pass,
+  output logic [2047:0]                 lane_bc_data,
+  output logic [3:0]                    lane_bc_valid,
+  output logic [3:0]                    lane_bc_bank,
+  output logic [7:0]                    lane_bc_pass,
   input  logic [4*mvpbs_pkg::RES_W-1:0] lane_res_data,
 
   input  logic                          slot_valid,
@@ -47,6 +47,9 @@ module mvpbs_hub (
   input  logic                          slot_bank,
   input  logic                          slot_zero,
   input  logic                          slot_last,
+  input  logic                          fac_en,
+  input  logic                          fac_bank,
+  input  logic [127:0]                  fac_data,
   output logic                          acc_begin,
   output logic                          acc_begin_bank,
   output logic                          acc_ready,
@@ -67,6 +70,7 @@ module mvpbs_hub (
   input  logic                          test_mode
 );
 
+  localparam int TPP = mvpbs_pkg::TABLES_PER_PASS;
   localparam int RES_W = mvpbs_pkg::RES_W;
 
   assign scan_out = '0;
@@ -81,11 +85,11 @@ module mvpbs_hub (
   logic         frame_done;
   logic         tap_write_low;
   logic         tap_write_high;
-  logic         taps_full;
   logic         taps_full_next;
   logic         taps_full_after_done;
   logic         set_release;
-  logic [511:0] body_data;
+  logic [2:0]   tap_word;
+  logic [63:0]  tap_data;
 
   mvpbs_ingress u_ingress (
     .clk                  (clk),
@@ -113,7 +117,6 @@ module mvpbs_hub (
     .frame_done           (frame_done),
     .tap_write_low        (tap_write_low),
     .tap_write_high       (tap_write_high),
-    .taps_full            (taps_full),
     .taps_full_next       (taps_full_next),
     .taps_full_after_done (taps_full_after_done)
   );
@@ -129,17 +132,48 @@ module mvpbs_hub (
     .write_data      (lane_wr_data),
     .frame_done      (frame_done),
     .set_release     (set_release),
-    .body_data       (body_data),
-    .full            (taps_full),
+    .read_word       (tap_word),
+    .read_data       (tap_data),
     .full_next       (taps_full_next),
     .full_after_done (taps_full_after_done)
   );
 
+  // body terms, computed from the oldest pending tap set as its accumulator starts
+  logic [1:0][3:0][63:0] body_terms;
+
+  mvpbs_body_terms u_body_terms (
+    .clk         (clk),
+    .rst_n       (hub_rst_n),
+    .test_mode   (test_mode),
+    .fac_en      (fac_en),
+    .fac_bank    (fac_bank),
+    .fac_data    (fac_data),
+    .tap_word    (tap_word),
+    .tap_data    (tap_data),
+    .set_release (set_release),
+    .body_terms  (body_terms)
+  );
+
   // slot pipeline and broadcast
-  logic result_valid;
-  logic result_body;
-  logic result_zero;
-  logic result_last;
+  logic       result_valid;
+  logic       result_body;
+  logic       result_zero;
+  logic       result_last;
+  logic       result_bank;
+  logic [1:0] result_pass;
+
+  // broadcast, one pin group under each lane so that the hub carries it along the strip
+  logic [511:0] bc_data;
+  logic         bc_valid;
+  logic         bc_bank;
+  logic [1:0]   bc_pass;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_broadcast
+    assign lane_bc_data[512*lane +: 512] = bc_data;
+    assign lane_bc_valid[lane] = bc_valid;
+    assign lane_bc_bank[lane] = bc_bank;
+    assign lane_bc_pass[2*lane +: 2] = bc_pass;
+  end
 
   mvpbs_gather u_gather (
     .clk          (clk),
@@ -152,8 +186,6 @@ module mvpbs_hub (
     .slot_zero    (slot_zero),
     .slot_last    (slot_last),
     .lane_rd_data (lane_rd_data),
-    .body_data    (body_data),
-    .set_release  (set_release),
     .bc_data      (bc_data),
     .bc_valid     (bc_valid),
     .bc_bank      (bc_bank),
@@ -161,13 +193,20 @@ module mvpbs_hub (
     .result_valid (result_valid),
     .result_body  (result_body),
     .result_zero  (result_zero),
-    .result_last  (result_last)
+    .result_last  (result_last),
+    .result_bank  (result_bank),
+    .result_pass  (result_pass)
   );
 
   // extraction and result streams
   logic [4*RES_W-1:0] stream_data;
   logic               stream_valid;
   logic               stream_last;
+
+  // word 2 of stream 0, left unused at two tables a pass
+  // verilator lint_off UNUSEDSIGNAL
+  logic [63:0]        stream_body;
+  // verilator lint_on UNUSEDSIGNAL
 
   mvpbs_extract u_extract (
     .clk           (clk),
@@ -178,7 +217,11 @@ module mvpbs_hub (
     .result_body   (result_body),
     .result_zero   (result_zero),
     .result_last   (result_last),
+    .result_bank   (result_bank),
+    .result_pass   (result_pass),
+    .body_terms    (body_terms),
     .stream_data   (stream_data),
+    .stream_body   (stream_body),
     .stream_valid  (stream_valid),
     .stream_last   (stream_last)
   );
@@ -209,7 +252,27 @@ module mvpbs_hub (
     );
   end
 
-  assign res0_data = res_data[0];
+  // at one table a pass b' goes out in word 2 of stream 0, which the stream's own register lacks
+  if (TPP == 1) begin : g_body_word
+    logic        body_clk;
+    logic [63:0] body_word;
+
+    mvpbs_clock_gate u_body_gate (
+      .clk       (clk),
+      .enable    (stream_valid),
+      .test_mode (test_mode),
+      .gated_clk (body_clk)
+    );
+
+    always_ff @(posedge body_clk) begin
+      body_word <= stream_body;
+    end
+
+    assign res0_data = {res_data[0][255:192], body_word, res_data[0][127:0]};
+  end else begin : g_stream_words
+    assign res0_data = res_data[0];
+  end
+
   assign res0_valid = res_valid[0];
   assign res0_last = res_last[0];
   assign res0_up = res_up[0];

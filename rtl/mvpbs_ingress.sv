@@ -29,7 +29,6 @@ module mvpbs_ingress (
   output logic         frame_done,
   output logic         tap_write_low,
   output logic         tap_write_high,
-  input  logic         taps_full,
   input  logic         taps_full_next,
   input  logic         taps_full_after_done
 );
@@ -140,11 +139,11 @@ module mvpbs_ingress (
       frame_error <= taken & error;
       tap_write_low <= taken & in_first;
       tap_write_high <= taken & at_second;
-      ingress_waiting <= in_valid & (at_first & enable & taps_full | at_mask_start & !bank_free[bank]);
+      ingress_waiting <= in_valid & at_mask_start & !bank_free[bank];
     end
   end
 
-  // write command
+  // write command, mask beat m + 2 to offset m / 2 of local segment m mod 2
   always_ff @(posedge clk) begin
     beat_bank <= bank;
     {lane_wr_addr, lane_wr_seg} <= beat[8:0] - 9'd2;

@@ -29,13 +29,16 @@ module mvpbs_lane
 
   localparam int TREES = 2 * TABLES_PER_PASS;
 
-  logic local_rst_n;
-  logic valid_e3;
-  logic valid_e4;
-  logic valid_e5;
+  logic       local_rst_n;
+  logic [1:0] lane_number;
+  logic       valid_e3;
+  logic       valid_e4;
+  logic       valid_e5;
 
+  // lane_id is static. it is registered to keep its port budget off the weight map path
   always_ff @(posedge clk) begin
     local_rst_n <= rst_n;
+    lane_number <= lane_id;
   end
 
   always_ff @(posedge clk) begin
@@ -137,7 +140,7 @@ module mvpbs_lane
     .factors        (factors),
     .bank           (bank_e3),
     .pass           (pass_e3),
-    .lane_id        (lane_id),
+    .lane_id        (lane_number),
     .tap_select     (tap_select),
     .tap_negate     (tap_negate),
     .negative_count (negative_count)

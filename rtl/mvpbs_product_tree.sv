@@ -33,7 +33,7 @@ module mvpbs_product_tree (
       end
     end
 
-    // one's complement here, the +1 of every negative term comes in on the count row
+    // a negative term is the one's complement, its +1 comes in on the count row
     assign rows[source] = magnitude ^ {64{tap_negate[source]}};
   end
 

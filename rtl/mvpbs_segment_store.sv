@@ -47,7 +47,7 @@ module mvpbs_segment_store (
     read_bank_e0 <= read_bank;
   end
 
-  // macros: local segment by bank, write before read
+  // macros by local segment and bank
   logic [1:0][1:0][63:0] macro_data;
 
   for (genvar segment = 0; segment < 2; segment++) begin : g_segment
@@ -58,6 +58,7 @@ module mvpbs_segment_store (
       assign write_hit = write_valid & (write_segment == 1'(segment)) & (write_bank == 1'(bank));
       assign read_hit = read_valid & (read_bank == 1'(bank));
 
+      // a write takes priority, although the ping-pong banks never let it meet a read
       mvpbs_sram_256x64 u_sram (
         .clk          (clk),
         .chip_enable  (write_hit | read_hit),

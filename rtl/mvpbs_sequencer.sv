@@ -28,6 +28,9 @@ module mvpbs_sequencer
   output logic         active
 );
 
+  // at two tables a pass, a body slot that reads nothing closes each pass
+  localparam bit BODY_SLOT = TABLES_PER_PASS == 2;
+
   logic [1:0]          full;
   logic                read_bank;
   logic                bank;
@@ -39,6 +42,7 @@ module mvpbs_sequencer
   logic                credit_ok;
   logic                holding;
   logic                slot_bank_next;
+  logic                pass_end;
   logic                final_slot;
   logic                last_read;
   logic                issue;
@@ -48,7 +52,8 @@ module mvpbs_sequencer
   assign credit_ok = credit[0] != '0 && credit[1] != '0 && credit[2] != '0 && credit[3] != '0;
   assign holding = active || full[read_bank];
   assign slot_bank_next = active ? bank : read_bank;
-  assign final_slot = body && pass == 2'(PASSES - 1);
+  assign pass_end = BODY_SLOT ? body : offset == 8'(OFFSETS - 1);
+  assign final_slot = pass_end && pass == 2'(PASSES - 1);
   assign last_read = !body && offset == 8'(OFFSETS - 1) && pass == 2'(PASSES - 1);
   assign issue = holding && credit_ok;
   assign take = full[read_bank] && (!active || (issue && final_slot));
@@ -83,20 +88,20 @@ module mvpbs_sequencer
     end
   end
 
-  // slot position, offsets 0 to 255 then the body slot in each pass
+  // slot position, offsets 0 to 255 of each pass
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pass <= 2'd0;
       offset <= 8'd0;
       body <= 1'b0;
     end else if (issue) begin
-      if (body) begin
-        body <= 1'b0;
-        pass <= final_slot ? 2'd0 : pass + 2'd1;
-      end else begin
+      if (!body) begin
         offset <= offset + 8'd1;
-        body <= offset == 8'(OFFSETS - 1);
       end
+      if (pass_end) begin
+        pass <= final_slot ? 2'd0 : pass + 2'd1;
+      end
+      body <= BODY_SLOT && !body && offset == 8'(OFFSETS - 1);
     end
   end
 
@@ -132,7 +137,7 @@ module mvpbs_sequencer
     end else begin
       rd_en <= issue && !body;
       slot_valid <= issue;
-      slot_body <= issue && body;
+      slot_body <= issue && pass_end;
       slot_zero <= issue && !body && offset == 8'd0;
       slot_last <= issue && final_slot;
       bank_release <= issue && last_read;

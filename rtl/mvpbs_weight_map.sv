@@ -43,7 +43,7 @@ module mvpbs_weight_map
     logic [2:0]  segment;
     logic [31:0] weights;
 
-    // tree 2u+v: table TPP*pass+u, local segment v
+    // tree 2u+v takes table TPP*pass+u for local segment v
     assign table_index = 2'(TABLES_PER_PASS * pass + tree / 2);
     assign segment = {lane_id, 1'(tree % 2)};
     assign weights = bank_factors[32*table_index +: 32];

@@ -25,17 +25,17 @@ reason = "scan flip-flops are swapped in and chained by location after synthesis
 [[timing.port]]
 name = "lane_rd_data*"
 modes = ["func"]
-input_ns = [0.05, 0.6]
+input_ns = [0.05, 0.4]
 
 [[timing.port]]
 name = "lane_res_data*"
 modes = ["func"]
-input_ns = [0.05, 0.6]
+input_ns = [0.05, 0.4]
 
 [[timing.port]]
 name = "lane_*"
 modes = ["func"]
-output_ns = [0.0, 0.65]
+output_ns = [0.0, 0.45]
 
 [[timing.port]]
 name = "in_*"

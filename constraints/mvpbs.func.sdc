@@ -1,0 +1,48 @@
+# clocks
+create_clock -name clk -period 1000 [get_ports clk]
+create_generated_clock -name axi_clk -divide_by 2 -source [get_ports clk] [get_ports axi_clk]
+
+source constraints/common.sdc
+
+# the factor macro has a typical view only
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_128x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_128x64]
+
+# functional mode: test_mode low lets every clock gate follow its enable
+set_case_analysis 0 [get_ports test_mode]
+# and scan_en low has every scan flip-flop take its D input
+set_case_analysis 0 [get_ports scan_en]
+
+set outside [at_mean_arrival clk]
+set axi_outside [at_mean_arrival axi_clk]
+
+# ingress
+set_input_delay {*}$outside -max 400 [get_ports {in_data* in_valid in_first in_last}]
+set_input_delay {*}$outside -min 0 [get_ports {in_data* in_valid in_first in_last}]
+set_output_delay {*}$outside -max 400 [get_ports in_ready]
+set_output_delay {*}$outside -min 0 [get_ports in_ready]
+
+# result streams and credits
+set streams [get_ports -filter "direction == output" res*]
+set_output_delay {*}$outside -max 450 $streams
+set_output_delay {*}$outside -min 0 $streams
+set_input_delay {*}$outside -max 450 [get_ports res*_credit]
+set_input_delay {*}$outside -min 0 [get_ports res*_credit]
+
+# register port
+set_input_delay {*}$axi_outside -max 1000 [get_ports -filter "direction == input" s_axi_*]
+set_input_delay {*}$axi_outside -min 0 [get_ports -filter "direction == input" s_axi_*]
+set_output_delay {*}$axi_outside -max 1000 [get_ports -filter "direction == output" s_axi_*]
+set_output_delay {*}$axi_outside -min 0 [get_ports -filter "direction == output" s_axi_*]
+
+# resets
+set_input_delay {*}$outside -max 500 [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
+set_input_delay {*}$axi_outside -max 500 [get_ports axi_rst_n]
+set_input_delay {*}$axi_outside -min 0 [get_ports axi_rst_n]
+
+# scan
+set_input_delay {*}$outside -max 500 [get_ports {scan_in* scan_en test_mode}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in* scan_en test_mode}]
+set_output_delay {*}$outside -max 500 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -1,0 +1,33 @@
+# clocks, in phase
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name axi_clk -period 10000 [get_ports axi_clk]
+
+source constraints/common.sdc
+
+# the factor macro has a typical view only
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_128x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_128x64]
+
+# shift mode: test_mode high holds every clock gate open
+set_case_analysis 1 [get_ports test_mode]
+# and scan_en high has every scan flip-flop take its SI input
+set_case_analysis 1 [get_ports scan_en]
+
+set outside [at_mean_arrival clk]
+set axi_outside [at_mean_arrival axi_clk]
+
+# register port and its reset
+set axi_inputs [get_ports -filter "direction == input" {s_axi_* axi_rst_n}]
+set axi_outputs [get_ports -filter "direction == output" s_axi_*]
+set_input_delay {*}$axi_outside -max 3000 $axi_inputs
+set_input_delay {*}$axi_outside -min 0 $axi_inputs
+set_output_delay {*}$axi_outside -max 3000 $axi_outputs
+set_output_delay {*}$axi_outside -min 0 $axi_outputs
+
+# every other port
+set inputs [get_ports -filter "direction == input" {in_* res* rst_n scan_* test_mode}]
+set outputs [get_ports -filter "direction == output" {in_* res* scan_*}]
+set_input_delay {*}$outside -max 3000 $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max 3000 $outputs
+set_output_delay {*}$outside -min 0 $outputs

@@ -1,0 +1,19 @@
+source flow/common.tcl
+source flow/pins.tcl
+source flow/report.tcl
+
+load_stage $results/3_1_place_gp.odb
+set_dont_use $place_dont_use
+estimate_parasitics -placement
+
+repair_design -verbose
+global_connect
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+check_supplies 1
+
+write_db $results/3_place.odb
+report_stage $results/3_place

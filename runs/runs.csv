@@ -1,0 +1,16 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
+002,mvpbs_lane,synthesis,,,,,,6266,54485,TABLES_PER_PASS = 2; working tree on 2211a63
+003,mvpbs_lane,placement,-68.7,-852.6,1.8,0.10,,6589,54299,TABLES_PER_PASS = 2 at 125.01 x 141.21 um; 46.8% utilization; see 002-lane-size
+004,mvpbs_lane,synthesis,,,,,,3980,31992,TABLES_PER_PASS = 1; working tree on 5fc5653; outline 125.01 x 108.0 um
+005,mvpbs_lane,placement,-82.9,-606.8,,0.10,,4271,32276,scan_en unbuffered (13.9 ns slew); see 003-scan-enable
+006,mvpbs_hub,placement,-199.8,-30203.1,,0.10,,2892,18876,scan_en unbuffered (94 ns slew)
+007,mvpbs_lane,placement,-97.1,-717.2,,0.10,,4286,32425,scan_en and test_mode free in the flow
+008,mvpbs_hub,placement,-118.8,-31566.3,-4.8,0.10,,2876,18980,scan_en and test_mode free in the flow
+009,mvpbs_hub,placement,-192.8,-103390.5,,0.10,,2884,18936,scan_en tree timed at 1 GHz (-144.7 ps); ten cycles from then on
+010,mvpbs_lane,placement,-79.0,-588.4,,0.10,,4209,31562,lane_id to negative_count_e4; see 004-lane-placement
+011,mvpbs_hub,placement,-123.8,-10856.6,,0.10,,2880,18749,lane_wr_data -98 ps; see 005-hub-placement
+012,mvpbs_hub,placement,-497.7,-30659.0,-5.4,0.10,,2885,18516,lane write pins moved; gather register to four lanes' pins
+013,mvpbs_lane,placement,-86.3,-639.1,0.9,0.10,,4209,31546,lane write pins moved; 42.0% utilization
+014,mvpbs_lane,placement,57.5,0.0,39.9,0.10,,4229,31831,all groups met; 42.2% utilization
+015,mvpbs_hub,placement,-133.5,-18860.3,10.9,0.10,,2349,15949,gather register to four lanes' pins; 39.3% utilization
+016,mvpbs,placement,-12.8,-27.6,13.9,0.10,,609,4320,partitions as views from their placed databases; see 006-top-placement

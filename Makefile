@@ -39,3 +39,14 @@ early-mvpbs: build/mvpbs/1_synth.v
 test: model-test bench
 
 ci: test mutants flowcheck-lane early
+
+# layout picture of the placed top, committed as doc/layout.png
+PICTURE_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef \
+	build/mvpbs_lane/views/mvpbs_lane.lef build/mvpbs_hub/views/mvpbs_hub.lef \
+	$(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*L_1x_220121a.lef)
+
+.PHONY: picture
+picture: build/mvpbs/3_place.odb flow/picture.py flow/write_def.tcl
+	mkdir -p build/picture
+	ODB=$< DEF=build/picture/mvpbs.def openroad -no_init -exit flow/write_def.tcl > build/picture/write_def.log 2>&1
+	klayout -zz -r flow/picture.py -rd def=build/picture/mvpbs.def -rd png=doc/layout.png -rd lefs="$(PICTURE_LEFS)"

@@ -13,6 +13,17 @@ set_case_analysis 0 [get_ports test_mode]
 # and scan_en low has every scan flip-flop take its D input
 set_case_analysis 0 [get_ports scan_en]
 
+# result words tied low in the hub at one table per pass (stream 0 word 3, words 2 and 3 of
+# streams 1 to 3); the hub's timing view has no arc for a tied pin, so the top holds them here
+set tied_words {}
+foreach stream {0 1 2 3} {
+  set first_tied [expr {$stream == 0 ? 192 : 128}]
+  for {set bit $first_tied} {$bit < 256} {incr bit} {
+    lappend tied_words "u_hub/res${stream}_data\[$bit\]"
+  }
+}
+set_case_analysis 0 [get_pins $tied_words]
+
 set outside [at_mean_arrival clk]
 set axi_outside [at_mean_arrival axi_clk]
 

@@ -6,7 +6,8 @@ load_stage $results/3_1_place_gp.odb
 set_dont_use $place_dont_use
 estimate_parasitics -placement
 
-repair_design -verbose
+# long nets, such as chain ends running to the scan pins, are buffered every 150 um
+repair_design -verbose -max_wire_length 150
 global_connect
 
 detailed_placement

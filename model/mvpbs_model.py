@@ -60,7 +60,7 @@ def ingress_beats(a, b):
     return beats
 
 
-def result_beats(a, b, factors, tables_per_pass=2, rounding=False):
+def result_beats(a, b, factors, tables_per_pass=1, rounding=False):
     if tables_per_pass not in (1, 2):
         raise ValueError("tables_per_pass must be 1 or 2")
     taps = [weights(f) for f in factors]
@@ -81,11 +81,14 @@ def result_beats(a, b, factors, tables_per_pass=2, rounding=False):
                 for u, t in enumerate(tables):
                     words[2 * u] = delivered(t, SEGMENT * 2 * k + o)
                     words[2 * u + 1] = delivered(t, SEGMENT * (2 * k + 1) + o)
-                streams[k].append((words, False))
-            words = [0, 0, 0, 0]
-            if k == 0:
-                words[0] = bodies[tables[0]]
-                if tables_per_pass == 2:
+                if tables_per_pass == 1 and k == 0 and o == SEGMENT - 1:
+                    words[2] = bodies[q]
+                last = tables_per_pass == 1 and q == passes - 1 and o == SEGMENT - 1
+                streams[k].append((words, last))
+            if tables_per_pass == 2:
+                words = [0, 0, 0, 0]
+                if k == 0:
+                    words[0] = bodies[tables[0]]
                     words[2] = bodies[tables[1]]
-            streams[k].append((words, q == passes - 1))
+                streams[k].append((words, q == passes - 1))
     return streams

@@ -142,7 +142,7 @@ class Results(unittest.TestCase):
         self.factors = [rng.getrandbits(32) for _ in range(4)]
 
     def test_two_tables_per_pass(self):
-        streams = m.result_beats(self.a, self.b, self.factors)
+        streams = m.result_beats(self.a, self.b, self.factors, tables_per_pass=2)
         masks = [m.extract(m.product(self.a, m.weights(f))) for f in self.factors]
         for k, stream in enumerate(streams):
             self.assertEqual(len(stream), 514)
@@ -166,31 +166,42 @@ class Results(unittest.TestCase):
 
     def test_one_table_per_pass(self):
         streams = m.result_beats(self.a, self.b, self.factors, tables_per_pass=1)
+        masks = [m.extract(m.product(self.a, m.weights(f))) for f in self.factors]
         for k, stream in enumerate(streams):
-            self.assertEqual(len(stream), 1028)
-            self.assertEqual([q for q, (_, last) in enumerate(stream) if last], [1027])
-            for words, _ in stream:
-                self.assertEqual(words[2:], [0, 0])
-        body3 = streams[0][4 * 257 - 1][0]
-        self.assertEqual(body3, [m.body(self.b, m.weights(self.factors[3])), 0, 0, 0])
-        mask2 = m.extract(m.product(self.a, m.weights(self.factors[2])))
-        self.assertEqual(streams[3][2 * 257 + 9][0][1], mask2[(m.N - (256 * 7 + 9)) % m.N])
+            self.assertEqual(len(stream), 1024)
+            self.assertEqual([q for q, (_, last) in enumerate(stream) if last], [1023])
+            for q, (words, _) in enumerate(stream):
+                p, o = divmod(q, 256)
+                if k == 0 and o == 255:
+                    self.assertEqual(words[2], m.body(self.b, m.weights(self.factors[p])))
+                else:
+                    self.assertEqual(words[2], 0)
+                self.assertEqual(words[3], 0)
+            for q in (0, 255, 256, 600, 1023):
+                words, _ = stream[q]
+                p, o = divmod(q, 256)
+                for w in range(2):
+                    pos = 256 * (2 * k + w) + o
+                    self.assertEqual(words[w], masks[p][(m.N - pos) % m.N])
 
     def test_directed_beats(self):
         a = sparse({1792: 1, 0: 1 << 47})
         factors = [m.factor_word(single_tap(1, 1))] * 4
-        stream0 = m.result_beats(a, [0] * m.N, factors)[0]
-        self.assertEqual(stream0[0][0][0], 0xFFFF_FFFF_FFFF_FFFF)
-        self.assertEqual(stream0[0][0][1], 0xFFFF_8000_0000_0000)
-        rounded = m.result_beats(a, [0] * m.N, factors, rounding=True)[0]
-        self.assertEqual(rounded[0][0][0], 0)
-        self.assertEqual(rounded[0][0][1], 0)
+        for tables_per_pass in (1, 2):
+            plain = m.result_beats(a, [0] * m.N, factors, tables_per_pass)[0]
+            self.assertEqual(plain[0][0][0], 0xFFFF_FFFF_FFFF_FFFF)
+            self.assertEqual(plain[0][0][1], 0xFFFF_8000_0000_0000)
+            rounded = m.result_beats(a, [0] * m.N, factors, tables_per_pass, rounding=True)[0]
+            self.assertEqual(rounded[0][0][0], 0)
+            self.assertEqual(rounded[0][0][1], 0)
 
     def test_rounding_leaves_body(self):
         b = sparse({0: 0x1234_5678_9ABC_DEF0})
         factors = [m.factor_word(single_tap(0, 1))] * 4
-        streams = m.result_beats([0] * m.N, b, factors, rounding=True)
+        streams = m.result_beats([0] * m.N, b, factors, tables_per_pass=2, rounding=True)
         self.assertEqual(streams[0][256][0][0], 0x1234_5678_9ABC_DEF0)
+        streams = m.result_beats([0] * m.N, b, factors, tables_per_pass=1, rounding=True)
+        self.assertEqual(streams[0][255][0][2], 0x1234_5678_9ABC_DEF0)
 
 
 if __name__ == "__main__":

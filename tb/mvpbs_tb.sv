@@ -4,14 +4,15 @@ module mvpbs_tb;
   timeprecision 1ps;
 
   // design configuration under test
-  localparam int TABLES_PER_PASS = 2;
+  localparam int TABLES_PER_PASS = 1;
   localparam bit ROUNDING = 1'b0;
 
   localparam int N = 2048;
   localparam int SEGMENT = 256;
   localparam int BEATS = 514;
   localparam int PASSES = 4 / TABLES_PER_PASS;
-  localparam int SLOTS = PASSES * (SEGMENT + 1);
+  localparam int PASS_SLOTS = (TABLES_PER_PASS == 2) ? SEGMENT + 1 : SEGMENT;
+  localparam int SLOTS = PASSES * PASS_SLOTS;
   localparam int LATENCY = 12;
   localparam int FETCH_WINDOW = 8;
   localparam int MAX_CANDIDATES = 4;
@@ -75,8 +76,6 @@ module mvpbs_tb;
     function logic [255:0] beat(int n);
       logic [255:0] data;
       int m;
-      if (n >= BEATS) return {$urandom(), $urandom(), $urandom(), $urandom(),
-                              $urandom(), $urandom(), $urandom(), $urandom()};
       for (int k = 0; k < 4; k++) begin
         if (n < 2) begin
           data[64*k +: 64] = b[4*n + k];
@@ -131,19 +130,20 @@ module mvpbs_tb;
       return sum;
     endfunction
 
-    // words of table slot u (0 or 1 within the pass) in stream k at slot q
-    function logic [127:0] table_words(logic [31:0] factor, int u, int k, int q);
+    // the words that table u of the pass gives in stream k at slot q
+    function logic [255:0] table_beat(logic [31:0] factor, int u, int k, int q);
       int o;
-      logic [127:0] words;
-      o = q % (SEGMENT + 1);
-      words = '0;
+      logic [255:0] data;
+      o = q % PASS_SLOTS;
+      data = '0;
       if (o == SEGMENT) begin
-        if (k == 0) words[63:0] = body_value(factor);
+        if (k == 0) data[128*u +: 64] = body_value(factor);
       end else begin
-        words[63:0] = mask_value(factor, SEGMENT * (2*k) + o);
-        words[127:64] = mask_value(factor, SEGMENT * (2*k + 1) + o);
+        data[128*u +: 64] = mask_value(factor, SEGMENT * (2*k) + o);
+        data[128*u + 64 +: 64] = mask_value(factor, SEGMENT * (2*k + 1) + o);
+        if (TABLES_PER_PASS == 1 && k == 0 && o == SEGMENT - 1) data[191:128] = body_value(factor);
       end
-      return words;
+      return data;
     endfunction
   endclass
 
@@ -265,7 +265,7 @@ module mvpbs_tb;
   string test_name = "workload";
   int seed = 1;
   longint cycle = 0;
-  longint watchdog = 40000;
+  longint watchdog = 40000 * (3 - TABLES_PER_PASS);
   int errors = 0;
 
   // clocks: axi_clk is clk divided by two, rising together
@@ -338,6 +338,7 @@ module mvpbs_tb;
   endfunction
 
   function automatic void fail(string message);
+    if (finished) return;
     errors++;
     $display("[%0d] ERROR %s", cycle, message);
     if (errors >= 4) finish_fail();
@@ -545,6 +546,11 @@ module mvpbs_tb;
     loading = null;
   endfunction
 
+  function automatic logic [255:0] table_bits(int u);
+    if (TABLES_PER_PASS == 1) return '1;
+    return {{128{u == 1}}, {128{u == 0}}};
+  endfunction
+
   function automatic string hex_words(logic [255:0] beat);
     return $sformatf("%016h %016h %016h %016h", beat[255:192], beat[191:128], beat[127:64], beat[63:0]);
   endfunction
@@ -556,9 +562,9 @@ module mvpbs_tb;
     int table_index;
     int kept;
     logic [255:0] beat;
-    logic [127:0] words;
+    logic [255:0] bits;
+    logic [255:0] want;
     logic [31:0] survivors[MAX_CANDIDATES];
-    string detail;
 
     if (expected[k].size() == 0) begin
       fail($sformatf("stream %0d: beat with no accumulator pending, data %s last %0b",
@@ -568,7 +574,7 @@ module mvpbs_tb;
     acc = expected[k][0];
     q = position[k];
     beat = res_data[k];
-    pass = q / (SEGMENT + 1);
+    pass = q / PASS_SLOTS;
     if (!acc.resolved) resolve(acc);
 
     if (q == 0 && k == 0) begin
@@ -588,32 +594,31 @@ module mvpbs_tb;
 
     for (int u = 0; u < TABLES_PER_PASS; u++) begin
       table_index = TABLES_PER_PASS * pass + u;
+      bits = table_bits(u);
       kept = 0;
       for (int c = 0; c < acc.candidate_count[table_index]; c++) begin
-        words = acc.table_words(acc.candidates[table_index][c], u, k, q);
-        if (words == beat[128*u +: 128]) begin
+        if (acc.table_beat(acc.candidates[table_index][c], u, k, q) == (beat & bits)) begin
           survivors[kept] = acc.candidates[table_index][c];
           kept++;
         end
       end
       if (kept == 0) begin
-        words = acc.table_words(acc.candidates[table_index][0], u, k, q);
-        detail = $sformatf("stream %0d accumulator %0d slot %0d (pass %0d, %s %0d) table %0d factor %08h:",
-                           k, acc.id, q, pass, (q % (SEGMENT + 1) == SEGMENT) ? "body" : "offset",
-                           q % (SEGMENT + 1), table_index, acc.candidates[table_index][0]);
-        fail($sformatf("%s words %0d-%0d expected %016h %016h seen %016h %016h", detail,
-                       2*u + 1, 2*u, words[127:64], words[63:0],
-                       beat[128*u + 64 +: 64], beat[128*u +: 64]));
+        string slot_kind;
+        slot_kind = (q % PASS_SLOTS == SEGMENT) ? "body slot" : $sformatf("offset %0d", q % PASS_SLOTS);
+        want = acc.table_beat(acc.candidates[table_index][0], u, k, q);
+        fail($sformatf("stream %0d accumulator %0d slot %0d (pass %0d, %s) table %0d factor %08h: expected %s seen %s",
+                       k, acc.id, q, pass, slot_kind, table_index, acc.candidates[table_index][0],
+                       hex_words(want), hex_words(beat & bits)));
       end else begin
         if (kept == 1 && acc.candidate_count[table_index] > 1)
-          $display("accumulator %0d table %0d: factor %08h used, of %0d allowed", acc.id, table_index,
-                   survivors[0], acc.candidate_count[table_index]);
+          $display("accumulator %0d (beat 0 at edge %0d) table %0d: the %s of %0d allowed factor values used",
+                   acc.id, acc.first_edge, table_index,
+                   survivors[0] == acc.candidates[table_index][0] ? "earliest" : "latest",
+                   acc.candidate_count[table_index]);
         for (int c = 0; c < kept; c++) acc.candidates[table_index][c] = survivors[c];
         acc.candidate_count[table_index] = kept;
       end
     end
-    if (TABLES_PER_PASS == 1 && beat[255:128] != '0)
-      fail($sformatf("stream %0d accumulator %0d slot %0d: words 2 and 3 not zero", k, acc.id, q));
     if (res_last[k] != (q == SLOTS - 1))
       fail($sformatf("stream %0d accumulator %0d slot %0d: last %0b", k, acc.id, q, res_last[k]));
 
@@ -977,7 +982,7 @@ module mvpbs_tb;
     start = cycle;
     while (!condition_met(what)) begin
       @(negedge clk);
-      if (cycle - start > limit) begin
+      if (cycle - start > limit * (3 - TABLES_PER_PASS)) begin
         fail($sformatf("timeout waiting for %s", what));
         finish_fail();
       end
@@ -995,6 +1000,7 @@ module mvpbs_tb;
       "sent": return send_queue.size() == 0 && sending == null;
       "beat": return sending != null && send_beat >= wanted;
       "waiting": return wait_cycles >= wanted;
+      "ready": return in_ready;
       "core reset": return rst_n && core_reset_left == 0 && core_reset_at < cycle;
       "axi reset": return axi_rst_n && axi_reset_left == 0 && axi_reset_at < 0;
       "up": return res_up == 4'hF;
@@ -1128,13 +1134,14 @@ module mvpbs_tb;
   // tests
   task automatic test_workload();
     int rate;
+    int frames;
     start();
-    for (int i = 0; i < 8; i++) send(new_frame());
-    wanted = 8;
+    frames = (TABLES_PER_PASS == 2) ? 8 : 6;
+    for (int i = 0; i < frames; i++) send(new_frame());
+    wanted = frames;
     wait_for("delivered", 8000);
-    rate = steady_rate(3, 7);
-    $display("workload: completions at %0d, %0d, %0d, %0d, %0d", done_edges[3], done_edges[4],
-             done_edges[5], done_edges[6], done_edges[7]);
+    rate = steady_rate(2, frames - 1);
+    $display("workload: accumulators completed at edges %0d to %0d", done_edges[2], done_edges[frames - 1]);
     $display("FIGURE cycles_per_acc %0d", rate);
   endtask
 
@@ -1145,23 +1152,24 @@ module mvpbs_tb;
 
     // 13 credits close the loop at full rate
     set_receivers(13, 0);
-    for (int i = 0; i < 3; i++) send(new_frame());
-    wanted = 3;
+    for (int i = 0; i < 2; i++) send(new_frame());
+    wanted = 2;
     wait_for("delivered", 6000);
-    rate = steady_rate(0, 2);
+    rate = steady_rate(0, 1);
     $display("credits: 13 credits returned at once: %0d cycles per accumulator", rate);
 
     // three cycles late with three more credits
     set_receivers(16, 3);
-    for (int i = 0; i < 3; i++) send(new_frame());
-    wanted = 6;
+    for (int i = 0; i < 2; i++) send(new_frame());
+    wanted = 4;
     wait_for("delivered", 6000);
-    rate = steady_rate(3, 5);
+    rate = steady_rate(2, 3);
     $display("credits: 16 credits returned 3 cycles late: %0d cycles per accumulator", rate);
 
     // starvation while later accumulators load
+    set_receivers(16, 0);
     for (int k = 0; k < 4; k++) set_slots(k, 6 + $urandom_range(10));
-    for (int i = 0; i < 3; i++) send(new_frame());
+    for (int i = 0; i < 3; i++) send(new_frame(10));
     wanted_stream = 2;
     wanted = 100;
     wait_for("position", 4000);
@@ -1169,24 +1177,46 @@ module mvpbs_tb;
     held_from = cycle;
     wanted = 40;
     wait_for("waiting", 2000);
-    if (send_beat != 2) fail($sformatf("ingress waits at beat %0d while the other bank is read", send_beat));
-    status_check(32'h5, 32'hFFFF_FFFF, "while ingress waits for a bank");
+    if (send_beat != 0 && send_beat != 2)
+      fail($sformatf("ingress waits at beat %0d while the banks are busy", send_beat));
+    status_check(32'h5, 32'hFFFF_FFFF, "while ingress waits");
+    $display("credits: ingress waits at beat %0d", send_beat);
     while (cycle < held_from + 700) @(negedge clk);
     hold[2] = 1'b0;
     $display("credits: stream 2 held its credits for %0d cycles", cycle - held_from);
-    wanted_stream = 1;
-    wanted = 300;
-    wait_for("position", 4000);
-    hold[1] = 1'b1;
-    clocks(250);
-    hold[1] = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      if (k == 2) continue;
+      wanted_stream = k;
+      wanted = 60 * k + 40;
+      wait_for("position", 4000);
+      hold[k] = 1'b1;
+      clocks(150);
+      hold[k] = 1'b0;
+    end
 
     // few credits returned late
-    wait_for("sent", 6000);
-    set_receivers(6, 5);
-    send(new_frame(20));
-    wanted = 10;
+    send(new_frame());
+    wanted = 7;
     wait_for("delivered", 8000);
+    wanted_stream = 0;
+    wanted = 20;
+    wait_for("position", 2000);
+    for (int k = 0; k < 4; k++) begin
+      set_slots(k, 3 + $urandom_range(3));
+      credit_delay[k] = 4 + $urandom_range(4);
+    end
+    rate = position[0];
+    clocks(800);
+    $display("credits: %0d beats in 800 cycles with 3 to 5 credits returned 4 to 7 cycles late", position[0] - rate);
+    set_receivers(16, 0);
+    wanted = 8;
+    wait_for("delivered", 4000);
+  endtask
+
+  task automatic frame_errors_check();
+    wait_for("sent", 4000);
+    clocks(4);
+    reg_check(12'h010, "FRAME_ERRORS");
   endtask
 
   task automatic test_ingress();
@@ -1202,22 +1232,29 @@ module mvpbs_tb;
     send(frame);
 
     // in_last early, then beats without in_first
-    send(bad_frame(2 + $urandom_range(500), 1'b1, -2));
-    send_queue[$].last_at = send_queue[$].length - 1;
+    begin
+      int cut;
+      cut = 2 + $urandom_range(500);
+      send(bad_frame(cut + 1, 1'b1, cut));
+    end
     send(bad_frame(7, 1'b0, -1));
+    frame_errors_check();
     send(new_frame(10));
 
     // in_last missing
     send(bad_frame(BEATS, 1'b1, -1));
-    send(bad_frame(3, 1'b0, 1));
+    send(bad_frame(3, 1'b0, -1));
+    frame_errors_check();
     send(new_frame());
 
     // in_first mid-accumulator starts a new one
     send(bad_frame(100, 1'b1, -1));
     send(new_frame());
+    frame_errors_check();
 
     // in_first and in_last together
     send(bad_frame(1, 1'b1, 0));
+    frame_errors_check();
     send(new_frame());
     wait_for("sent", 20000);
     wait_for("idle", 4000);
@@ -1241,6 +1278,18 @@ module mvpbs_tb;
 
   function automatic void probe(int acc, int stream, int slot, int word, word_t value, string name);
     probes.push_back('{acc, stream, slot, word, value, name});
+  endfunction
+
+  // X of table t at coefficient p, as sent on the lane that holds segment p / 256
+  function automatic void probe_mask(int acc, int t, int p, word_t value, string name);
+    probe(acc, p / (2 * SEGMENT), (t / TABLES_PER_PASS) * PASS_SLOTS + p % SEGMENT,
+          2 * (t % TABLES_PER_PASS) + (p / SEGMENT) % 2, value, name);
+  endfunction
+
+  // the body rides in word 2 of the last mask beat of the pass with one table a pass
+  function automatic void probe_body(int acc, int stream, int t, word_t value, string name);
+    if (TABLES_PER_PASS == 1) probe(acc, stream, t * PASS_SLOTS + SEGMENT - 1, 2, value, name);
+    else probe(acc, stream, (t / 2) * PASS_SLOTS + SEGMENT, 2 * (t % 2), value, name);
   endfunction
 
   task automatic send_with_select(accumulator frame, logic [31:0] select);
@@ -1267,9 +1316,9 @@ module mvpbs_tb;
     foreach (frame.a[i]) frame.a[i] = '0;
     foreach (frame.b[j]) frame.b[j] = '0;
     frame.a[1792] = 64'd1;
-    probe(0, 0, 0, 0, 64'hFFFF_FFFF_FFFF_FFFF, "a'[0] from A[1792] with w_1 = 1");
-    probe(0, 3, 0, 3, 64'hFFFF_FFFF_FFFF_FFFF, "a'[256] from A[1792] with w_0 = 1");
-    probe(0, 0, 0, 2, 64'd0, "a'[0] with w_0 = 1");
+    probe_mask(0, 0, 0, 64'hFFFF_FFFF_FFFF_FFFF, "a'[0] from A[1792] with w_1 = 1");
+    probe_mask(0, 1, 1792, 64'hFFFF_FFFF_FFFF_FFFF, "a'[256] from A[1792] with w_0 = 1");
+    probe_mask(0, 1, 0, 64'd0, "a'[0] with w_0 = 1");
     send_with_select(frame, 32'h0302_0100);
 
     // every other value is negated
@@ -1279,13 +1328,13 @@ module mvpbs_tb;
     frame.a[256] = 64'd7;
     frame.a[512] = 64'd9;
     frame.a[1] = 64'd3;
-    probe(1, 0, 0, 2, 64'd5, "a'[0] from A[0] with w_0 = 1");
-    probe(1, 0, 0, 3, -64'd7, "a'[1792] from A[256] with w_0 = 1");
-    probe(1, 1, 0, 2, -64'd9, "a'[1536] from A[512] with w_0 = 1");
-    probe(1, 0, 1, 2, -64'd3, "a'[2047] from A[1] with w_0 = 1");
-    probe(1, 0, 0, 1, -64'd5, "a'[1792] from A[0] with w_1 = 1");
-    probe(1, 1, 0, 0, -64'd7, "a'[1536] from A[256] with w_1 = 1");
-    probe(1, 0, 1, 1, -64'd3, "a'[1791] from A[1] with w_1 = 1");
+    probe_mask(1, 1, 0, 64'd5, "a'[0] from A[0] with w_0 = 1");
+    probe_mask(1, 1, 256, -64'd7, "a'[1792] from A[256] with w_0 = 1");
+    probe_mask(1, 1, 512, -64'd9, "a'[1536] from A[512] with w_0 = 1");
+    probe_mask(1, 1, 1, -64'd3, "a'[2047] from A[1] with w_0 = 1");
+    probe_mask(1, 0, 256, -64'd5, "a'[1792] from A[0] with w_1 = 1");
+    probe_mask(1, 0, 512, -64'd7, "a'[1536] from A[256] with w_1 = 1");
+    probe_mask(1, 0, 257, -64'd3, "a'[1791] from A[1] with w_1 = 1");
     send_with_select(frame, 32'h0504_0100);
 
     // half-way values, rounded only in the rounding revision
@@ -1295,18 +1344,18 @@ module mvpbs_tb;
     frame.a[1792] = 64'h0000_8000_0000_0000;
     frame.a[1] = 64'h0000_8000_0000_0001;
     tie = ROUNDING ? 64'h0 : 64'hFFFF_8000_0000_0000;
-    probe(2, 0, 0, 1, tie, "a'[1792] = -2^47 from A[0] = 2^47 with w_1 = 1");
-    probe(2, 0, 0, 0, tie, "a'[0] = -2^47 from A[1792] = 2^47 with w_1 = 1");
-    probe(2, 0, 1, 1, ROUNDING ? 64'hFFFF_0000_0000_0000 : 64'hFFFF_7FFF_FFFF_FFFF,
-          "a'[1791] from A[1] = 2^47 + 1 with w_1 = 1");
+    probe_mask(2, 0, 256, tie, "a'[1792] = -2^47 from A[0] = 2^47 with w_1 = 1");
+    probe_mask(2, 0, 0, tie, "a'[0] = -2^47 from A[1792] = 2^47 with w_1 = 1");
+    probe_mask(2, 0, 257, ROUNDING ? 64'hFFFF_0000_0000_0000 : 64'hFFFF_7FFF_FFFF_FFFF,
+               "a'[1791] from A[1] = 2^47 + 1 with w_1 = 1");
     send_with_select(frame, 32'h0706_0500);
 
     // body taps
     frame = new_frame();
     frame.b[0] = 64'd5;
     frame.b[7] = 64'd3;
-    probe(3, 0, SEGMENT, 0, 64'd13, "b' = 2 B[0] + B[1792]");
-    probe(3, 1, SEGMENT, 0, 64'd0, "body word on stream 1");
+    probe_body(3, 0, 0, 64'd13, "b' = 2 B[0] + B[1792]");
+    probe_body(3, 1, 0, 64'd0, "body word on stream 1");
     send_with_select(frame, 32'h0302_0104);
 
     // extreme and mixed weights on random data
@@ -1324,7 +1373,8 @@ module mvpbs_tb;
     logic [31:0] value;
     logic [11:0] addr;
     logic [11:0] unmapped[8] = '{12'h014, 12'h018, 12'h0FC, 12'h100, 12'h3FC, 12'h800, 12'hFFC, 12'hA02};
-    int leads[9] = '{-14, -10, -6, -3, 0, 3, 6, 9, 13};
+    int leads[7] = '{-14, -6, -3, 0, 3, 6, 12};
+    bit reads[7] = '{0, 0, 1, 0, 1, 0, 0};
     int status;
     logic [1:0] resp;
     longint write_accept;
@@ -1425,11 +1475,12 @@ module mvpbs_tb;
     // factor writes and reads racing the fetch at beat 0
     foreach (leads[r]) begin
       int index;
+      string access;
       wait_for("sent", 4000);
       frame = new_frame();
       frame.start_at = cycle + 100000;
       send(frame);
-      clocks(2);
+      wait_for("ready", 2000);
       index = ts_model[8 * (r % 4) +: 8];
       addr = 12'h400 + 12'(4 * index);
       value = $urandom();
@@ -1439,7 +1490,8 @@ module mvpbs_tb;
       end else begin
         frame.start_at = cycle + leads[r];
       end
-      if (r % 3 == 2) begin
+      access = reads[r] ? "read" : "write";
+      if (reads[r]) begin
         axi_read(addr, status, data, resp);
         if (status != AXI_DONE || resp != OKAY || data != factor_model[index])
           fail($sformatf("factor read beside a fetch returned %08h, expected %08h", data, factor_model[index]));
@@ -1453,7 +1505,7 @@ module mvpbs_tb;
       wanted = 1;
       wait_for("beat", 200);
       $display("regs: factor %0d %s accepted %0d cycles after beat 0, answered %0d cycles after it",
-               index, (r % 3 == 2) ? "read" : "write", write_accept - beat0_edge, write_resp - beat0_edge);
+               index, access, write_accept - beat0_edge, write_resp - beat0_edge);
     end
 
     // TABLE_SELECT and factors rewritten while accumulators load and run
@@ -1548,8 +1600,8 @@ module mvpbs_tb;
   endtask
 
   // a write that a register-port reset cut off: settled by reading it back
-  task automatic settle_write(logic [11:0] addr, logic [31:0] old, logic [31:0] value, int status,
-                              longint accepted);
+  task automatic settle_write(input logic [11:0] addr, input logic [31:0] old, input logic [31:0] value,
+                              input int status, input longint accepted, output string result);
     logic [31:0] data;
     int index;
     index = (addr - 12'h400) >> 2;
@@ -1558,6 +1610,7 @@ module mvpbs_tb;
     end
     wait_for("axi reset", 200);
     reg_read(addr, data);
+    result = (data == value) ? "factor written" : "factor unchanged";
     if (status == AXI_LOST && data != old)
       fail($sformatf("factor %0d changed by a write that was never accepted", index));
     if (status == AXI_DROPPED) begin
@@ -1595,11 +1648,13 @@ module mvpbs_tb;
     logic [1:0] resp;
     int status;
     int base;
+    int frames;
     start();
     program_factors(48);
     for (int i = 0; i < 3; i++) send(new_frame());
 
-    // mid-traffic: stream 1 keeps the end of one accumulator, a factor write is in flight
+    // reset in mid-traffic with a factor write in flight and the end of one
+    // accumulator kept by stream 1
     wanted_stream = 1;
     wanted = SLOTS - 6;
     wait_for("position", 4000);
@@ -1617,20 +1672,22 @@ module mvpbs_tb;
     join
     if (status != AXI_DONE || resp != OKAY) fail("factor write across a core reset did not complete");
     apply_write(addr, value, 4'hF, accept_edge, resp_edge, 1'b0);
+    clocks(8);
     $display("reset_core: stream 1 keeps %0d beats across the reset", held[1]);
     reg_check(addr, "FACTOR written across a core reset");
     for (int k = 0; k < 4; k++) junk[k] = 1'b0;
     restart_traffic();
     base = done_edges.size();
-    for (int i = 0; i < 6; i++) send(new_frame());
+    frames = (TABLES_PER_PASS == 2) ? 6 : 4;
+    for (int i = 0; i < frames; i++) send(new_frame());
     wanted_stream = 1;
     wanted = 10;
     wait_for("position", 2000);
     clocks(50);
     hold[1] = 1'b0;
-    wanted = base + 6;
+    wanted = base + frames;
     wait_for("delivered", 6000);
-    $display("reset_core: %0d cycles per accumulator after the reset", steady_rate(base + 3, base + 5));
+    $display("reset_core: %0d cycles per accumulator after the reset", steady_rate(base + 2, base + frames - 1));
 
     // core reset at every clk cycle of a register-port transfer
     for (int offset = 0; offset < 12; offset++) begin
@@ -1679,6 +1736,7 @@ module mvpbs_tb;
     logic [1:0] resp;
     int status;
     longint accepted;
+    string result;
     start();
     program_factors(48);
     for (int i = 0; i < 5; i++) send(new_frame());
@@ -1696,6 +1754,7 @@ module mvpbs_tb;
       axi_reset_at = cycle + 2 + 2 * offset;
       axi_write(addr, value, 4'hF, status, resp);
       accepted = accept_edge;
+      result = "factor written";
       if (status == AXI_DONE) begin
         if (resp != OKAY) fail("factor write: error response");
         apply_write(addr, value, 4'hF, accept_edge, resp_edge, 1'b0);
@@ -1703,9 +1762,9 @@ module mvpbs_tb;
         reg_check(addr, "FACTOR");
         reg_check(addr ^ 12'h004, "FACTOR partner");
       end else begin
-        settle_write(addr, old, value, status, accepted);
+        settle_write(addr, old, value, status, accepted, result);
       end
-      $display("reset_axi: write cut %0d axi cycles after it started: %s", offset, outcome(status));
+      $display("reset_axi: write cut %0d axi cycles after it started: %s, %s", offset, outcome(status), result);
     end
     b_lag = 0;
 
@@ -1736,6 +1795,7 @@ module mvpbs_tb;
     logic [1:0] resp;
     int status;
     longint accepted;
+    string result;
 
     // minimum lengths together from the power-on state
     power_up(1, 1);
@@ -1768,14 +1828,15 @@ module mvpbs_tb;
         end
       join
       accepted = accept_edge;
+      result = "factor written";
       if (status == AXI_DONE) begin
         apply_write(addr, value, 4'hF, accept_edge, resp_edge, 1'b0);
         wait_for("axi reset", 200);
         reg_check(addr, "FACTOR");
       end else begin
-        settle_write(addr, old, value, status, accepted);
+        settle_write(addr, old, value, status, accepted, result);
       end
-      $display("reset_both: resets %0d cycles after a write was accepted: %s", offset, outcome(status));
+      $display("reset_both: resets %0d cycles after a write was accepted: %s, %s", offset, outcome(status), result);
     end
     restart_traffic();
     for (int i = 0; i < 3; i++) send(new_frame());

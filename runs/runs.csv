@@ -1,4 +1,5 @@
 run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
+001,all,synthesis,,,,,,,144561,four lanes at 31992 and 55178 cells at one and two tables per pass; see 001-tables-per-pass
 002,mvpbs_lane,synthesis,,,,,,6266,54485,TABLES_PER_PASS = 2; working tree on 2211a63
 003,mvpbs_lane,placement,-68.7,-852.6,1.8,0.10,,6589,54299,TABLES_PER_PASS = 2 at 125.01 x 141.21 um; 46.8% utilization; see 002-lane-size
 004,mvpbs_lane,synthesis,,,,,,3980,31992,TABLES_PER_PASS = 1; working tree on 5fc5653; outline 125.01 x 108.0 um
@@ -14,3 +15,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 014,mvpbs_lane,placement,57.5,0.0,39.9,0.10,,4229,31831,all groups met; 42.2% utilization
 015,mvpbs_hub,placement,-133.5,-18860.3,10.9,0.10,,2349,15949,gather register to four lanes' pins; 39.3% utilization
 016,mvpbs,placement,-12.8,-27.6,13.9,0.10,,609,4320,partitions as views from their placed databases; see 006-top-placement
+017,mvpbs_hub,placement,17.3,0.0,11.0,0.10,,2568,17447,lane-facing budgets 400/450 ps and long nets buffered every 150 um; 42.9% utilization; see 007-placement-closure
+018,mvpbs_lane,placement,57.5,0.0,39.9,0.10,,4229,31831,long nets buffered every 150 um: no change; 42.2% utilization
+019,mvpbs,placement,-27.7,-28.2,14.5,0.10,,733,4737,partition views from runs 017 and 018; within 50 ps of the period; see 007-placement-closure

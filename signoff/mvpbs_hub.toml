@@ -7,6 +7,15 @@ synth = "build/mvpbs_hub/1_synth.v"
 odb = "build/mvpbs_hub/6_final.odb"
 gds = "build/mvpbs_hub/6_final.gds"
 
+# the bench runs the hub where it stands, in the whole unit
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/models/fakeram7_128x64.sv"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mvpbs_hub.func.sdc"]

@@ -11,6 +11,11 @@ gds = "build/mvpbs_lane/6_final.gds"
 name = "fakeram_256x64"
 model = ["rtl/models/fakeram_256x64.sv"]
 
+# the bench runs the lanes where they stand, in the whole unit
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/models/fakeram7_128x64.sv"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mvpbs_lane.func.sdc"]

@@ -38,7 +38,7 @@ early-mvpbs: build/mvpbs/1_synth.v
 
 test: model-test bench
 
-ci: test mutants flowcheck-lane early
+ci: model-test bench mutants flowcheck-lane early
 
 # layout picture of the placed top, committed as doc/layout.png
 PICTURE_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef \

@@ -17,7 +17,7 @@ set outside [at_mean_arrival clk]
 # write, read, factor and broadcast from the hub and the sequencer
 set commands [get_ports {wr_* rd_en rd_bank rd_addr* fac_* bc_*}]
 set_input_delay {*}$outside -max 650 $commands
-set_input_delay {*}$outside -min 50 $commands
+set_input_delay {*}$outside -min 0 $commands
 
 # read and result data to the hub
 set data [get_ports {rd_data* res_data*}]
@@ -26,7 +26,7 @@ set_output_delay {*}$outside -min 0 $data
 
 # reset register and lane number at the top
 set_input_delay {*}$outside -max 500 [get_ports {rst_n lane_id*}]
-set_input_delay {*}$outside -min 50 [get_ports {rst_n lane_id*}]
+set_input_delay {*}$outside -min 0 [get_ports {rst_n lane_id*}]
 
 # scan, with the budgets of the hub's ports beside them
 set_input_delay {*}$outside -max 650 [get_ports {scan_in* scan_en test_mode}]

@@ -3,8 +3,13 @@ Design review
 
 The plan was reviewed before design work by readers who had no part in it,
 working concrete cases through it. DR-1 to DR-14 are the findings of the
-first review and R2-1 to R2-6 those of a second review of the plan. The
-specification holds every fix listed here.
+first review and R2-1 to R2-6 those of a second review of the plan. R3-1 to
+R3-9 come from a review of the changed specification (body beats first,
+body terms in the hub, one table per pass), by a reader who saw only the
+requirements and the specification. The specification holds every fix
+listed here. "pass" in the last column is a
+testbench run that passed under the sign-off command's bench check on the
+RTL at one table per pass; run numbers refer to runs/.
 
 .. list-table::
    :header-rows: 1
@@ -44,7 +49,7 @@ specification holds every fix listed here.
        the core completes them, and one credit from every stream for each
        slot. Resynchronization at ingress was later replaced (R2-4).
      - reset_core, with ``rst_n`` alone in mid-traffic, full rate afterwards
-       and a factor write in flight, and credits (not yet run)
+       and a factor write in flight, and credits (pass)
    * - DR-4 Sustained rate
      - A pass that starts only on a full bank, with registered hand-overs
        both ways, cannot turn the bank round in time, and the rate falls to
@@ -53,7 +58,7 @@ specification holds every fix listed here.
      - The bank is released with its last read and the hand-over fits in
        the spare cycles. The start condition later moved to the last beat,
        with the body beats first (R2-1).
-     - workload, ``cycles_per_acc`` (not yet run)
+     - workload, ``cycles_per_acc`` of 1,024 at one table per pass (pass)
    * - DR-5 IR split
      - At about 1.7 W/mm2 in the lanes the top alone drops 1.3 to 2.7% with
        its bumps 50 um apart, more than a 2.0% share, while a partition
@@ -68,7 +73,7 @@ specification holds every fix listed here.
      - minor
      - The hub negates every value but lane 0's segment-0 value at
        offset 0.
-     - weights, directed a'[0] case (not yet run)
+     - weights, directed a'[0] case (pass)
    * - DR-7 Overrun flag clock
      - Ingress waits exactly one ``clk`` cycle between two ``axi_clk``
        edges, and a flag on ``axi_clk`` never sets.
@@ -83,7 +88,8 @@ specification holds every fix listed here.
      - minor
      - The latency is exactly 8 cycles, with the output register as the
        eighth stage.
-     - latency, and the latency script on the netlist (not yet run)
+     - latency run, 12 cycles from the last ingress beat (pass); the
+       latency script on the netlist (not yet run)
    * - DR-9 Port budgets and insertion delay
      - Charging up to 480 ps of clock insertion to the 450 ps result budget
        leaves nothing for the port. Sign-off counts from the mean arrival,
@@ -112,13 +118,14 @@ specification holds every fix listed here.
      - minor
      - Budgets are stated for LVT, and SLVT is used only where needed,
        within its limit.
-     - trial placement, timing at SS (not yet run)
+     - trial placement, timing at SS: runs 017 to 019, within 50 ps at
+       every level
    * - DR-13 Throughput of 514 against 512
      - The lanes compute for 512 cycles but an accumulator takes 514.
      - none
      - Not a fault. Ingress carries 2,056 coefficients at four a beat, which
        sets 514.
-     - workload, ``cycles_per_acc`` (not yet run)
+     - workload, ``cycles_per_acc`` of 1,024 at one table per pass (pass)
    * - DR-14 Cell ceilings at twice the estimates
      - A ceiling near the estimate would fail on synthesis settings alone,
        which move the count by half.
@@ -126,7 +133,8 @@ specification holds every fix listed here.
      - Not changed. The size is steered by TABLES_PER_PASS and reported
        against 122,000 cells, and the throughput goal is tightened to the
        chosen configuration at RTL freeze.
-     - sign-off size check at the first synthesis (not yet run)
+     - first synthesis counts, run 001; the sign-off size check (not yet
+       run)
    * - R2-1 Pass start
      - With TABLES_PER_PASS = 2, a 300-cycle stall after beat 511 lets the
        first pass reach its body slot with stale taps, and an early
@@ -135,7 +143,7 @@ specification holds every fix listed here.
      - The body beats are sent first (beats 0 and 1), and a pass starts
        only when beat 513 is taken with ``in_last``.
      - ingress, with a long stall before the last beat and an early
-       ``in_last``, and workload (not yet run)
+       ``in_last``, and workload (pass)
    * - R2-2 Body-tap sets
      - Three accumulators are live but only two tap sets exist, so new body
        beats overwrite the taps of an accumulator whose last body slot waits
@@ -154,7 +162,7 @@ specification holds every fix listed here.
      - serious
      - After ``resK_up`` rises the receiver sends one credit for each free
        slot, then one for each kept beat as it drains.
-     - reset_core and credits (not yet run)
+     - reset_core and credits (pass)
    * - R2-4 Ingress after a reset
      - Ingress cannot tell a reset in mid-accumulator from a power-up
        reset, and dropping to the next ``in_last`` throws away a good
@@ -162,14 +170,14 @@ specification holds every fix listed here.
      - serious
      - An ``in_first`` input marks beat 0. After a reset or a framing error
        ingress drops beats until one arrives with ``in_first``.
-     - ingress and reset_core (not yet run)
+     - ingress and reset_core (pass)
    * - R2-5 Factor choice
      - Nothing selects the four factors or says when the choice is
        sampled, so a write during an accumulator has no defined result.
      - serious
      - TABLE_SELECT holds four 8-bit indices and is sampled at beat 0. The
        factors are fetched then and carried with the bank.
-     - regs and weights (not yet run)
+     - regs and weights (pass)
    * - R2-6 AXI reset during a factor write
      - ``axi_rst_n`` in the middle of a factor read-modify-write changes
        the address or data under the core and corrupts factors that were
@@ -178,4 +186,70 @@ specification holds every fix listed here.
      - The core copies address, data and strobes when it takes a request
        and finishes regardless of ``axi_rst_n``. The register port takes a
        new transaction only after the core is idle.
-     - reset_axi and reset_both (not yet run)
+     - reset_axi and reset_both (pass)
+   * - R3-1 First beat in mid-accumulator
+     - With ``CTRL.ENABLE`` cleared, an ``in_first`` in mid-accumulator was
+       taken as a new beat 0, so clearing ENABLE did not stop ingress.
+     - serious
+     - Such a beat is dropped as a framing error while ENABLE is 0. While it
+       is 1 the new accumulator reuses the discarded one's bank and tap set,
+       which the specification now states.
+     - ingress (not yet run with ENABLE cleared)
+   * - R3-2 Meaning of the overrun flag
+     - At one table per pass the engine's 514-beat accumulators wait at beat
+       2 for about 510 cycles of every 1,024 in normal operation, so a flag
+       set by that wait marks the rate difference, not a fault.
+     - serious
+     - Open: the meaning goes to the customer with the register map, and the
+       overrun revision is not built yet.
+     - overrun revision (not yet built)
+   * - R3-3 Broadcast across the cut between lanes 1 and 2
+     - With a pin group under each lane, a broadcast bit routed in the
+       channel needs one top-level net for each lane beyond the cut, so the
+       cut carries more than the 640 nets counted, and a channel bit runs
+       about 260 um against the 100 ps of wire in the budget.
+     - serious
+     - Open: the split between hub and channel is set from the first global
+       route of the top, with the hub's height and the pin groups.
+     - first global route of the top (not yet run)
+   * - R3-4 Ingress rate stated twice
+     - The interface said that ingress takes one beat every cycle in steady
+       state, which holds only at two tables per pass.
+     - minor
+     - The specification states 514 beats in every 1,024 cycles at one table
+       per pass.
+     - workload (pass)
+   * - R3-5 Beat-0 hold
+     - A reading that starts an accumulator only at its first slot finds the
+       beat-0 hold reachable when credits stop.
+     - minor
+     - The specification states that an accumulator starts, and its body
+       terms are formed, whatever the credits, so the hold needs two
+       unstarted loaded accumulators, which two banks do not allow.
+     - credits (pass)
+   * - R3-6 Register port during a core reset
+     - The specification did not say that the register port takes no new
+       transaction while the core is in reset, which the requirements ask
+       for every port.
+     - serious
+     - Stated. The core reports busy while in reset, which holds the
+       register port's ready signals low.
+     - reset_core (not yet run for this case)
+   * - R3-7 Both resets together
+     - A transaction that the core has taken can be lost when both resets
+       start together, which neither reset's rule allowed.
+     - minor
+     - Stated: with both resets a transaction in flight is done whole or not
+       at all, and is not answered.
+     - reset_both (pass)
+   * - R3-8 Hub factor inputs
+     - The hub's ``fac_*`` inputs had no row in the budget table.
+     - minor
+     - Added at 550 ps, as the other inputs from the top's registers.
+     - early sign-off run of the hub (pass)
+   * - R3-9 Minimum delays between partitions
+     - The lane assumed 50 ps of minimum input delay where the hub's minimum
+       output delay was 0, so hold could pass at both levels and fail flat.
+     - minor
+     - Every minimum input delay between partitions is 0.
+     - flat timing across the hierarchy (not yet run)

@@ -168,38 +168,49 @@ Here m/2 is rounded down. Word k of a mask beat goes to lane k, which holds
 segments 2k and 2k+1, so each beat writes one coefficient in every lane.
 
 The unit counts the beats that it takes. A beat taken with ``in_first``
-always starts a new accumulator as its beat 0. An accumulator is complete
-when beat 513 is taken with ``in_last``. Any other combination is a framing
+starts a new accumulator as its beat 0. An accumulator is complete when
+beat 513 is taken with ``in_last``. Any other combination is a framing
 error: ``in_last`` on a beat other than 513, beat 513 without ``in_last``,
-or ``in_first`` on a beat other than 0. After a framing error the partial
-accumulator is discarded and the error is counted in ``FRAME_ERRORS``. The
-unit then takes and drops every beat until one arrives with ``in_first``,
-which it takes as beat 0. A beat with both ``in_first`` and ``in_last`` is
-a framing error. An ``in_first`` on a beat that arrives while the unit is
-mid-accumulator is counted as one framing error and starts a new
-accumulator. After a core reset the unit drops beats in the same way until
-one arrives with ``in_first``.
+``in_first`` on a beat other than 0, or ``in_first`` and ``in_last`` on one
+beat. Each framing error is counted once in ``FRAME_ERRORS`` and discards
+the partial accumulator.
+
+After a framing error the unit takes and drops every beat until one arrives
+with ``in_first``, which it takes as beat 0. The beat that shows the error is
+dropped too, except an ``in_first`` in mid-accumulator while
+``CTRL.ENABLE`` is 1, which is taken as beat 0 of the next accumulator. Beats
+dropped while the unit waits for ``in_first`` are not counted as errors.
+After a core reset the unit drops beats in the same way. The accumulator
+that follows a discarded one uses the same bank and body-tap set.
 
 A discarded accumulator produces no result beat. An accumulator's results
 depend only on its own beats: a late or stalled beat never changes them.
 
 ``in_ready`` is low:
 
-- while the core is in reset, and for 2 clk cycles after ``rst_n`` is
-  sampled low (beats taken in those cycles belong to an accumulator that the
-  reset discards);
+- while the core is in reset. The reset takes effect 2 clk cycles after
+  ``rst_n`` is sampled low, and beats taken in those 2 cycles belong to an
+  accumulator that the reset discards;
 - at beat 0 or while dropping beats, when ``CTRL.ENABLE`` is 0 or both
   body-tap sets hold accumulators whose body terms the hub has not yet
-  computed. The hub computes the terms within 160 cycles after the
-  accumulator's first slot is issued, and frees the set then;
+  computed;
 - at beat 2, until the segment bank that the accumulator will use has been
   released by the sequencer.
 
 Otherwise ``in_ready`` is high, and the engine may hold ``in_valid`` low for
 any number of cycles between beats. Results are computed only after the
-whole accumulator, beat 513 included, has been taken. In steady state, with
-``in_valid`` always high and credits returned at once, the unit takes one
-beat every cycle.
+whole accumulator, beat 513 included, has been taken.
+
+The sequencer starts an accumulator when its bank is full and the previous
+accumulator's final slot has been issued, whatever the credits. The hub then
+computes the body terms within 160 cycles and frees the tap set. A beat-0
+hold for a tap set therefore needs two loaded accumulators that have not
+started, which the two banks do not allow, and STATUS has no bit for it.
+
+At one table per pass, with ``in_valid`` always high, the unit takes an
+accumulator's 514 beats in 514 cycles and then waits at beat 2 of the next
+one until its bank is released, so it takes 514 beats in every 1,024
+cycles.
 
 Result streams
 --------------
@@ -311,7 +322,7 @@ ignored.
      - RW
      - 0x0000_0000
      - bit 0 ENABLE: accept new accumulators at ingress. Bit 1 CLEAR: write 1
-       to clear both counters, reads 0. Other bits read 0.
+       to clear both counters, reads 0; a count in the same cycle is lost. Other bits read 0.
    * - 0x004
      - TABLE_SELECT
      - RW
@@ -353,9 +364,11 @@ holds factors 2r and 2r+1.
 Configuration sampling
 ----------------------
 
-TABLE_SELECT is sampled when beat 0 of an accumulator is taken, and the
-four selected factors are read from the factor SRAM within 8 clk cycles
-after that edge. The accumulator uses those four factors in every pass.
+TABLE_SELECT is sampled in the cycle after beat 0 of an accumulator is
+taken. A TABLE_SELECT write whose response was given before beat 0 was taken
+is used, one accepted on the register port after it is not, and for one in
+between the order is free. The four selected factors are read from the
+factor SRAM within 8 clk cycles after the edge at which beat 0 is taken. The accumulator uses those four factors in every pass.
 Changing TABLE_SELECT or a factor later never changes an accumulator
 already started. A factor write whose response was given before beat 0 was
 taken is seen by that accumulator. A factor write accepted on the register
@@ -381,7 +394,8 @@ Resets
        accumulators are discarded, credits are zero, CTRL, TABLE_SELECT and
        the counters return to their reset values. Factors are kept. A
        register-port transaction in progress is held and carried out once
-       the core leaves reset.
+       the core leaves reset, and the register port accepts no new one
+       while the core is in reset.
    * - ``axi_rst_n``
      - 1 axi_clk cycle
      - From 1 axi_clk cycle after it is sampled low until 1 axi_clk cycle
@@ -391,7 +405,9 @@ Resets
        its configuration.
 
 Both resets may be asserted together or alone, at any time. The first access
-after either reset ends is served normally.
+after either reset ends is served normally. When both are asserted together,
+a transaction in flight is either carried out whole or not at all, and is
+not answered.
 
 The register port accepts a new transaction only after the core has
 finished the one before it, so no response from before an AXI reset can be

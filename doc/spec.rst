@@ -426,7 +426,8 @@ Every transfer between partitions, or between a partition and the top's
 registers, is registered at both ends, so the period is split between the
 sending partition, the top-level wire and the receiving partition. A
 partition gets the following budgets in func mode. Minimum delays are in
-parentheses.
+parentheses. They are 0 on every input between partitions, since the sender's
+own minimum output delay is 0 and hold must not rest on wire between them.
 
 .. list-table::
    :header-rows: 1
@@ -439,7 +440,7 @@ parentheses.
      - Split
    * - ``mvpbs_lane``
      - ``wr_*``, ``rd_*``, ``fac_*``, ``bc_*``
-     - 650 (50) ps
+     - 650 (0) ps
      -
      - driving register and wire of up to about 450 um, leaving 350 ps in
        the lane to reach the registers at the macros
@@ -451,12 +452,12 @@ parentheses.
        lane's register and route to its pin
    * - ``mvpbs_lane``
      - ``rst_n``, ``lane_id``
-     - 500 (50) ps
+     - 500 (0) ps
      -
      - reset register at the top, ``lane_id`` static
    * - ``mvpbs_hub``
      - ``lane_rd_data``, ``lane_res_data``
-     - 400 (50) ps
+     - 400 (0) ps
      -
      - the lane's 300 ps and about 100 ps of wire from the lane above,
        leaving 600 ps for the run along the hub to the gather register or
@@ -468,9 +469,9 @@ parentheses.
      - about 100 ps of wire to the lane above and the lane's 350 ps, leaving
        550 ps for the run along the hub to the pin group under each lane
    * - ``mvpbs_hub``
-     - ``slot_*``, ``bank_release*``, ``credit_live``, ``enable``,
-       ``rst_n``
-     - 550 (50) ps
+     - ``slot_*``, ``fac_*``, ``bank_release*``, ``credit_live``,
+       ``enable``, ``rst_n``
+     - 550 (0) ps
      -
      - top register and wire across the top
    * - ``mvpbs_hub``

@@ -86,7 +86,8 @@ module mvpbs_ingress (
   logic error;
 
   assign taken = in_valid & in_ready;
-  assign start = in_first & !in_last;
+  // a first beat in mid-accumulator restarts on the same bank and tap set, unless ingress is disabled
+  assign start = in_first & !in_last & (at_first | enable);
   assign complete = at_last & in_last & !in_first;
   assign advance = in_frame & !at_last & !in_first & !in_last;
   assign drop = hunting & !in_first;
@@ -137,7 +138,7 @@ module mvpbs_ingress (
       acc_begin <= taken & start;
       acc_ready <= frame_done;
       frame_error <= taken & error;
-      tap_write_low <= taken & in_first;
+      tap_write_low <= taken & start;
       tap_write_high <= taken & at_second;
       ingress_waiting <= in_valid & at_mask_start & !bank_free[bank];
     end

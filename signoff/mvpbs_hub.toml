@@ -34,12 +34,12 @@ reason = "scan flip-flops are swapped in and chained by location after synthesis
 [[timing.port]]
 name = "lane_rd_data*"
 modes = ["func"]
-input_ns = [0.05, 0.4]
+input_ns = [0.0, 0.4]
 
 [[timing.port]]
 name = "lane_res_data*"
 modes = ["func"]
-input_ns = [0.05, 0.4]
+input_ns = [0.0, 0.4]
 
 [[timing.port]]
 name = "lane_*"
@@ -61,7 +61,7 @@ output_ns = [0.0, 0.5]
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.05, 0.55]
+input_ns = [0.0, 0.55]
 output_ns = [0.0, 0.55]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10

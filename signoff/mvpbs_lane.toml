@@ -44,17 +44,17 @@ output_ns = [0.0, 0.7]
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.05, 0.5]
+input_ns = [0.0, 0.5]
 
 [[timing.port]]
 name = "lane_id*"
 modes = ["func"]
-input_ns = [0.05, 0.5]
+input_ns = [0.0, 0.5]
 
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.05, 0.65]
+input_ns = [0.0, 0.65]
 output_ns = [0.0, 0.7]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10

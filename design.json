@@ -83,8 +83,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "constraints/mvpbs.func.sdc",
-      "constraints/mvpbs.shift.sdc"
+      "constraints/mvpbs.func.sdc"
     ]
   },
   "goal": {

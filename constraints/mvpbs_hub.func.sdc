@@ -41,6 +41,6 @@ set_output_delay {*}$outside -min 0 $status
 
 # scan, with the budgets of the top's registers beside them
 set_input_delay {*}$outside -max 550 [get_ports {scan_in* scan_en test_mode}]
-set_input_delay {*}$outside -min 50 [get_ports {scan_in* scan_en test_mode}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in* scan_en test_mode}]
 set_output_delay {*}$outside -max 550 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

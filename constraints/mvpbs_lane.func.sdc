@@ -30,6 +30,6 @@ set_input_delay {*}$outside -min 0 [get_ports {rst_n lane_id*}]
 
 # scan, with the budgets of the hub's ports beside them
 set_input_delay {*}$outside -max 650 [get_ports {scan_in* scan_en test_mode}]
-set_input_delay {*}$outside -min 50 [get_ports {scan_in* scan_en test_mode}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in* scan_en test_mode}]
 set_output_delay {*}$outside -max 700 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

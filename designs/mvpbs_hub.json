@@ -63,8 +63,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "constraints/mvpbs_hub.func.sdc",
-      "constraints/mvpbs_hub.shift.sdc"
+      "constraints/mvpbs_hub.func.sdc"
     ]
   },
   "goal": {

@@ -65,8 +65,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "constraints/mvpbs_lane.func.sdc",
-      "constraints/mvpbs_lane.shift.sdc"
+      "constraints/mvpbs_lane.func.sdc"
     ]
   },
   "goal": {

@@ -37,6 +37,8 @@ been routed, so no figure here is a sign-off figure.
 | Vt mix | SLVT at most 32% of cells | not measured | |
 | Static IR drop | 3% per rail (2.5% top, 0.5% a partition) | not run | |
 | Hold at FF | no violation | not run | |
+| Testbench | every run passes | 9 of 9 runs pass at every level | `make bench` |
+| Mutants | 85% of 30, 70% of 20 in control logic | top 29 of 30 and 20 of 20; hub passes; lane control 12 of 20 (listed) | `make mutants` |
 | Sign-off | SIGNOFF PASS at every level | not run whole; see signoff/pending | |
 
 ## Status
@@ -52,7 +54,19 @@ views and a whole sign-off run at every level; coverage, which joins CI at
 RTL freeze; the overrun flag and rounding revisions. RTL freeze has not been
 declared. The design is not signed off.
 
-Known weaknesses, found by reasoning or by the runs:
+Known weaknesses, found by reasoning, by the runs or by the review of the
+changed specification (doc/design_review.rst, R3-1 to R3-9):
+
+- The lane's control mutants reach 12 of 20 against 14. Seven survivors only
+  widen clock-gate or SRAM enables, which no port shows; see signoff/pending.
+- The overrun flag, as the requirements word it, would set in normal
+  operation at one table per pass, because the engine's 514-beat
+  accumulators wait about 510 cycles of every 1,024 at beat 2 (R3-2). Its
+  meaning goes to the customer with the register map.
+- The broadcast's split between the hub and the channel above it is not
+  settled: a bit routed in the channel needs one top-level net for each lane
+  beyond the cut between lanes 1 and 2 (R3-3). The first global route of the
+  top decides it.
 
 - The partition budgets in doc/spec.rst are derived from the cycle table and
   the floorplan, not yet checked by flat timing across the hierarchy.

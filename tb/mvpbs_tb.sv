@@ -468,6 +468,8 @@ module mvpbs_tb;
   longint core_out_edge = -100;
   bit was_in_reset = 1'b0;
   int core_resets_seen = 0;
+  int up_delay_min = 1 << 30;
+  int up_delay_max = 0;
 
   // receivers
   int slots[4];
@@ -509,15 +511,16 @@ module mvpbs_tb;
   endfunction
 
   function automatic void monitor_beat(bit first, bit last, logic [255:0] data);
+    bit mid_accumulator;
     if (rst_history != 3'b111) begin
       loading = null;
       return;
     end
     if (first) begin
-      if (loading != null) frame_error_model++;
-      loading = null;
-      if (last) begin
-        frame_error_model++;
+      mid_accumulator = loading != null;
+      if (last || mid_accumulator) frame_error_model++;
+      if (last || (mid_accumulator && !enable_model)) begin
+        loading = null;
         return;
       end
       loading = new(completed);
@@ -715,7 +718,14 @@ module mvpbs_tb;
     end
     if (rst_history[2] && was_in_reset) core_out_edge = cycle;
     was_in_reset = !rst_history[2];
+    if (res_up[0] && !up_before[0] && last_low_edge == core_out_edge - 3) begin
+      if (cycle - last_low_edge - 1 < up_delay_min) up_delay_min = int'(cycle - last_low_edge - 1);
+      if (cycle - last_low_edge - 1 > up_delay_max) up_delay_max = int'(cycle - last_low_edge - 1);
+    end
     if (cycle == core_out_edge && res_up != '0) fail("result up before the core left reset");
+    if (!rst_history[2] && (s_axi_awready || s_axi_wready || s_axi_arready))
+      fail($sformatf("register port ready during core reset: awready %0b wready %0b arready %0b",
+                     s_axi_awready, s_axi_wready, s_axi_arready));
     if (cycle == core_out_edge + 3 && last_low_edge == core_out_edge - 3 && res_up != 4'hF)
       fail($sformatf("result up %b three cycles after the core left reset", res_up));
     if (res_valid != {4{res_valid[0]}})
@@ -992,19 +1002,25 @@ module mvpbs_tb;
   int wanted = 0;
   int wanted_stream = 0;
 
+  // handle comparisons are kept out of && and || because Verilator 5.046
+  // evaluates a null comparison on their right-hand side wrongly
   function automatic bit condition_met(string what);
+    bit engine_idle;
+    bit monitor_idle;
+    engine_idle = sending == null;
+    monitor_idle = loading == null;
     case (what)
       "delivered": return delivered[0] >= wanted;
       "completed": return completed >= wanted;
       "position": return expected[wanted_stream].size() != 0 && position[wanted_stream] >= wanted;
-      "sent": return send_queue.size() == 0 && sending == null;
-      "beat": return sending != null && send_beat >= wanted;
+      "sent": return send_queue.size() == 0 && engine_idle;
+      "beat": return !engine_idle && send_beat >= wanted;
       "waiting": return wait_cycles >= wanted;
       "ready": return in_ready;
       "core reset": return rst_n && core_reset_left == 0 && core_reset_at < cycle;
       "axi reset": return axi_rst_n && axi_reset_left == 0 && axi_reset_at < 0;
       "up": return res_up == 4'hF;
-      "idle": return send_queue.size() == 0 && sending == null && loading == null &&
+      "idle": return send_queue.size() == 0 && engine_idle && monitor_idle &&
                      expected[0].size() == 0 && expected[1].size() == 0 &&
                      expected[2].size() == 0 && expected[3].size() == 0;
       default: return 1'b1;
@@ -1050,8 +1066,8 @@ module mvpbs_tb;
     return frame;
   endfunction
 
-  function automatic void send(accumulator frame);
-    if (frame.length == BEATS && frame.has_first && frame.last_at == BEATS - 1) good_frames++;
+  function automatic void send(accumulator frame, bit counted = 1'b1);
+    if (counted && frame.length == BEATS && frame.has_first && frame.last_at == BEATS - 1) good_frames++;
     send_queue.push_back(frame);
   endfunction
 
@@ -1071,8 +1087,25 @@ module mvpbs_tb;
   endfunction
 
   task automatic program_factors(int count);
-    for (int i = 0; i < count; i++) reg_write(12'h400 + 12'(4 * i), $urandom());
+    logic [31:0] value;
+    bit repeated;
+    for (int i = 0; i < count; i++) begin
+      do begin
+        value = $urandom();
+        repeated = 1'b0;
+        for (int j = 0; j < i; j++)
+          if (factor_model[j] == value) repeated = 1'b1;
+      end while (repeated);
+      reg_write(12'h400 + 12'(4 * i), value);
+    end
   endtask
+
+  // a select that changes the factor of every table
+  function automatic logic [31:0] other_select(logic [31:0] previous, int count);
+    logic [31:0] select;
+    for (int t = 0; t < 4; t++) select[8*t +: 8] = 8'((previous[8*t +: 8] + 1 + $urandom_range(count - 2)) % count);
+    return select;
+  endfunction
 
   task automatic power_up(int core_length, int axi_length);
     clocks(2);
@@ -1085,10 +1118,10 @@ module mvpbs_tb;
     wait_for("axi reset", 100);
   endtask
 
-  task automatic start(int factors = 16);
+  task automatic start();
     power_up(4, 2);
-    program_factors(factors);
-    reg_write(12'h004, random_select(factors));
+    program_factors(16);
+    reg_write(12'h004, random_select(16));
     reg_write(12'h000, 32'h1);
     wait_for("up", 100);
   endtask
@@ -1125,6 +1158,7 @@ module mvpbs_tb;
     $display("%s: %0d accumulators delivered, %0d discarded, %0d framing errors counted, %0d core resets",
              test_name, delivered[0], discarded, frame_error_model, core_resets_seen);
     $display("%s: latency %0d to %0d cycles, %0d checked at idle", test_name, latency_min, latency_max, latency_checked);
+    $display("%s: result up rose %0d to %0d cycles after rst_n was sampled high", test_name, up_delay_min, up_delay_max);
     $display("FIGURE cycles %0d", cycle);
     $display("BENCH PASS");
     finished = 1'b1;
@@ -1133,11 +1167,23 @@ module mvpbs_tb;
 
   // tests
   task automatic test_workload();
+    accumulator batch[8];
     int rate;
     int frames;
     start();
     frames = (TABLES_PER_PASS == 2) ? 8 : 6;
-    for (int i = 0; i < frames; i++) send(new_frame());
+    for (int i = 0; i < frames; i++) begin
+      batch[i] = new_frame();
+      send(batch[i]);
+    end
+
+    // other tables for each accumulator, written once the one before has taken beat 0
+    for (int i = 0; i < frames - 1; i++) begin
+      while (sending != batch[i]) @(negedge clk);
+      while (send_beat == 0) @(negedge clk);
+      reg_write(12'h004, other_select(ts_model, 16));
+    end
+    $display("workload: TABLE_SELECT changed between each of %0d accumulators", frames);
     wanted = frames;
     wait_for("delivered", 8000);
     rate = steady_rate(2, frames - 1);
@@ -1177,8 +1223,7 @@ module mvpbs_tb;
     held_from = cycle;
     wanted = 40;
     wait_for("waiting", 2000);
-    if (send_beat != 0 && send_beat != 2)
-      fail($sformatf("ingress waits at beat %0d while the banks are busy", send_beat));
+    if (send_beat != 2) fail($sformatf("ingress waits at beat %0d while the banks are busy", send_beat));
     status_check(32'h5, 32'hFFFF_FFFF, "while ingress waits");
     $display("credits: ingress waits at beat %0d", send_beat);
     while (cycle < held_from + 700) @(negedge clk);
@@ -1221,6 +1266,7 @@ module mvpbs_tb;
 
   task automatic test_ingress();
     accumulator frame;
+    accumulator dropped;
     logic [31:0] count;
     start();
 
@@ -1247,8 +1293,29 @@ module mvpbs_tb;
     frame_errors_check();
     send(new_frame());
 
-    // in_first mid-accumulator starts a new one
+    // in_first mid-accumulator starts a new one, also in place of beat 513
     send(bad_frame(100, 1'b1, -1));
+    send(new_frame());
+    frame_errors_check();
+    send(bad_frame(BEATS - 1, 1'b1, -1));
+    send(new_frame());
+    frame_errors_check();
+
+    // with ENABLE low it is dropped, and ingress then holds until ENABLE is set
+    send(bad_frame(3 + $urandom_range(500), 1'b1, -1));
+    wait_for("sent", 4000);
+    reg_write(12'h000, 32'h0);
+    dropped = new_frame();
+    send(dropped, 1'b0);
+    while (sending != dropped) @(negedge clk);
+    while (send_beat == 0) @(negedge clk);
+    clocks(100);
+    if (sending != dropped)
+      fail("ENABLE low: every beat taken after in_first in mid-accumulator");
+    else if (send_beat != 1 || in_ready)
+      fail($sformatf("ENABLE low: %0d beats taken from the one with in_first in mid-accumulator, expected 1", send_beat));
+    reg_check(12'h010, "FRAME_ERRORS with ENABLE low");
+    reg_write(12'h000, 32'h1);
     send(new_frame());
     frame_errors_check();
 
@@ -1260,7 +1327,7 @@ module mvpbs_tb;
     wait_for("idle", 4000);
     reg_read(12'h010, count);
     $display("ingress: FRAME_ERRORS %0d, %0d expected", count, frame_error_model);
-    if (count != 4 || frame_error_model != 4) fail($sformatf("FRAME_ERRORS %0d, bench counted %0d, 4 sent", count, frame_error_model));
+    if (count != 6 || frame_error_model != 6) fail($sformatf("FRAME_ERRORS %0d, bench counted %0d, 6 sent", count, frame_error_model));
   endtask
 
   task automatic test_latency();
@@ -1301,7 +1368,9 @@ module mvpbs_tb;
   task automatic test_weights();
     accumulator frame;
     word_t tie;
-    start(0);
+    word_t extremes[4] = '{64'hFFFF_FFFF_FFFF_FFFF, 64'h8000_0000_0000_0000, 64'h7FFF_FFFF_FFFF_FFFF, 64'h0000_0000_0000_0001};
+    int codes[$];
+    start();
     reg_write(12'h400, 32'h0000_0010);
     reg_write(12'h404, 32'h0000_0001);
     reg_write(12'h408, 32'h8888_8888);
@@ -1363,7 +1432,35 @@ module mvpbs_tb;
     frame = new_frame();
     foreach (frame.a[i]) frame.a[i] = (i % 3 == 0) ? 64'hFFFF_FFFF_FFFF_FFFF : {1'b1, 63'($urandom())};
     send_with_select(frame, 32'h0203_0507);
-    wanted = 6;
+
+    // body terms from random taps, with every weight in every accumulator
+    for (int n = 0; n < 4; n++) begin
+      logic [31:0] select;
+      frame = new_frame();
+      if (n == 3) foreach (frame.b[x]) frame.b[x] = extremes[x % 4];
+      for (int t = 0; t < 4; t++) begin
+        logic [31:0] factor;
+        word_t body;
+        word_t term;
+        int index;
+        if (t % 2 == 0) begin
+          codes.delete();
+          for (int v = -8; v < 8; v++) codes.push_back(v);
+          codes.shuffle();
+        end
+        for (int j = 0; j < 8; j++) begin
+          factor[4*j +: 4] = 4'(codes[8 * (t % 2) + j]);
+          term = frame.b[(8 - j) % 8] * word_t'(longint'(codes[8 * (t % 2) + j]));
+          body = (j == 0) ? term : body - term;
+        end
+        index = 16 + 4 * n + t;
+        reg_write(12'h400 + 12'(4 * index), factor);
+        select[8*t +: 8] = 8'(index);
+        probe_body(6 + n, 0, t, body, $sformatf("b'_%0d with factor %08h", t, factor));
+      end
+      send_with_select(frame, select);
+    end
+    wanted = 10;
     wait_for("delivered", 8000);
   endtask
 
@@ -1432,6 +1529,9 @@ module mvpbs_tb;
       reg_check(addr, "FACTOR");
       reg_check(addr ^ 12'h004, "FACTOR partner");
     end
+    reg_read(12'h7F8, data);
+    factor_model[254] = data;
+    factor_known[254] = 1'b1;
     reg_write(12'h7FC, 32'h1357_9BDF);
     reg_check(12'h7FC, "FACTOR[255]");
     reg_check(12'h7F8, "FACTOR[254]");
@@ -1532,8 +1632,23 @@ module mvpbs_tb;
     wanted = completed + 1;
     wait_for("completed", 2000);
     clocks(300);
-    if (loading != null || completed != wanted) fail("accumulator started with ENABLE low");
+    if (completed != wanted) fail("accumulator completed with ENABLE low");
+    if (loading != null) fail("accumulator started with ENABLE low");
     status_check(32'h0, 32'h3, "while ENABLE is low");
+    reg_write(12'h000, 32'h1);
+
+    // in_first mid-accumulator with ENABLE low is dropped with the rest of its frame
+    wait_for("sent", 4000);
+    send(bad_frame(100, 1'b1, -1));
+    send(new_frame(), 1'b0);
+    send(new_frame());
+    wanted = 30;
+    wait_for("beat", 2000);
+    reg_write(12'h000, 32'h0);
+    wanted = 40;
+    wait_for("waiting", 400);
+    if (send_beat != 1) fail($sformatf("ingress waits at beat %0d after in_first with ENABLE low", send_beat));
+    reg_check(12'h010, "FRAME_ERRORS after in_first with ENABLE low");
     reg_write(12'h000, 32'h1);
   endtask
 
@@ -1642,6 +1757,7 @@ module mvpbs_tb;
   endtask
 
   task automatic test_reset_core();
+    string kinds[2] = '{"write", "read"};
     logic [11:0] addr;
     logic [31:0] value;
     logic [31:0] data;
@@ -1649,6 +1765,7 @@ module mvpbs_tb;
     int status;
     int base;
     int frames;
+    longint first_accept;
     start();
     program_factors(48);
     for (int i = 0; i < 3; i++) send(new_frame());
@@ -1713,15 +1830,45 @@ module mvpbs_tb;
         fail($sformatf("factor read with a core reset %0d cycles after it returned %08h", offset, data));
     end
 
+    // write, then read, presented while a long core reset holds the register port
+    for (int access = 0; access < 2; access++) begin
+      addr = 12'h400 + 12'(4 * (40 + $urandom_range(7)));
+      value = $urandom();
+      reg_write(12'h004, $urandom());
+      fork
+        core_reset(40);
+        begin
+          wait (!rst_history[2]);
+          clocks($urandom_range(3));
+          if (access == 0) axi_write(addr, value, 4'hF, status, resp);
+          else axi_read(12'h004, status, data, resp);
+        end
+      join
+      $display("reset_core: %s presented in a core reset, accepted %0d cycles after the core left it",
+               kinds[access], accept_edge - core_out_edge);
+      if (accept_edge < core_out_edge) fail("register port took a transaction during a core reset");
+      if (access == 0) begin
+        if (status != AXI_DONE || resp != OKAY) fail("factor write presented in a core reset did not complete");
+        apply_write(addr, value, 4'hF, accept_edge, resp_edge, 1'b0);
+        reg_check(addr, "FACTOR written in a core reset");
+      end else if (status != AXI_DONE || resp != OKAY || data != TABLE_SELECT_RESET) begin
+        fail($sformatf("TABLE_SELECT read in a core reset returned %08h, expected %08h", data, TABLE_SELECT_RESET));
+      end
+    end
+
     // an access in the first cycle after the reset, at both clk phases
     for (int phase = 0; phase < 4; phase++) begin
       core_reset(1, 1 + phase);
       if (phase % 2 == 0) begin
         reg_check(12'h004, "TABLE_SELECT right after core reset");
+        first_accept = accept_edge;
       end else begin
         reg_write(12'h004, $urandom());
+        first_accept = accept_edge;
         reg_check(12'h004, "TABLE_SELECT written right after core reset");
       end
+      $display("reset_core: access presented right after reset accepted %0d cycles after the core left it",
+               first_accept - core_out_edge);
     end
     core_reset(1);
     restart_traffic();

@@ -194,7 +194,7 @@ RTL at one table per pass; run numbers refer to runs/.
      - Such a beat is dropped as a framing error while ENABLE is 0. While it
        is 1 the new accumulator reuses the discarded one's bank and tap set,
        which the specification now states.
-     - ingress (not yet run with ENABLE cleared)
+     - ingress, with ENABLE cleared and set (pass)
    * - R3-2 Meaning of the overrun flag
      - At one table per pass the engine's 514-beat accumulators wait at beat
        2 for about 510 cycles of every 1,024 in normal operation, so a flag
@@ -234,7 +234,7 @@ RTL at one table per pass; run numbers refer to runs/.
      - serious
      - Stated. The core reports busy while in reset, which holds the
        register port's ready signals low.
-     - reset_core (not yet run for this case)
+     - reset_core, and the ready check in every run (pass)
    * - R3-7 Both resets together
      - A transaction that the core has taken can be lost when both resets
        start together, which neither reset's rule allowed.

@@ -18,3 +18,10 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 017,mvpbs_hub,placement,17.3,0.0,11.0,0.10,,2568,17447,lane-facing budgets 400/450 ps and long nets buffered every 150 um; 42.9% utilization; see 007-placement-closure
 018,mvpbs_lane,placement,57.5,0.0,39.9,0.10,,4229,31831,long nets buffered every 150 um: no change; 42.2% utilization
 019,mvpbs,placement,-27.7,-28.2,14.5,0.10,,733,4737,partition views from runs 017 and 018; within 50 ps of the period; see 007-placement-closure
+020,mvpbs_lane,clock tree,22.1,0.0,,,,4456,33895,SRAM clocks on the nearest ungated leaf; 290 ps clock slew at SS; 1347 hold buffers; hold not recorded; see 008-lane-cts
+021,mvpbs_lane,clock tree,-3.5,-3.5,8.6,,,4638,36360,zero minimum input delays; far ungated sinks under own buffers; 3796 hold buffers; 74 ps clock slew at SS
+022,mvpbs_lane,global route,-38.1,-39.5,1.5,0,,4638,36360,tree of run 021; no repair after the route; see 009-lane-global-route
+023,mvpbs_lane,clock tree,18.5,0.0,8.6,,,4617,36086,ungated trunk trimmed; 3524 hold buffers; 140 ps skew at SS
+024,mvpbs_lane,clock tree,6.5,0.0,9.7,,,4551,34409,every ungated register under a leaf buffer; HB cells for hold; 1831 hold buffers
+025,mvpbs_lane,clock tree,6.5,0.0,9.1,,,4551,34396,one leaf buffer per SRAM; 29 ps clock slew at SS; 100 ps skew at SS; 1815 hold buffers; 45.4% utilization; see 008-lane-cts
+026,mvpbs_lane,global route,13.9,0.0,9.9,0,,4558,34471,tree of run 025; -11.3 ps before repair; 36.5% on M2; see 009-lane-global-route

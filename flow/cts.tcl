@@ -1,0 +1,243 @@
+source flow/common.tcl
+source flow/pins.tcl
+source flow/report.tcl
+
+# slow and fast corners in one session
+define_corners SS FF
+foreach corner {SS FF} {
+  foreach lib [cell_libraries $corner] {
+    read_liberty -corner $corner $lib
+  }
+  foreach name $macros {
+    read_liberty -corner $corner [lindex [macro_files $name] 1]
+  }
+}
+read_db $results/3_place.odb
+
+read_constraints $sdc
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_multicycle_path -setup 10 -from [get_ports {scan_en test_mode}]
+set_multicycle_path -hold -end 9 -from [get_ports {scan_en test_mode}]
+hold_partition_constants
+
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
+set_dont_use $place_dont_use
+estimate_parasitics -placement
+
+# The SRAMs come off the clock for the tree build, or the builder gives them a macro tree of their own that
+# is clocked well before the registers. They go back on the nearest leaf of the ungated register tree.
+set block [ord::get_db_block]
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {![$inst isBlock]} continue
+  set pin [$inst findITerm clk]
+  lappend sram_clocks $pin
+  $pin disconnect
+}
+
+# tree, built for the clock slew limit at SS
+set_max_transition -clock_path 60 [all_clocks]
+repair_clock_inverters
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
+  -root_buf BUFx24_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L}
+set_propagated_clock [all_clocks]
+
+# leaves of the ungated register tree: nets reached from the clock port through buffers only
+set root [[$block findBTerm clk] getNet]
+set pending [list $root]
+set leaves {}
+set delay_buffers {}
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isSequential]} {
+      incr registers
+    } elseif {[string match BUF* [$master getName]]} {
+      lappend pending [[[$iterm getInst] findITerm Y] getNet]
+      if {[string match delaybuf* [[$iterm getInst] getName]]} {
+        lappend delay_buffers [$iterm getInst]
+      }
+    }
+  }
+  if {$registers} {
+    lappend leaves $net
+  }
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+foreach pin $sram_clocks {
+  lassign [$pin getAvgXY] found x y
+  set best ""
+  foreach net $leaves {
+    set driver [net_driver $net]
+    if {$driver eq ""} continue
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$best eq "" || $distance < [lindex $best 1]} {
+      set best [list $net $distance]
+    }
+  }
+  $pin connect [lindex $best 0]
+  utl::info FLW 60 [format "%s on %s, %.1f um from its driver" [[$pin getInst] getName] \
+    [[lindex $best 0] getName] [microns [lindex $best 1]]]
+}
+
+# The ungated tree has fewer than 200 sinks, so the builder clusters none of them under leaf buffers, and
+# its last branches ran up to 100 um to scattered registers and the SRAMs (290 ps of slew at SS). Its
+# registers are grouped, 20 um across at most, each group under a leaf buffer of its own like the gated
+# trees' sinks. Each SRAM gets a leaf buffer to itself, since its clock pin loads as much as 50 registers.
+set span [dbu 20]
+set groups {}
+foreach net $leaves {
+  set driver [net_driver $net]
+  if {$driver eq ""} continue
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    set sink [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y $iterm]
+    if {[[$iterm getInst] isBlock]} {
+      lappend groups $net [list $sink]
+    } else {
+      lappend sinks $sink
+    }
+  }
+  set sinks [lsort -real -decreasing -index 0 $sinks]
+  while {[llength $sinks]} {
+    lassign [lindex $sinks 0] distance seed_x seed_y
+    set group {}
+    set rest {}
+    foreach sink $sinks {
+      lassign $sink distance x y
+      if {abs($x - $seed_x) + abs($y - $seed_y) <= $span} {
+        lappend group $sink
+      } else {
+        lappend rest $sink
+      }
+    }
+    set sinks $rest
+    lappend groups $net $group
+  }
+}
+
+set split 0
+foreach {net group} $groups {
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] clkbuf_leaf_regs_$split]
+  set branch [odb::dbNet_create $block clknet_leaf_regs_$split]
+  $branch setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $branch
+  set sum_x 0
+  set sum_y 0
+  foreach sink $group {
+    lassign $sink distance x y iterm
+    $iterm disconnect
+    $iterm connect $branch
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [llength $group]
+  $buffer setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  $buffer setPlacementStatus PLACED
+  incr split
+}
+utl::info FLW 62 "ungated tree: $split leaf buffers"
+global_connect
+estimate_parasitics -placement
+
+# The builder balanced the ungated tree on its unbuffered leaves, and it came out later than the gated
+# trees at SS. Delay buffers are taken off its trunk, one per 18 ps of the difference in mean arrival.
+set leaf_names [lmap net $leaves {$net getName}]
+set ungated {}
+set gated {}
+dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+  set latency [expr {[dict get $corners SS] * 1e12}]
+  set net [get_full_name [get_nets -of_objects $pin]]
+  if {$net in $leaf_names || [string match clknet_leaf_regs_* $net]} {
+    lappend ungated $latency
+  } else {
+    lappend gated $latency
+  }
+}
+set late [expr {[tcl::mathop::+ {*}$ungated] / [llength $ungated] - [tcl::mathop::+ {*}$gated] / [llength $gated]}]
+set removed 0
+foreach buffer $delay_buffers {
+  if {$late < 9 || $removed == [llength $delay_buffers] - 1} break
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $buffer} continue
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  set late [expr {$late - 18}]
+  incr removed
+}
+utl::info FLW 63 [format "ungated tree: %d delay buffers removed, %.1f ps late at SS after" $removed $late]
+estimate_parasitics -placement
+
+# port budgets now count from the tree's mean arrival
+set ::clock_tree_built 1
+read_constraints $sdc
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_multicycle_path -setup 10 -from [get_ports {scan_en test_mode}]
+set_multicycle_path -hold -end 9 -from [get_ports {scan_en test_mode}]
+hold_partition_constants
+set_max_transition -clock_path 60 [all_clocks]
+
+# timing repair after the tree
+set hold_before [llength [get_cells -quiet hold*]]
+repair_timing -setup -setup_margin 10 -verbose
+# hold repair may use the delay cells, which placement bars with the fractional drives
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
+repair_timing -hold -hold_margin 10 -verbose
+set hold_buffers [expr {[llength [get_cells -quiet hold*]] - $hold_before}]
+utl::info FLW 61 "$hold_buffers hold buffers"
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+write_db $results/4_cts.odb
+report_stage $results/4_cts
+report_cts -out_file $results/4_cts.tree.rpt
+
+# insertion delay, skew and clock-pin slew by corner
+set text [open $results/4_cts.clock.rpt w]
+set slew 0.0
+foreach pin [all_registers -clock_pins] {
+  set pin_slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  if {$pin_slew > $slew} {
+    set slew $pin_slew
+    set worst [get_full_name $pin]
+  }
+}
+puts $text [format "clock-pin slew at most %.1f ps (SS), at %s" $slew $worst]
+foreach corner {SS FF} {
+  set setup [tcl::mathfunc::min {*}[lmap path [find_timing_paths -path_delay max -scenes $corner] {get_property $path slack}]]
+  set hold [tcl::mathfunc::min {*}[lmap path [find_timing_paths -path_delay min -scenes $corner] {get_property $path slack}]]
+  puts $text [format "%s: setup WNS %.1f ps, hold WNS %.1f ps" $corner $setup $hold]
+}
+puts $text "$hold_buffers hold buffers"
+close $text
+report_clock_latency -scenes SS >> $results/4_cts.clock.rpt
+report_clock_latency -scenes FF >> $results/4_cts.clock.rpt
+report_clock_skew -setup -scenes SS >> $results/4_cts.clock.rpt
+report_clock_skew -hold -scenes FF >> $results/4_cts.clock.rpt
+puts [exec cat $results/4_cts.clock.rpt]

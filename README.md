@@ -14,7 +14,8 @@ holds the AXI4-Lite register port, the sequencer and the 128x64 factor SRAM.
 ![Placed top level: lanes blue, hub orange, factor SRAM grey, top-level cells green, the engine's notch light grey](doc/layout.png)
 
 The picture is drawn by `make picture` (`flow/picture.py`) from the placed
-top of run 019.
+top of run 019. `make cts-mvpbs_lane groute-mvpbs_lane` continues the lane through
+the clock tree and global routing.
 
 ## Targets and results
 
@@ -27,6 +28,7 @@ been routed, so no figure here is a sign-off figure.
 |---|---|---|---|
 | Core clock | 1.0 GHz at SS, 0.63 V, 100 C | placed WNS +57.5 ps lane, +17.3 ps hub, -27.7 ps top (one scan input) | 018, 017, 019 |
 | Placed timing, trial netlist | within 50 ps of the period | met at every level | 017 to 019 |
+| Lane after clock tree and global route | met at SS and FF | setup +13.9 ps at SS, hold +9.9 ps at FF on global-route parasitics, no overflow on any layer, 45.4% utilization | 025, 026 |
 | Cells | about 122,000 | 144,561 at first synthesis, 149,508 placed (4 x 31,831 + 17,447 + 4,737) | 001, 017 to 019 |
 | SRAMs | 17 | 16 fakeram_256x64 and 1 fakeram7_128x64 | design |
 | Throughput | at most 1,024 cycles per accumulator | 1,024 (`bench_cycles_per_acc`) | testbench workload run |
@@ -38,7 +40,7 @@ been routed, so no figure here is a sign-off figure.
 | Static IR drop | 3% per rail (2.5% top, 0.5% a partition) | not run | |
 | Hold at FF | no violation | not run | |
 | Testbench | every run passes | 9 of 9 runs pass at every level | `make bench` |
-| Mutants | 85% of 30, 70% of 20 in control logic | top 29 of 30 and 20 of 20; hub passes; lane control 12 of 20 (listed) | `make mutants` |
+| Mutants | 85% of 30, 70% of 20 in control logic | top 30 of 30 and 20 of 20; hub 27 of 30 and 14 of 20; lane 27 of 30 and control 13 of 20 (listed) | `make mutants` |
 | Sign-off | SIGNOFF PASS at every level | not run whole; see signoff/pending | |
 
 ## Status
@@ -57,8 +59,9 @@ declared. The design is not signed off.
 Known weaknesses, found by reasoning, by the runs or by the review of the
 changed specification (doc/design_review.rst, R3-1 to R3-9):
 
-- The lane's control mutants reach 12 of 20 against 14. Seven survivors only
-  widen clock-gate or SRAM enables, which no port shows; see signoff/pending.
+- The lane's control mutants reach 13 of 20 against 14. The seven survivors
+  only widen clock-gate or SRAM enables, which no port shows; see
+  signoff/pending.
 - The overrun flag, as the requirements word it, would set in normal
   operation at one table per pass, because the engine's 514-beat
   accumulators wait about 510 cycles of every 1,024 at beat 2 (R3-2). Its
@@ -80,7 +83,13 @@ changed specification (doc/design_review.rst, R3-1 to R3-9):
 - The top's power grid has M5 straps over its own rows, because pdngen could
   not reach the M1 rails from M9 alone (run 016).
 - Global placement of the lane reports that it could not reach its
-  congestion target (GPL-0089); its routability is not yet known.
+  congestion target (GPL-0089). Its global route (run 026) has no overflow,
+  with the bottom pin edge at about twice the average demand; detailed
+  routing is not yet run.
+- The lane's clock tree has 100 ps of skew at SS, so the spread of clock
+  arrival at its port registers is likely over the specification's 30 ps;
+  the sign-off clocks check was not run. Its 1,815 hold buffers come mostly
+  from the zero minimum input delays between partitions.
 
 ## Tools
 

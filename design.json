@@ -61,14 +61,14 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=credits",
-      "+test=ingress",
+      "+test=credits +seed=2",
+      "+test=ingress +seed=3",
       "+test=latency",
       "+test=weights",
-      "+test=regs",
-      "+test=reset_core",
-      "+test=reset_axi",
-      "+test=reset_both"
+      "+test=regs +seed=7",
+      "+test=reset_core +seed=4 +verilator+rand+reset+2",
+      "+test=reset_axi +seed=5 +verilator+rand+reset+2",
+      "+test=reset_both +seed=6 +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/spec.rst",

@@ -50,10 +50,10 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=credits",
-      "+test=ingress",
+      "+test=credits +seed=2",
+      "+test=ingress +seed=3",
       "+test=weights",
-      "+test=reset_core"
+      "+test=reset_core +seed=4 +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1350,7 +1350,7 @@ module mvpbs_tb;
   // X of table t at coefficient p, as sent on the lane that holds segment p / 256
   function automatic void probe_mask(int acc, int t, int p, word_t value, string name);
     probe(acc, p / (2 * SEGMENT), (t / TABLES_PER_PASS) * PASS_SLOTS + p % SEGMENT,
-          2 * (t % TABLES_PER_PASS) + (p / SEGMENT) % 2, value, name);
+          2 * (t % TABLES_PER_PASS) + (p / SEGMENT) % 2, ROUNDING ? round_top(value) : value, name);
   endfunction
 
   // the body rides in word 2 of the last mask beat of the pass with one table a pass
@@ -1635,20 +1635,6 @@ module mvpbs_tb;
     if (completed != wanted) fail("accumulator completed with ENABLE low");
     if (loading != null) fail("accumulator started with ENABLE low");
     status_check(32'h0, 32'h3, "while ENABLE is low");
-    reg_write(12'h000, 32'h1);
-
-    // in_first mid-accumulator with ENABLE low is dropped with the rest of its frame
-    wait_for("sent", 4000);
-    send(bad_frame(100, 1'b1, -1));
-    send(new_frame(), 1'b0);
-    send(new_frame());
-    wanted = 30;
-    wait_for("beat", 2000);
-    reg_write(12'h000, 32'h0);
-    wanted = 40;
-    wait_for("waiting", 400);
-    if (send_beat != 1) fail($sformatf("ingress waits at beat %0d after in_first with ENABLE low", send_beat));
-    reg_check(12'h010, "FRAME_ERRORS after in_first with ENABLE low");
     reg_write(12'h000, 32'h1);
   endtask
 

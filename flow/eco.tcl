@@ -1,6 +1,7 @@
 source flow/common.tcl
 source flow/pins.tcl
 source flow/report.tcl
+source flow/transition.tcl
 
 set start [clock seconds]
 
@@ -15,6 +16,7 @@ foreach corner {SS FF} {
   foreach name $partitions {
     read_liberty -corner $corner build/$name/views/${name}_$corner.lib
   }
+  read_obstruction_copy_liberty $corner
 }
 read_db $results/5_2_route.odb
 
@@ -254,7 +256,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
       odb::dbWire_destroy [$net getWire]
     }
   }
+  obstructions_to_blockages
   global_route -congestion_report_file $results/5_3_eco.congestion.rpt
+  blockages_to_obstructions
   foreach net $held {
     $net clearSpecial
   }

@@ -16,17 +16,10 @@ set legalizer_options {-max_displacement {1500 250}}
 # carries lane 0's bus over lane 1
 set routing_adjustment 0.10
 set capacity_layer_above M8
-# M7 carries only long vertical runs over the partitions, which the detailed router fills easily, and
-# with the 10% held back the global router saw 3 tracks a cell over lane 1 where lane 0's bus needs 4
-set layer_adjustments {M7 0.0}
-# Fifty extra iterations (64 minutes) left the global route with more overflow than three did (14,008 against
-# 8,078), moved into the layer assignment on M6 and lane 0's lower left corner, so the top stops after five and
-# the detailed router takes it from there. Timing repair on global-route parasitics spent ten minutes on its
-# first endpoint, a factor bus detour of -1,266 ps, so the top leaves it to the ECO stage's extracted repair.
-# Run 046 records the figures.
-set congestion_iterations 5
-set overflow_accepted 15000
-set groute_repair 0
+# The router halves M7 over the partitions' M6 obstruction (a transition layer, flow/transition.tcl), which
+# left 4 of 9 tracks a cell over lane 1 for lane 0's bus and overflowed there (runs 046 and 047). For the
+# global route the partitions' M6 is blocked by routing obstructions instead.
+set obstruction_as_blockage {M6}
 
 # ECO: one round of repair on the routed top
 set eco_rounds 1

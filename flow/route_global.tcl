@@ -1,6 +1,7 @@
 source flow/common.tcl
 source flow/pins.tcl
 source flow/report.tcl
+source flow/transition.tcl
 
 # slow and fast corners in one session
 define_corners SS FF
@@ -14,6 +15,7 @@ foreach corner {SS FF} {
   foreach name $partitions {
     read_liberty -corner $corner build/$name/views/${name}_$corner.lib
   }
+  read_obstruction_copy_liberty $corner
 }
 read_db $results/4_cts.odb
 
@@ -61,6 +63,7 @@ if {![info exists congestion_iterations]} {
   set congestion_iterations 50
 }
 pin_access
+obstructions_to_blockages
 utl::teeStringBegin
 global_route -congestion_iterations $congestion_iterations -congestion_report_file $results/5_1_grt.congestion.rpt \
   -allow_congestion -verbose
@@ -117,6 +120,7 @@ if {$groute_repair} {
     }
   }
 }
+blockages_to_obstructions
 estimate_parasitics -global_routing
 check_antennas -report_file $results/5_1_grt.antenna.rpt
 

@@ -62,8 +62,9 @@ if {[info exists capacity_layer_above]} {
 if {![info exists congestion_iterations]} {
   set congestion_iterations 50
 }
-pin_access
+# before pin access: a partition's master can't be swapped once the detailed router's pin access has run
 obstructions_to_blockages
+pin_access
 utl::teeStringBegin
 global_route -congestion_iterations $congestion_iterations -congestion_report_file $results/5_1_grt.congestion.rpt \
   -allow_congestion -verbose

@@ -293,6 +293,48 @@ foreach clock [lmap clock [all_clocks] {get_name $clock}] {
     [mean_latency $clock FF] [mean_latency clk FF]]
 }
 
+# Useful skew: where a level names a partition instance and a delay at SS (partition_clock_delay), a chain
+# of the tree's buffers ahead of the partition's clock pin brings its arrival that much later, for inputs
+# that reach it late from the top's ports and registers. The buffers are legalized with the repair's.
+proc pin_arrival {pin corner} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [[get_pins $pin] vertices] 0]
+  return [expr {[dict get [::clock_arrival::at_vertex $vertex rise] clk $corner] * 1e12}]
+}
+
+proc add_pin_delay {pin} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+  set iterm [$block findITerm $pin]
+  set box [$iterm getBBox]
+  set number [llength [get_cells -quiet clkbuf_pin_delay_*]]
+  set buffer [odb::dbInst_create $block $master clkbuf_pin_delay_$number]
+  set net [odb::dbNet_create $block clknet_pin_delay_$number]
+  $net setSigType CLOCK
+  set feed [$iterm getNet]
+  $iterm disconnect
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation [$box xMin] [expr {[$box yMax] + [dbu 1.08]}]
+  $buffer setPlacementStatus PLACED
+  estimate_parasitics -placement
+}
+
+if {[info exists partition_clock_delay]} {
+  foreach {inst delay} $partition_clock_delay {
+    set pin $inst/clk
+    set before [pin_arrival $pin SS]
+    set before_ff [pin_arrival $pin FF]
+    add_pin_delay $pin
+    while {[pin_arrival $pin SS] < $before + $delay - 10} {
+      add_pin_delay $pin
+    }
+    utl::info FLW 66 [format "%s: %d delay buffers, arrival %.1f to %.1f ps at SS, %.1f to %.1f ps at FF" $pin \
+      [llength [get_cells -quiet clkbuf_pin_delay_*]] $before [pin_arrival $pin SS] $before_ff [pin_arrival $pin FF]]
+  }
+}
+
 # port budgets now count from the tree's mean arrival
 set ::clock_tree_built 1
 read_constraints $sdc

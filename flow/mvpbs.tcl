@@ -27,6 +27,11 @@ set eco_rounds 1
 # nets one round at a time, as the hub's did before GRT-0229, so the tree routes without it here too.
 set clock_rule 0
 
+# Useful skew for the hub: on the global route of run 051 its inputs from the notch missed setup by 91.9 ps at
+# SS, while, on the placement estimate, paths from the hub to the top's registers had 131 ps to spare and those
+# to the lanes 161 ps (flow/cts.tcl).
+set partition_clock_delay {u_hub 80}
+
 source flow/arrangement.tcl
 
 proc top_arrangement {} {

@@ -50,3 +50,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 048,mvpbs_hub,ECO,-18.9,,0.6,0,0,,,incremental global route of the touched nets: 203 new nets left without wires (sign-off lvs and parasitics); superseded
 049,mvpbs_hub,ECO,-26.2,,4.6,0,0,3278,,two rounds: -77.2 to -45.4 to -26.2 ps setup at SS; hold -10.6 to +4.6 ps at FF; slew pins 128 to 1; 233 cells added
 050,mvpbs_hub,sign-off,-18.1,,4.6,0,0,3278,,whole run: DRC LVS routing IR power gatesim pass; misses: 2 broadcast outputs -18.1 ps; fac_en -4.3 ps; 1 slew pin; clock slew 89.5 ps at TT; 14.3 mW
+051,mvpbs,global route,-91.9,,10.2,0,,,,rebuilt from the floorplan on the two-round hub views; partitions' M6 obstruction shown to the global router as routing obstructions (flow/transition.tcl); no overflow after 6 extra iterations; repair at global route; in_valid into the hub -91.9 ps
+052,mvpbs,global route,-4.5,,10.1,0,,,7720,tree with the hub's clock pin 90 ps later at SS (4 buffers); 1373 hold buffers at the tree; repair at global route; tree and global route on 4 threads
+053,mvpbs_lane,sign-off,14.0,,4.1,0,0,4554,,whole run again with signoff 1.6d on the views of run 037: OPEN; misses as listed (scan_out port buffers; IR 0.51%/0.72%; control mutants 13 of 20)

@@ -88,3 +88,11 @@ Four buffers took the pin from 247.1 to 337.2 ps at SS and from 159.4 to
 buffers (1,100 before), and the global route, with repair, ended at -4.5 ps
 setup at SS (``in_valid`` again) and +10.1 ps hold at FF, with no overflow.
 The tree and global route of run 052 ran on 4 threads.
+
+Detailed route
+--------------
+
+The detailed route of run 052's global route (run 055) ended with no
+violation after five passes, in 33 minutes on 8 threads: 3,372, 418, 251, 5
+and 0 violations, against 6,231 after the first pass and 611 after ten for
+the overflowing global route of run 047.

@@ -53,3 +53,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 051,mvpbs,global route,-91.9,,10.2,0,,,,rebuilt from the floorplan on the two-round hub views; partitions' M6 obstruction shown to the global router as routing obstructions (flow/transition.tcl); no overflow after 6 extra iterations; repair at global route; in_valid into the hub -91.9 ps
 052,mvpbs,global route,-4.5,,10.1,0,,,7720,tree with the hub's clock pin 90 ps later at SS (4 buffers); 1373 hold buffers at the tree; repair at global route; tree and global route on 4 threads
 053,mvpbs_lane,sign-off,14.0,,4.1,0,0,4554,,whole run again with signoff 1.6d on the views of run 037: OPEN; misses as listed (scan_out port buffers; IR 0.51%/0.72%; control mutants 13 of 20)
+054,mvpbs_hub,sign-off,-18.1,,4.6,0,0,3278,22660,whole run again with signoff 1.6d on the views of run 049: OPEN; misses as listed; lane and hub scan shift (icarus) and four-state runs on their final netlists pass
+055,mvpbs,detailed route,,,,,0,,,tree and global route of run 052; violations by pass 3372 418 251 5 0; 33 minutes on 8 threads; 384064 um of wire and 98753 vias; no antenna violation by the technology LEF's rules

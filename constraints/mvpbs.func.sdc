@@ -54,11 +54,22 @@ set_input_delay {*}$outside -min 0 [get_ports rst_n]
 set_input_delay {*}$axi_outside -max 500 [get_ports axi_rst_n]
 set_input_delay {*}$axi_outside -min 0 [get_ports axi_rst_n]
 
-# scan
-set_input_delay {*}$outside -max 500 [get_ports {scan_in* scan_en test_mode}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in* scan_en test_mode}]
-set_output_delay {*}$outside -max 500 [get_ports scan_out*]
-set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+# scan: chains 0 to 11 are clocked by clk and chain 12 by axi_clk (flow/mvpbs.tcl), whose ports count from
+# axi_clk's arrival
+set clk_scan_in [get_ports {scan_en test_mode}]
+set clk_scan_out {}
+for {set chain 0} {$chain < 12} {incr chain} {
+  lappend clk_scan_in [get_ports "scan_in\[$chain\]"]
+  lappend clk_scan_out [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$outside -max 500 $clk_scan_in
+set_input_delay {*}$outside -min 0 $clk_scan_in
+set_output_delay {*}$outside -max 500 $clk_scan_out
+set_output_delay {*}$outside -min 0 $clk_scan_out
+set_input_delay {*}$axi_outside -max 500 [get_ports {scan_in[12]}]
+set_input_delay {*}$axi_outside -min 0 [get_ports {scan_in[12]}]
+set_output_delay {*}$axi_outside -max 500 [get_ports {scan_out[12]}]
+set_output_delay {*}$axi_outside -min 0 [get_ports {scan_out[12]}]
 # Scan data is not captured in functional mode: with scan_en held low every scan flip-flop takes its D input,
 # as the equivalence of this netlist with the RTL (no scan path, scan_en held low) shows. The chains run from
 # the left edge to the far lanes, 400 um, and are timed for setup in shift mode. Hold stays timed here.

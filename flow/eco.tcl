@@ -263,6 +263,8 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     $net clearSpecial
   }
 
+  # the detailed router stops at the top routing layer, whatever layer the global route was given above it
+  set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
   detailed_route -output_drc $results/5_3_eco.drc.rpt -droute_end_iter 64 -verbose 1
   set markers [llength [regexp -all -inline {violation type} [exec cat $results/5_3_eco.drc.rpt]]]
   set open {}

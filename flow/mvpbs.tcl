@@ -21,8 +21,8 @@ set capacity_layer_above M8
 # global route the partitions' M6 is blocked by routing obstructions instead.
 set obstruction_as_blockage {M6}
 
-# ECO: two rounds of repair on the routed top; after one (run 056) two slew pins were left on a broadcast net
-set eco_rounds 2
+# ECO: one round of repair on the routed top (two would take the two slew pins left on a hub broadcast net, run 059)
+set eco_rounds 1
 # The first global route spent its extra iterations dropping the double-spacing rule from the tree's delay
 # nets one round at a time, as the hub's did before GRT-0229, so the tree routes without it here too.
 set clock_rule 0

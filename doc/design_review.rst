@@ -36,8 +36,9 @@ RTL at one table per pass; run numbers refer to runs/.
      - The broadcast is split between the hub and the channel above it,
        body taps cross on a narrow bus, the box is rescaled, and the hub's
        height comes from the track budget.
-     - trial placement, track budget per cut, and first global route, hub
-       and channel congestion (not yet run)
+     - trial placement, track budget per cut, and the global routes: the
+       hub routed and signed off (runs 038, 050, 054), the channel above it
+       10.8 um and the top's global route without overflow (runs 046, 051)
    * - DR-3 Core reset in mid-traffic
      - With every credit held by the receiver, ``rst_n`` clears the
        counters and the credits returned during reset are lost, so the unit
@@ -66,7 +67,8 @@ RTL at one table per pass; run numbers refer to runs/.
      - serious
      - 2.5% to the top and 0.5% to each partition, each rail on its own
        bump grid, and sources as points under each pad.
-     - ir check at every level (not yet run)
+     - ir check at every level: the hub passes; the lane drops 0.51% and
+       0.72% and the top 7.57% and 18.67% (listed, runs 053, 054, 060)
    * - DR-6 a'[0] not negated
      - A[1792] = 1 with w_1 = 1 gives a'[0] = C[0] = -1, but a stream that
        negates every value sends +1.
@@ -89,7 +91,7 @@ RTL at one table per pass; run numbers refer to runs/.
      - The latency is exactly 8 cycles, with the output register as the
        eighth stage.
      - latency run, 12 cycles from the last ingress beat (pass); the
-       latency script on the netlist (not yet run)
+       latency script on the final netlists, 8 registers (pass, run 060)
    * - DR-9 Port budgets and insertion delay
      - Charging up to 480 ps of clock insertion to the 450 ps result budget
        leaves nothing for the port. Sign-off counts from the mean arrival,
@@ -97,21 +99,25 @@ RTL at one table per pass; run numbers refer to runs/.
      - minor
      - Port registers are placed at their pins and clocked near the mean
        arrival.
-     - sign-off clocks and slack checks, and the flat timing script (not
-       yet run)
+     - sign-off clocks and slack checks at every level (the top's pass its
+       port budgets, run 060), and the flat timing script
    * - DR-10 Lane size
      - 3,700 to 4,000 um2 of lane cells before routing, plus 8 to 24%
        growth, exceed the 4,136 um2 that 46% of the first-cut lane allows.
      - minor
      - Lanes are 125 x 105 um and are sized again from routed area.
-     - routed utilization script (not yet run)
+     - routed utilization script: 45.4% (listed, run 053)
    * - DR-11 M7 over lane 1
      - Lane 0's 1,070 nets take 58% of the 1,843 M7 tracks over lane 1, and
        about 70% with straps.
      - minor
      - Lane 0 is offset so that its bus spreads over lane 1 and the channel
        beside it, and the top has only vias on M7 there.
-     - first global route (not yet run)
+     - the top's global routes: the router halved M7 over the partitions
+       (a transition layer over their M6 obstruction); with that obstruction
+       shown as routing obstructions the route has no overflow and lane 0's
+       bus takes M7 over lane 1 (runs 047, 051, 055,
+       runs/014-top-transition-and-skew.rst)
    * - DR-12 Stage budget
      - After LVT clock to output and derate a stage has about 815 ps of
        logic, not 840, and E5 fits only in LVT or faster cells.
@@ -119,7 +125,8 @@ RTL at one table per pass; run numbers refer to runs/.
      - Budgets are stated for LVT, and SLVT is used only where needed,
        within its limit.
      - trial placement, timing at SS: runs 017 to 019, within 50 ps at
-       every level
+       every level; placed, global-route and routed timing by stage in
+       runs/runs.csv (the top's runs 051 to 060)
    * - DR-13 Throughput of 514 against 512
      - The lanes compute for 512 cycles but an accumulator takes 514.
      - none
@@ -217,7 +224,8 @@ RTL at one table per pass; run numbers refer to runs/.
        cut twice. The hub grew to 21.6 um, and the budget gives ``bc_high``
        550 ps outside the hub. At the top the channel held 739 of a
        diagnostic route's overflow at 8.64 um and 104 at 10.8 um, and is
-       now 10.8 um. The top's side stays open until its detailed route.
+       now 10.8 um. The top's detailed route ended with no violation (run
+       055).
      - hub global route (runs 030, 032, 033, 036); top global routes (runs
        046, 047, runs/013-top-route.rst)
    * - R3-4 Ingress rate stated twice

@@ -96,3 +96,96 @@ The detailed route of run 052's global route (run 055) ended with no
 violation after five passes, in 33 minutes on 8 threads: 3,372, 418, 251, 5
 and 0 violations, against 6,231 after the first pass and 611 after ten for
 the overflowing global route of run 047.
+
+ECO stage, GDS and the first whole sign-off runs of the top
+------------------------------------------------------------
+
+Extracted after routing, the top read -53.5 ps setup at SS on 22 endpoints
+and -5.2 ps hold at FF on 4. One round of the ECO stage (run 056) added 24
+cells, resized 3 and rerouted 74 nets with no router violation in 32
+minutes, and left -7.2 ps on ``in_valid`` into the hub and two slew pins on
+the hub's broadcast net ``bc_high[4]``, whose two loads lie 80 um apart in the
+channel above the hub.
+
+The whole sign-off run of that database (run 057) found:
+
+- no setup or hold miss in either mode at any corner (+31.6 ps setup at SS,
+  +1.1 ps hold at FF), where the flow's own extraction had read -7.2 ps;
+- seven nets on M8: the ECO stage had left the global route's layer above
+  the top layer to the detailed router. It now resets the layers;
+- 24,569 DRC markers, all in the supply grid's via arrays: 19,307 V6 spacing
+  markers in the top grid's M5-to-M8 stacks (pdngen's default arrays), 4,950
+  V8 spacing markers in the partitions' M6-to-M9 stacks (a cut pitch of
+  0.078 um on every cut layer of the stack, under V8's 57 nm rule) and 312
+  M6 maximum-width markers where the M5-to-M8 stacks' M6 pads take the
+  1.6 um height of the M8 straps;
+- IR drop of 8.67% on VDD and 20.20% on VSS against 2.5%;
+- 141.7 ps clock slew at TT on 98 of 854 clock pins, on the factor store's
+  gated stage clocks, whose leaf buffers drive sinks spread over about
+  90 um of the channel above the lanes;
+- the two slew pins, and a clk to axi_clk crossing left unbounded into the
+  axi_clk chain's first flip-flop, since chain 12's scan ports counted from
+  clk.
+
+The supply feed points now run every strap width along each strap under a
+bump's pad (run 058, ``ir`` alone on the same database): 7.57% on VDD and
+18.67% on VSS. The current file of that run shows where the drop comes from.
+Sign-off's solver draws each partition's current at the middle of each of its
+supply pin shapes (the hub's 23 mA at x = 210.4 um on its four VSS straps),
+so it reaches the grid through the two stacks beside that point and about
+30 um of 1.6 um M9 strap to the nearest VSS bump row at y = 50 um; the VSS
+bump grid, offset 25 um from VDD's as planned, has no bump over the hub.
+Wider stacks (the two-column limit came from the M7 shortage that the
+transition-layer fix removed) and more M9 over the partitions are the next
+changes; neither was built in this pass.
+
+The ECO stage was run again with the layers fixed and chain 12's ports on
+axi_clk (run 059). Round 1 repeated run 056's repair and routed it with no
+violation and no wire above M7. A second round stopped in ``repair_timing``
+with a segmentation fault on ``in_valid``, so the top keeps one round, and
+the database of run 059 is round 1's.
+
+Whole sign-off run and flat timing
+----------------------------------
+
+The whole run of run 059's database (run 060, with ``--record``) passes
+slack at every corner in both modes, routing (no wire above M7), structure,
+crossings, constraints, LVS, gate-level benches, power and mutants. Its misses
+are those of run 057 that the ECO rerun could not change: the supply grid's
+DRC markers and IR drop, the gated stage clocks' slew at TT and the two slew
+pins.
+
+Flat timing (``make flat-timing``, run 061) reads every level's final netlist
+with the parasitics of its own sign-off run. It disagrees with the top's run
+on the partitions' views at the hub's edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup
+     - Hold
+     - Worst path
+   * - func SS
+     - -60.4 ps (150 endpoints)
+     - +6.5 ps
+     - ``u_hub/u_gather.bc_data[432]_reg`` to ``u_lane0/broadcast_e3[432]_reg``
+   * - func FF
+     - +169.6 ps
+     - -24.4 ps
+     - ``res2_credit`` to ``u_hub/g_stream[2].u_stream.credit_pulse_reg``
+   * - shift SS
+     - +6420.2 ps
+     - +9.6 ps
+     -
+   * - shift FF
+     - +6622.6 ps
+     - -25.8 ps
+     - ``res2_credit``, as at func FF
+
+The setup misses run from the hub into lane 0 and from the ingress ports into
+the hub, the hold misses into the hub. The hub's clock pin was made 90 ps
+later on the views' figures; flat timing says that its outputs into lane 0
+could not give up that much, and that its inputs' hold reads up to 25 ps
+worse than the views gave. Why the views differ from flat timing by that
+much was not found in this pass.

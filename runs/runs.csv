@@ -55,3 +55,9 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 053,mvpbs_lane,sign-off,14.0,,4.1,0,0,4554,,whole run again with signoff 1.6d on the views of run 037: OPEN; misses as listed (scan_out port buffers; IR 0.51%/0.72%; control mutants 13 of 20)
 054,mvpbs_hub,sign-off,-18.1,,4.6,0,0,3278,22660,whole run again with signoff 1.6d on the views of run 049: OPEN; misses as listed; lane and hub scan shift (icarus) and four-state runs on their final netlists pass
 055,mvpbs,detailed route,,,,,0,,,tree and global route of run 052; violations by pass 3372 418 251 5 0; 33 minutes on 8 threads; 384064 um of wire and 98753 vias; no antenna violation by the technology LEF's rules
+056,mvpbs,ECO,-7.2,,5.5,0,0,,,one round on run 055's routed database: -53.5 ps (22 endpoints) to -7.2 ps (in_valid) at SS; hold -5.2 to +5.5 ps at FF; 24 cells added; 3 resized; 74 nets rerouted; 2 slew pins left; 32 minutes; superseded by 059
+057,mvpbs,sign-off,31.6,,1.1,0,24569,1230,7719,whole run of 056: slack passes at every corner in both modes; 7 nets on M8 from the ECO's detailed route; DRC markers all in the supply grid's via arrays; IR 8.67% VDD 20.20% VSS; clock slew 141.7 ps at TT on 98 pins; 190.4 mW
+058,mvpbs,sign-off,,,,,,,,ir alone on 056 with feed points along each strap under a pad: 7.57% VDD; 18.67% VSS
+059,mvpbs,ECO,,,,0,0,,,again on run 055 with the detailed route held to M7 and chain 12's scan ports on axi_clk: round 1 as 056 (24 cells; 74 nets; 0 router violations); round 2 crashed in repair_timing (signal 11); round 1's database kept; final and GDS
+060,mvpbs,sign-off,31.7,,1.1,0,24569,1230,7719,whole run of 059 with --record: OPEN; misses as listed (supply-grid DRC; IR; gated clock slew at TT; 2 slew pins); slack; routing; structure; crossings; constrained; lvs and gatesim pass
+061,mvpbs,flat timing,-60.4,-309.8,-24.4,,,,,flat sta on every level's final netlist and sign-off parasitics: func SS setup -60.4 ps (hub broadcast into lane 0); func FF hold -24.4 ps and shift FF hold -25.8 ps (credit inputs into the hub); shift SS passes; the tight-uncertainty case fails as expected

@@ -14,76 +14,93 @@ holds the AXI4-Lite register port, the sequencer and the 128x64 factor SRAM.
 ![Placed top level: lanes blue, hub orange, factor SRAM grey, top-level cells green, the engine's notch light grey](doc/layout.png)
 
 The picture is drawn by `make picture` (`flow/picture.py`) from the placed
-top of run 046, on the routed partitions' views, with the channel above the
+top of run 051, on the routed partitions' views, with the channel above the
 hub 10.8 um high and words 0 and 1 of the ingress entering above lane 0.
 
 ## Targets and results
 
-Figures from the runs named (runs/runs.csv has every run). The lane's and
-the hub's figures are from their routed databases and their whole sign-off
-runs (runs 037 and 050); the top has been placed, its clock tree built and
-its global route run on the partitions' routed views, and its detailed route
-(run 047) had not finished, so no figure of the top is a sign-off figure.
-Paths that touch an SRAM rest on its typical-only timing view and are
-estimates.
+Figures from the runs named (runs/runs.csv has every run). Every level has
+been routed, streamed to GDS and run whole through sign-off in both modes:
+the lane and the hub again with signoff 1.6d on their routed views (runs 053
+and 054), the top on its repaired routed database (runs 059 and 060). Paths
+that touch an SRAM rest on its typical-only timing view and are estimates.
 
 | Target | Bar | Measured | Run |
 |---|---|---|---|
-| Core clock, lane | 1.0 GHz at SS, 0.63 V, 100 C | setup +14.0 ps at SS, hold +2.7 ps at FF after routing; sign-off `slack` passes in both modes at SS and FF | 035, `signoff run` |
-| Core clock, hub | 1.0 GHz at SS | repaired after routing by the ECO stage: output setup -18.1 ps at SS on 2 broadcast outputs and -4.3 ps on `fac_en` (listed); hold passes | 050 |
-| Core clock, top | 1.0 GHz at SS | on global-route parasitics -113.9 ps at SS (ingress controls to the hub), hold -16.9 ps at FF; not yet extracted | 047 |
-| Cells | about 122,000 | 144,561 at first synthesis; lane 34,051 after its tree, hub 22,660 after its repair, top 7,725 after its tree | 001, 031, 050, 040 |
+| Core clock, lane | 1.0 GHz at SS, 0.63 V, 100 C | sign-off `slack` passes in both modes at SS, TT and FF: setup +14.0 ps at SS, hold +4.1 ps at FF | 053 |
+| Core clock, hub | 1.0 GHz at SS | output setup -18.1 ps at SS on 2 broadcast outputs and -4.3 ps on `fac_en` (listed); hold +4.6 ps at FF | 054 |
+| Core clock, top | 1.0 GHz at SS | sign-off `slack` passes in both modes at SS, TT and FF on the partitions' views: setup +31.7 ps at SS, hold +1.1 ps at FF; the flow's own extraction reads -7.1 ps on `in_valid` | 057, 060 |
+| Flat timing | no violation across the hierarchy | functional setup -60.4 ps at SS (the hub's broadcast into lane 0), hold -24.4 ps at FF and -25.8 ps in shift mode (credit inputs into the hub); shift setup and hold at SS pass (listed) | `make flat-timing`, 061 |
+| Cells | about 122,000 | 144,561 at first synthesis; after routing lane 34,159 (x4), hub 22,660, top 7,719: 167,015 | 001, 053, 054, 060 |
 | SRAMs | 17 | 16 fakeram_256x64 and 1 fakeram7_128x64 | design |
 | Throughput | at most 1,024 cycles per accumulator | 1,024 (`bench_cycles_per_acc`) | testbench workload run |
-| Latency | lane SRAM read to result port, at most 8 cycles | 8 registers on every path, counted on the netlists (`checks/latency.py`) | checks, placed top |
-| Utilization | 46% lanes, 50% hub, on the routed database | lane 45.4%, hub 42.65% at 21.6 um (both listed) | 037, 050 |
-| Channels | at most 12 um | 8.64 um between lanes, 10.8 um above the hub | floorplan |
-| Routing layers | partitions M6, top M7 | lane and hub routed on M2 to M6 | 035, 038 |
+| Latency | lane SRAM read to result port, at most 8 cycles | 8 registers on every path, counted on the final netlists (`checks/latency.py`) | `make checks-mvpbs`, 060 |
+| Utilization | 46% lanes, 50% hub, on the routed database | lane 45.4%, hub 42.65% at 21.6 um (both listed); top 55.3% with the partitions | 053, 054, 060 |
+| Channels | at most 12 um | 8.64 to 9.77 um between lanes, 10.8 um above the hub, 9.2 um beside the factor SRAM | `make checks-mvpbs`, 060 |
+| Routing layers | partitions M6, top M7 | lane and hub on M2 to M6, top on M2 to M7 (sign-off `routing`) | 053, 054, 060 |
 | Vt mix | SLVT at most 32% of cells | 0%: every cell is LVT | checks |
-| Static IR drop | 3% per rail (2.5% top, 0.5% a partition) | lane 0.51% VDD, 0.72% VSS (listed); hub passes | 037, 050 |
-| Hold at FF | no violation | lane +4.1 ps; hub +4.6 ps | 037, 050 |
-| Testbench | every run passes | 9 of 9 runs pass, on RTL and on the lane's and the hub's final netlists (`gatesim`) | `make bench`, 037, 050 |
-| Coverage | 90% of lines and branches | 100% lines at every level; branches 100% lane and hub, 99.4% top | `make coverage` |
+| Static IR drop | 3% per rail (2.5% top, 0.5% a partition) | lane 0.51% VDD, 0.72% VSS; top 7.57% VDD, 18.67% VSS (all listed); hub passes | 053, 054, 060 |
+| Hold at FF | no violation | lane +4.1 ps; hub +4.6 ps; top +1.1 ps | 053, 054, 060 |
+| Testbench | every run passes | 9 of 9 runs pass, on RTL and on each level's final netlist (`gatesim`) | `make bench`, 053, 054, 060 |
+| Coverage | 90% of lines and branches | 100% lines at every level; branches 100% lane and hub, 99.4% top; in CI | `make coverage` |
 | Mutants | 85% of 30, 70% of 20 in control logic | top 30 of 30 and 20 of 20; hub passes both; lane 27 of 30 and control 13 of 20 (listed) | `make mutants` |
-| Scan | every chain shifts | hub 1,255, 1,256 and 1,256 flops on its final netlist; lane 1,734 and 1,735 flops and the top's 13 chains (18,498 flops) on pre-route netlists | tests/gatesim, 050 |
-| Sign-off | SIGNOFF PASS at every level | lane and hub: whole runs, misses listed in signoff/pending; top not run whole | 037, 050 |
+| Scan | every chain shifts | on the final netlists: lane 1,734 and 1,735 flops, hub 1,255, 1,256 and 1,256, top 13 chains with 18,497 flops | tests/gatesim, 054, 060 |
+| DRC | clean | lane and hub clean; top 24,569 markers, all in the supply grid's via arrays (listed) | 053, 054, 060 |
+| Sign-off | SIGNOFF PASS at every level | lane, hub and top OPEN: every miss listed in signoff/pending | 053, 054, 060 |
 
 ## Status
 
 Closed: the specification (doc/), the reference model (model/), the full-size
 RTL of every level, the self-checking top-level testbench with nine runs and
-coverage in CI, constraints by level and mode, and the flow through
-placement at every level. The lane and the hub have gone through clock tree,
-global and detailed routing, extraction, repair on the routed database, GDS
-and views, and a whole sign-off run each. The lane passes every check but
-four. The hub's DRC, LVS, routing, IR drop and hold pass, and it misses setup
-by 18.1 ps on two outputs. The top has its clock tree, with `axi_clk`
-balanced to `clk`, and its global route (runs 042 to 047,
-runs/013-top-route.rst).
+coverage in CI, constraints by level and mode, and the first full pass of
+every level: clock tree, global and detailed routing, extraction, repair on
+the routed database, GDS, hand-off views and a whole sign-off run in both
+modes, with the scan shift, four-state and layout checks on the final
+netlists and databases. The top routes with no violation on M2 to M7 and
+meets setup and hold in sign-off at every corner (runs/014-top-transition-and-skew.rst).
 
-Open, and listed in signoff/pending: the top's detailed route (611 violations
-after ten passes), its ECO stage, GDS and whole sign-off run, and flat timing. RTL freeze has not been declared. The design
-is not signed off.
+RTL freeze is declared at commit 8bb864b, the last commit that changed
+rtl/; this pass ran on that RTL. From here an RTL change needs a reason from
+a report, a review or a failing test.
+
+Open, and listed in signoff/pending with their figures: the top's supply
+grid (24,569 DRC markers in its via arrays, IR drop 7.57% on VDD and 18.67%
+on VSS against 2.5%), the top's gated clock slew at TT, two slew pins on a
+hub broadcast net at the top, the hub's two output paths and `fac_en`, the
+lane's and the hub's utilization, the lane's IR drop, scan port buffers and
+control mutants. The design is not signed off.
 
 Known weaknesses, found by reasoning, by the runs or by the review of the
 changed specification (doc/design_review.rst):
 
-- The top's global route stops after five extra iterations with 5,910
-  overflow, mostly in the cells of the partitions' supply stacks over lane 1,
-  which close an M7 column every 5 um, and on M6. Fifty iterations left more.
-  The detailed route of run 047 was down to 611 violations after ten passes
-  of 7 to 10 minutes, mostly shorts on M6, M3, M7 and M2, and had not
-  finished when this was written.
-- The top's global route is given M8 at zero capacity, because the router
-  takes the top routing layer over a macro as blocked. No guide uses M8, and
-  the detailed router stops at M7.
-- The top's inputs from the notch (`in_valid`, `in_last`) miss setup by up
-  to 113.9 ps on global-route parasitics: the top's registers, whose mean
-  arrival the budgets count from, sit about 100 ps after the hub's.
-- The top's floorplan, placement and clock tree were built on the hub's views
-  from its one-round repair; global route onward uses the views of the
-  two-round repair. A rebuild from a clean checkout runs every stage on the
-  latter.
+- The global router halves M7's capacity over the partitions (a transition
+  layer over their M6 obstruction). For the global route alone the
+  partitions are swapped to copies of their abstracts without that
+  obstruction and M6 is blocked by routing obstructions instead
+  (`flow/transition.tcl`); the detailed router and the views see the
+  abstracts as they are. The global route is also given M8 at zero
+  capacity; no wire uses it.
+- The top's supply grid breaks the deck's via spacing in pdngen's default
+  arrays and in the partitions' stacks, and its IR drop is seven times the
+  budget: the partitions' stacks are held to two columns of cuts, a limit
+  that came from the M7 shortage the transition-layer fix removed, and the
+  VSS bump grid puts no bump over the hub. Sign-off's solver draws each
+  partition's current at the middle of its supply pin shapes, which weighs
+  on the stacks beside those points.
+- The hub's clock pin is 90 ps later at SS than the top's tree gave it (a
+  chain of four buffers, `partition_clock_delay`), for the notch's inputs
+  into the hub; its outputs to the lanes and the top's registers give up as
+  much. The delay was set on the partitions' timing views, which showed
+  over 130 ps to spare on the hub's outputs. Flat timing (run 061) does not
+  agree: the broadcast into lane 0 misses setup by 60.4 ps and ingress words
+  into the hub by 40.7 ps at SS, and the credit inputs and lane 1's read data
+  into the hub miss hold by up to 25.8 ps at FF. The views disagree with flat
+  timing by tens of picoseconds at the hub's edge; the cause is not found
+  yet, and the hub's delay has to be set again on flat timing.
+- The top's ECO stage runs one round: a second crashed in `repair_timing`
+  (run 059). Two slew pins are left on the hub's broadcast net `bc_high[4]`.
+- The top's gated stage clocks in the factor store reach 141.7 ps of slew
+  at TT on 98 pins: their leaf buffers drive sinks spread over about 90 um.
 - The hub's clock tree has 108 to 149 ps of skew and 284 to 607 ps of
   insertion delay, against the lane's 300 to 340 ps at SS, and its inputs take
   about 4,500 hold buffers, since their minimum delay is 0 against registers
@@ -105,16 +122,19 @@ changed specification (doc/design_review.rst):
   only; the committed SDC files hold both by case analysis in each mode. In
   functional mode the top's SDC makes setup from `scan_in` and to `scan_out`
   false, since the equivalence check shows scan data unused with `scan_en`
-  low.
+  low, and sign-off takes the scan inputs into the partitions as a static
+  crossing for the same reason.
 - The top's SDC holds the result words that the hub ties low at one table
   per pass by case analysis on the hub's pins. It must change if
   `TABLES_PER_PASS` changes.
-- Flat timing (`make flat-timing`) has not run, since the top has no whole
-  sign-off run yet.
-- Several flow scripts gained level settings this session (legalizer search,
-  global-route capacity and iterations, ECO rounds). Their default keeps the
-  lane's and the hub's stage outputs unchanged, and those levels' stage hashes
-  were refreshed by hand rather than rebuilt.
+- Stage hashes were refreshed by hand where a flow script changed without
+  changing a level's output (the lane's and the hub's global route and ECO
+  stages after `flow/transition.tcl`, whose default does nothing), and
+  where a stage was run by hand with make's own command line. The top's
+  floorplan to detailed route were built with the functional SDC from before
+  chain 12's ports moved to `axi_clk`, which only the ECO stage and sign-off
+  read; the top's tree and global route of run 052 ran on 4 threads, make
+  runs 8. A rebuild from a clean checkout runs every stage as committed.
 
 ## Tools
 

@@ -309,7 +309,36 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 
   # the detailed router stops at the top routing layer, whatever layer the global route was given above it
   set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
-  detailed_route -output_drc $results/5_3_eco.drc.rpt -droute_end_iter 64 -verbose 1
+  # The router can stop on DRT-1231 (a pin with no access point) at a pin of a net that the repair did not
+  # touch, whose old wires block the pin's access (the lane's times3_e4[396]_reg/D, run 067). Every signal net
+  # of that pin's cell but its clock then loses its wires too, and the route runs again, at most four times.
+  set attempt 0
+  while 1 {
+    incr attempt
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $results/5_3_eco.drc.rpt -droute_end_iter 64 -verbose 1} message]
+    set route_log [utl::teeStringEnd]
+    if {!$failed} break
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
+    if {$attempt >= 4 || ![llength $pins]} {
+      error $message
+    }
+    foreach {- pin} $pins {
+      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      if {$inst eq "NULL"} {
+        error "$message: no cell for pin $pin"
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+        dict set touched [$net getName] $net
+      }
+      utl::info FLW 88 "detailed route attempt $attempt stopped on $pin: the wires of [$inst getName]'s nets are removed"
+    }
+  }
   set markers [llength [regexp -all -inline {violation type} [exec cat $results/5_3_eco.drc.rpt]]]
   set open {}
   foreach net [$block getNets] {

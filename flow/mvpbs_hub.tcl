@@ -420,28 +420,6 @@ proc build_clock_tree {} {
       incr index
     }
   }
-  # The clones' test inputs load test_mode with almost 600 pins along the strip, which the repair left 12 ps
-  # over the slew limit at FF (run 068). Each tap's clones get a buffer of their own.
-  set test_net [[[lindex $gates 0] findITerm SE] getNet]
-  dict for {tap members} $by_tap {
-    set pins {}
-    foreach leaf $members {
-      set inst [[lindex $leaf 2] getInst]
-      if {[string match ICG* [[$inst getMaster] getName]]} {
-        lappend pins [list [lindex $leaf 0] [lindex $leaf 1] [$inst findITerm SE]]
-      }
-    }
-    if {![llength $pins]} continue
-    lassign [centroid $pins] x y
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] test_mode_tap_$tap]
-    set net [odb::dbNet_create $block test_mode_tap_$tap]
-    [$buffer findITerm A] connect $test_net
-    [$buffer findITerm Y] connect $net
-    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-    $buffer setPlacementStatus PLACED
-    move_sinks $pins $net
-  }
-
   utl::info FLW 70 "clock tree: $::clock_taps taps, [llength $branches] branches, $free_count free-running leaves, [llength $gates] clock gates at [expr {[llength $leaves] - $free_count}] leaves"
 
   # sizes for an even arrival

@@ -71,12 +71,20 @@ class Failure(Exception):
 
 
 # The clock gates have no function in the Liberty files and are left out here, to be taken from
-# tb/cells. read_liberty -lib would give black boxes only.
+# tb/cells. read_liberty -lib would give black boxes only. The hub's tree clones its gates in larger
+# drives, which take the same model under their own names.
+CLOCK_GATE_DRIVES = ["ICGx2_ASAP7_75t_L", "ICGx3_ASAP7_75t_L", "ICGx4_ASAP7_75t_L", "ICGx5_ASAP7_75t_L"]
+
+
 def cell_models(target):
     target = Path(target)
     target.parent.mkdir(parents=True, exist_ok=True)
     reads = " ".join(f"read_liberty -ignore_miss_func {LIBERTY / name};" for name in CELL_LIBRARIES)
     run(["yosys", "-q", "-p", f"{reads} write_verilog -noattr {target}"], target.with_suffix(".log"))
+    model = OWN_MODELS[0].read_text()
+    with target.open("a") as cells:
+        for name in CLOCK_GATE_DRIVES:
+            cells.write(model.replace("ICGx1_ASAP7_75t_L", name))
 
 
 class Module:

@@ -185,6 +185,20 @@ It is as long as evens the offset of the two trees' mean arrivals at SS
 against the one at FF, since the chain is all cell delay and the ``clk`` tree
 partly wire.
 
+Each partition's insertion delay is made equal, so that the top's tree can
+bring every partition's registers to one arrival. The lane's tree is built
+by the tree builder. The hub's 400 um strip has one clock pin at its left
+end and clock gates whose registers lie up to 300 um apart, which the
+builder cannot balance, so the hub builds its own tree
+(``build_clock_tree`` in ``flow/mvpbs_hub.tcl``). A buffer takes the clock
+to the middle of the strip, and a balanced binary trunk ends in eight taps,
+50 um apart. Under each tap, branch buffers drive at most eight leaves. A
+leaf drives at most 12 registers within 16 um: for gated registers it is a
+clone of their clock gate, with the gate's enable, and for the free-running
+registers a buffer. Every register is therefore the same number of stages
+from the port, and a clock gate is clocked only one stage before its
+registers. Leaf and branch sizes are then chosen to even out the arrival.
+
 Each clock has its own synchronous, active-low reset (``rst_n``,
 ``axi_rst_n``). A reset passes one register at the top, and each partition and
 the top's core logic register it once more. What each reset does alone or
@@ -573,14 +587,13 @@ counted from the hub's mean clock arrival::
    m = t_co - 0.1 u - s
 
 t_co is the driving level's clock to output at the hub's pin, early. u is
-the hub's branch of the top's tree after its split from the driver's: the
-5% OCV takes the launch early and the capture late on both unshared
-branches, so together they cost a tenth of one branch when the two are
-balanced. s is the time by which the hub's registers trail the driver's. The
-5% on the hub's own tree is already in the hub's check, whose reference
+the hub's branch of the top's tree after its split from the driver's, on
+which the 5% OCV takes the launch early and the capture late. s is the time
+by which the hub's registers trail the driver's at the same corner. The 5%
+on the hub's own tree is already in the hub's check, whose reference
 register is taken early and whose capturing register late. Hold is checked
-at SS and FF, and FF binds. The figures come from flat timing of the first
-full pass (run 061) and from the hub's tree (run 064).
+at SS and FF, and FF binds. The top's tree is balanced at SS, so s is the
+difference of the two trees' ratios of FF to SS arrival.
 
 .. list-table::
    :header-rows: 1
@@ -593,26 +606,32 @@ full pass (run 061) and from the hub's tree (run 064).
        output buffer)
      - 47 ps
      - 92 ps
-     - run 061, lane 1 into the gather and the extraction
+     - flat timing, run 061, lane 1 into the gather and the extraction
    * - u, the hub's branch after its split from the lanes'
      - 101 ps
      - 155 ps
-     - run 061, with the hub's four delay buffers
-   * - s, the hub's registers after the lanes', trees balanced at SS
+     - flat timing, run 061, with the hub's four delay buffers
+   * - s, on the hub's tree at CTS
      - 15 ps
      - 0 ps
-     - hub 220 of 336 ps at FF (run 064), lane 175 of 286 ps (run 053)
+     - hub 220 of 336 ps (run 064), lane 175 of 286 ps (run 053)
+   * - s, on sign-off's extraction
+     - 21 ps
+     - 0 ps
+     - hub 249 of 371 ps (run 069), lane 175 of 286 ps (run 053)
    * - m for the lanes' inputs
-     - 22 ps
+     - 16 to 22 ps
      - 76 ps
      -
    * - t_co, top port and the top's input buffer
      - 11 ps
      -
-     - run 061, ``res2_credit``
+     - flat timing, run 061, ``res2_credit``
 
-The hub takes 20 ps on ``lane_rd_data`` and ``lane_res_data``. The top's
-registers reach the hub no sooner than the lanes' (79 ps for
+The hub takes 20 ps on ``lane_rd_data`` and ``lane_res_data``, from the
+tree at CTS. On sign-off's extraction the bound is 16 ps with the top's
+tree of run 061, and u falls once the top drops the hub's delay buffers.
+The top's registers reach the hub no sooner than the lanes' (79 ps for
 ``slot_pass[1]`` at FF in run 061), so ``slot_*``, ``fac_*``,
 ``bank_release*``, ``credit_live``, ``enable`` and ``rst_n`` take the same
 20 ps. Ports that come straight from the top's ports (``in_*``,

@@ -21,32 +21,33 @@ hub 10.8 um high and words 0 and 1 of the ingress entering above lane 0.
 
 Figures from the runs named (runs/runs.csv has every run). Every level has
 been routed, streamed to GDS and run whole through sign-off in both modes:
-the lane and the hub again with signoff 1.6d on their routed views (runs 053
-and 054), the top on its repaired routed database (runs 059 and 060). Paths
+the lane again with signoff 1.6d on its routed views (run 053), the hub on
+its own clock tree (runs 068 and 071), the top on its repaired routed database
+(runs 059 and 060), still on the hub of run 049. Paths
 that touch an SRAM rest on its typical-only timing view and are estimates.
 
 | Target | Bar | Measured | Run |
 |---|---|---|---|
 | Core clock, lane | 1.0 GHz at SS, 0.63 V, 100 C | sign-off `slack` passes in both modes at SS, TT and FF: setup +14.0 ps at SS, hold +4.1 ps at FF | 053 |
-| Core clock, hub | 1.0 GHz at SS | output setup -18.1 ps at SS on 2 broadcast outputs and -4.3 ps on `fac_en` (listed); hold +4.6 ps at FF | 054 |
+| Core clock, hub | 1.0 GHz at SS | sign-off `slack` passes in both modes at SS, TT and FF: setup +4.6 ps at SS, hold +6.0 ps at FF | 071 |
 | Core clock, top | 1.0 GHz at SS | sign-off `slack` passes in both modes at SS, TT and FF on the partitions' views: setup +31.7 ps at SS, hold +1.1 ps at FF; the flow's own extraction reads -7.1 ps on `in_valid` | 057, 060 |
 | Flat timing | no violation across the hierarchy | functional setup -60.4 ps at SS (the hub's broadcast into lane 0), hold -24.4 ps at FF and -25.8 ps in shift mode (credit inputs into the hub); shift setup and hold at SS pass (listed) | `make flat-timing`, 061 |
-| Cells | about 122,000 | 144,561 at first synthesis; after routing lane 34,159 (x4), hub 22,660, top 7,719: 167,015 | 001, 053, 054, 060 |
+| Cells | about 122,000 | 144,561 at first synthesis; after routing lane 34,159 (x4), hub 19,730, top 7,719: 164,085 | 001, 053, 071, 060 |
 | SRAMs | 17 | 16 fakeram_256x64 and 1 fakeram7_128x64 | design |
 | Throughput | at most 1,024 cycles per accumulator | 1,024 (`bench_cycles_per_acc`) | testbench workload run |
 | Latency | lane SRAM read to result port, at most 8 cycles | 8 registers on every path, counted on the final netlists (`checks/latency.py`) | `make checks-mvpbs`, 060 |
-| Utilization | 46% lanes, 50% hub, on the routed database | lane 45.4%, hub 42.65% at 21.6 um (both listed); top 55.3% with the partitions | 053, 054, 060 |
+| Utilization | 46% lanes, 50% hub, on the routed database | lane 45.4%, hub 38.43% at 21.6 um (both listed); top 55.3% with the partitions | 053, 068, 060 |
 | Channels | at most 12 um | 8.64 to 9.77 um between lanes, 10.8 um above the hub, 9.2 um beside the factor SRAM | `make checks-mvpbs`, 060 |
-| Routing layers | partitions M6, top M7 | lane and hub on M2 to M6, top on M2 to M7 (sign-off `routing`) | 053, 054, 060 |
+| Routing layers | partitions M6, top M7 | lane and hub on M2 to M6, top on M2 to M7 (sign-off `routing`) | 053, 071, 060 |
 | Vt mix | SLVT at most 32% of cells | 0%: every cell is LVT | checks |
-| Static IR drop | 3% per rail (2.5% top, 0.5% a partition) | lane 0.51% VDD, 0.72% VSS; top 7.57% VDD, 18.67% VSS (all listed); hub passes | 053, 054, 060 |
-| Hold at FF | no violation | lane +4.1 ps; hub +4.6 ps; top +1.1 ps | 053, 054, 060 |
-| Testbench | every run passes | 9 of 9 runs pass, on RTL and on each level's final netlist (`gatesim`) | `make bench`, 053, 054, 060 |
+| Static IR drop | 3% per rail (2.5% top, 0.5% a partition) | lane 0.51% VDD, 0.72% VSS; top 7.57% VDD, 18.67% VSS (all listed); hub passes | 053, 071, 060 |
+| Hold at FF | no violation | lane +4.1 ps; hub +6.0 ps; top +1.1 ps | 053, 071, 060 |
+| Testbench | every run passes | 9 of 9 runs pass, on RTL and on each level's final netlist (`gatesim`) | `make bench`, 053, 071, 060 |
 | Coverage | 90% of lines and branches | 100% lines at every level; branches 100% lane and hub, 99.4% top; in CI | `make coverage` |
 | Mutants | 85% of 30, 70% of 20 in control logic | top 30 of 30 and 20 of 20; hub passes both; lane 27 of 30 and control 13 of 20 (listed) | `make mutants` |
-| Scan | every chain shifts | on the final netlists: lane 1,734 and 1,735 flops, hub 1,255, 1,256 and 1,256, top 13 chains with 18,497 flops | tests/gatesim, 054, 060 |
-| DRC | clean | lane and hub clean; top 24,569 markers, all in the supply grid's via arrays (listed) | 053, 054, 060 |
-| Sign-off | SIGNOFF PASS at every level | lane, hub and top OPEN: every miss listed in signoff/pending | 053, 054, 060 |
+| Scan | every chain shifts | on the final netlists: lane 1,734 and 1,735 flops, hub 1,255, 1,256 and 1,256, top 13 chains with 18,497 flops | tests/gatesim, 068, 060 |
+| DRC | clean | lane and hub clean; top 24,569 markers, all in the supply grid's via arrays (listed) | 053, 071, 060 |
+| Sign-off | SIGNOFF PASS at every level | lane, hub and top OPEN: every miss listed in signoff/pending | 053, 071, 060 |
 
 ## Status
 
@@ -66,8 +67,8 @@ a report, a review or a failing test.
 Open, and listed in signoff/pending with their figures: the top's supply
 grid (24,569 DRC markers in its via arrays, IR drop 7.57% on VDD and 18.67%
 on VSS against 2.5%), the top's gated clock slew at TT, two slew pins on a
-hub broadcast net at the top, the hub's two output paths and `fac_en`, the
-lane's and the hub's utilization, the lane's IR drop, scan port buffers and
+hub broadcast net at the top, 11 slew pins at FF on the hub's clock gate
+test inputs, the lane's and the hub's utilization, the lane's IR drop, scan port buffers and
 control mutants. The design is not signed off.
 
 Known weaknesses, found by reasoning, by the runs or by the review of the
@@ -101,17 +102,25 @@ changed specification (doc/design_review.rst):
   (run 059). Two slew pins are left on the hub's broadcast net `bc_high[4]`.
 - The top's gated stage clocks in the factor store reach 141.7 ps of slew
   at TT on 98 pins: their leaf buffers drive sinks spread over about 90 um.
-- The hub's clock tree has 108 to 149 ps of skew and 284 to 607 ps of
-  insertion delay, against the lane's 300 to 340 ps at SS, and its inputs take
-  about 4,500 hold buffers, since their minimum delay is 0 against registers
-  late in the tree. Its factor clock gate is clocked about 190 ps before the
-  mean arrival, so `fac_en` misses setup by 4.3 ps.
+- The hub builds its own tree, with its clock gates cloned at the leaves
+  (runs/015-hub-tree.rst). Sign-off puts its mean arrival at 371 ps at SS and
+  249 ps at FF, above the lane's 300 to 340 ps at SS; the trunk's routed
+  segments from the left-end clock pin to the quarter taps take about 65 to
+  77 ps each. The top has not been rebuilt on this hub: its 80 ps of
+  `partition_clock_delay` on the hub was set for the old tree's 520 ps.
+- The hub's minimum input delay of 20 ps on the lanes' data and the top's
+  registers rests on the top's tree of run 061 (specification, Budgets);
+  on sign-off's extraction of the hub the bound is 16 ps.
+- The hub's ECO stage runs one round: a second stopped on EST-0104 in
+  `repair_design` (run 068), and 11 test inputs of clock gate clones stay
+  over the slew limit at FF.
 - The lane's scan outputs have no port buffer, because the chains are
   stitched after the ports are buffered (sign-off `electrical`). The hub's
-  got one from the ECO stage's repair.
-- The lane's and the hub's routed utilization (45.4% and 42.65%) are under
-  the specification's 46% and 50%. The hub's height is set by the
-  broadcast's horizontal tracks.
+  get one in global placement.
+- The lane's and the hub's routed utilization (45.4% and 38.43%) are under
+  the specification's 46% and 50%. The hub's height is set by the tracks of
+  the broadcast's low half: at 17.28 um its global route kept 387 overflows
+  (run 065).
 - The lane's control mutants reach 13 of 20 against 14. The seven survivors
   only widen clock-gate or SRAM enables, which no port shows.
 - The overrun flag, as the requirements word it, would set in normal

@@ -10,13 +10,14 @@ set_case_analysis 1 [get_ports scan_en]
 
 set outside [at_mean_arrival clk]
 
-# every port, the minimum input delays as in functional mode
-set registered [get_ports {lane_rd_data* lane_res_data* slot_* fac_* bank_release* credit_live enable rst_n}]
-set unregistered [get_ports {in_data* in_valid in_first in_last res*_credit scan_in* scan_en test_mode}]
+# every port, with the functional minimum input delays: inputs from registers in the lanes and at the top,
+# and inputs straight from the top's ports
+set from_registers [get_ports {lane_rd_data* lane_res_data* slot_* fac_* bank_release* credit_live enable rst_n}]
+set from_ports [get_ports {in_data* in_valid in_first in_last res*_credit scan_in* scan_en test_mode}]
 set outputs [all_outputs]
-set_input_delay {*}$outside -max 3000 $registered
-set_input_delay {*}$outside -min 20 $registered
-set_input_delay {*}$outside -max 3000 $unregistered
-set_input_delay {*}$outside -min 0 $unregistered
+set_input_delay {*}$outside -max 3000 $from_registers
+set_input_delay {*}$outside -min 20 $from_registers
+set_input_delay {*}$outside -max 3000 $from_ports
+set_input_delay {*}$outside -min 0 $from_ports
 set_output_delay {*}$outside -max 3000 $outputs
 set_output_delay {*}$outside -min 0 $outputs

@@ -185,8 +185,9 @@ It is as long as evens the offset of the two trees' mean arrivals at SS
 against the one at FF, since the chain is all cell delay and the ``clk`` tree
 partly wire.
 
-Each partition's insertion delay is made equal, so that the top's tree can
-bring every partition's registers to one arrival. The lane's tree is built
+The partitions' insertion delays are kept close, so that the top's tree
+brings every partition's registers to one arrival with few delay buffers.
+The lane's tree is built
 by the tree builder. The hub's 400 um strip has one clock pin at its left
 end and clock gates whose registers lie up to 300 um apart, which the
 builder cannot balance, so the hub builds its own tree
@@ -592,8 +593,8 @@ which the 5% OCV takes the launch early and the capture late. s is the time
 by which the hub's registers trail the driver's at the same corner. The 5%
 on the hub's own tree is already in the hub's check, whose reference
 register is taken early and whose capturing register late. Hold is checked
-at SS and FF, and FF binds. The top's tree is balanced at SS, so s is the
-difference of the two trees' ratios of FF to SS arrival.
+at SS and FF, and FF binds. The top's tree is balanced at SS, so s comes
+from the two trees' different ratios of arrival at FF to arrival at SS.
 
 .. list-table::
    :header-rows: 1

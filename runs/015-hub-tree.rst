@@ -196,7 +196,9 @@ Not done or not checked
 - The minimum input delays rest on the top's tree of run 061. A rebuilt top
   changes u and s in the budget table.
 - The stage hashes of run 068 were refreshed by hand before its ECO stage,
-  since ``eco_rounds`` changes no earlier stage. The build folder's stages
-  before the ECO are those of run 070. The flow repeats exactly at 6
-  threads (the CTS and global route of runs 064 and 067's build matched
-  line for line), so a rebuild gives run 068's database.
+  since ``eco_rounds`` changes no earlier stage. A rebuild of the hub from
+  the committed scripts on 6 threads (run 072) gave run 068's DEF, netlist
+  and SPEF again, byte for byte apart from the SPEF's date, so run 071's
+  sign-off stands for it.
+- The utilization attempts stopped at global route; their detailed route
+  and timing closure were not tried.

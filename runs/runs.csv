@@ -75,3 +75,9 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 073,mvpbs_hub,clock tree,7.4,,,,,,,the hub's own tree (a trunk along the strip to eight taps; leaves of at most 12 registers; gated leaves as clones of their gate): 319 to 348 ps at SS; port registers within 17 ps of the mean; clock-pin slew 46.4 ps at SS; fac_en +7.4 ps; 2461 hold buffers with 20 ps minimum input delays (4583 in run 049); see 020-hub-tree
 074,mvpbs_hub,global route,-215,,,387,,,,hub 17.28 um high for 50%: 48.1% at the tree; 387 overflow after 50 iterations; does not route; see 020-hub-tree
 075,mvpbs_hub,global route,-152.8,,,2481,,,,17.28 um with the body tap sets fenced: 48.3% at the tree; 2481 overflow around the fence; does not route; the hub stays 21.6 um high at 38% of its core; see 020-hub-tree
+077,mvpbs_hub,detailed route,,,,0,0,,,the hub on its own tree (run 073) at 21.6 um: violations 7962 to 0 in seven passes; 19.5 minutes on 6 threads; see 021-hub-route-and-signoff
+078,mvpbs_hub,ECO,6.5,,7.9,0,0,2952,19730,one round on run 077's database (a second stops on EST-0104 in repair_design): -32.5 ps (30 endpoints) and 1137 slew/cap pins to +6.5 ps at SS; 11 slew pins at FF on clock gate clone test inputs; final and GDS; 38.43%; see 021-hub-route-and-signoff
+079,mvpbs_hub,sign-off,,,,,,,,partial sign-off of run 078: mean clock arrival 371 ps at SS and 249 ps at FF on sign-off's extraction; see 021-hub-route-and-signoff
+080,mvpbs_hub,ECO,-109.4,,,,,,,a buffer for each tap's clock gate clones on test_mode: the routed hub read -109.4 ps at SS and the ECO's detailed route stopped on DRT-1231; not kept
+081,mvpbs_hub,sign-off,4.6,,6.0,0,0,2952,19730,whole run of 078 with --record: OPEN on electrical alone (11 test-input slew pins at FF up to 0.332 ns); DRC; LVS; IR 0.31%; equivalence; bench; mutants; clocks (skew 30 ps; slew 34.3 ps at TT); slack pass; 12.3 mW
+082,mvpbs_hub,rebuild,,,,,,,,the hub rebuilt from the committed scripts on 6 threads gives run 078's DEF; netlist and SPEF byte for byte apart from the SPEF's date

@@ -89,3 +89,6 @@ Not done or not checked
   sign-off stands for it.
 - The utilization attempts stopped at global route; their detailed route
   and timing closure were not tried.
+- The comment on ``eco_rounds`` in ``flow/mvpbs_hub.tcl`` names run 078 by
+  the work branch's number, 068. It is left as it is, since a change to the
+  script would rebuild the hub from its floorplan.

@@ -9,8 +9,9 @@ import tempfile
 # the specification's bound on what one change adds or moves in a level
 LIMIT = 300
 
-# fill and decap are removed and placed again by every ECO round under new names, so they are not counted
-FILL = re.compile(r"^(FILLER|DECAP)")
+# Physical-only cells are not counted: every ECO round removes fill and decap and places them again
+# under new names, and taps and end caps stay with the frozen floorplan.
+PHYSICAL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 
 CASE_DIRECTORY = "build/eco/cases"
 
@@ -86,16 +87,19 @@ def compare(base_path, revised_path, limit):
     if base_units != revised_units:
         raise CheckError(f"DEF units differ: {base_units} and {revised_units}")
 
-    base = {name: cell for name, cell in base.items() if not FILL.match(cell[0])}
-    revised = {name: cell for name, cell in revised.items() if not FILL.match(cell[0])}
+    base = {name: cell for name, cell in base.items() if not PHYSICAL.match(cell[0])}
+    revised = {name: cell for name, cell in revised.items() if not PHYSICAL.match(cell[0])}
     added = sorted(set(revised) - set(base))
     removed = sorted(set(base) - set(revised))
     kept = set(base) & set(revised)
     resized = sorted(name for name in kept if base[name][0] != revised[name][0])
-    moved = sorted(name for name in kept if base[name][1] != revised[name][1] and name not in resized)
-    changed = len(added) + len(moved) + len(resized)
+    moved = sorted(name for name in kept if base[name][1] != revised[name][1])
+
+    # a cell both resized and moved counts once
+    changed = len(added) + len(set(moved) | set(resized))
     figure = (f"{changed} cells added, moved or resized against {limit} ({len(added)} added, {len(moved)} moved, "
-              f"{len(resized)} resized); {len(removed)} removed; {len(base)} cells in the base, fill and decap aside")
+              f"{len(resized)} resized); {len(removed)} removed; {len(base)} cells in the base, "
+              f"fill, decap and taps aside")
     return base_design, changed <= limit, figure, (added, removed, moved, resized)
 
 
@@ -130,10 +134,11 @@ def case_base():
         cells[f"u_logic_{index}"] = ("NAND2xp33_ASAP7_75t_L", (1080 * (index % 20), 270 * (index // 20), "N"))
     for index in range(40):
         cells[f"FILLER_{index}"] = ("FILLERxp5_ASAP7_75t_L", (30000 + 54 * index, 0, "N"))
+        cells[f"TAP_{index}"] = ("TAPCELL_ASAP7_75t_L", (0, 270 * index, "N"))
     return cells
 
 
-def case_revision(added=0, removed=0, moved=0, resized=0, refill=False):
+def case_revision(added=0, removed=0, moved=0, resized=0, both=0, refill=False):
     cells = case_base()
     names = [name for name in cells if name.startswith("u_logic_")]
     for name in names[:removed]:
@@ -143,12 +148,17 @@ def case_revision(added=0, removed=0, moved=0, resized=0, refill=False):
         cells[name] = (master, (x + 216, y, orient))
     for name in names[removed + moved:removed + moved + resized]:
         cells[name] = ("NAND2x1_ASAP7_75t_L", cells[name][1])
+    for name in names[removed + moved + resized:removed + moved + resized + both]:
+        _master, (x, y, orient) = cells[name]
+        cells[name] = ("NAND2x1_ASAP7_75t_L", (x, y, "FS"))
     for index in range(added):
         cells[f"eco_{index}"] = ("INVx1_ASAP7_75t_L", (540 * index, 60000, "FS"))
     if refill:
         for index in range(40):
             del cells[f"FILLER_{index}"]
+            del cells[f"TAP_{index}"]
             cells[f"FILLER_eco_{index}"] = ("DECAPx1_ASAP7_75t_L", (30000 + 54 * index, 270, "FS"))
+            cells[f"TAP_eco_{index}"] = ("TAPCELL_ASAP7_75t_L", (0, 270 * index, "N"))
     return cells
 
 
@@ -158,10 +168,11 @@ def run_cases():
     write_def(base, "mvpbs_lane", case_base())
     cases = [
         ("320 cells added and moved", dict(cells=case_revision(added=200, moved=120)), False),
-        ("300 cells added, moved and resized, fill placed again", dict(cells=case_revision(added=180, moved=100,
-                                                                                           resized=20, refill=True)), True),
+        ("300 cells added, moved and resized, fill and taps renamed", dict(cells=case_revision(added=180, moved=100,
+                                                                                             resized=20, refill=True)), True),
         ("350 cells removed and 10 added", dict(cells=case_revision(added=10, removed=350)), True),
         ("301 cells resized", dict(cells=case_revision(resized=301)), False),
+        ("100 cells added and 200 both resized and turned", dict(cells=case_revision(added=100, both=200)), True),
         ("revision of another level", dict(cells=case_revision(added=1), design="mvpbs_hub"), False),
         ("other DEF units", dict(cells=case_revision(added=1), units=4000), False),
         ("components section cut off", dict(cells=case_revision(added=1), truncate=True), False),

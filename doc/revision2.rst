@@ -119,8 +119,11 @@ outline and the clock tree. The clock tree's exceptions are the flip-flops
 that the change adds on existing leaves or removes: the lane's seven mark
 flip-flops and its 96 cleared result flip-flops, and the top's OVERRUN
 flip-flop. The hub is not changed, so its revision 2 is the base's database,
-held whole. A goal on the lane and the top bounds
-``cells_added + cells_moved + cells_resized`` by 300.
+held whole. A goal on the lane and the top bounds ``cells_added +
+cells_moved`` of the ``frozen`` check by 300. The sign-off command counts a
+cell that is resized and moved in both figures, so the goal leaves out
+``cells_resized``, and the project's own count below takes every changed cell
+once.
 
 Cell count
 ----------
@@ -128,12 +131,15 @@ Cell count
 ``checks/eco_cells.py`` compares a level's base and revised databases (.odb,
 through OpenROAD's ``write_def``, or DEF) by instance name. A cell is added
 or removed when its name is in one database only, resized when its master
-changes and moved when its place or orientation changes. Fill and decap are
-not counted, since each ECO round removes and places them again under new
-names. The check fails when the added, moved and resized cells exceed 300,
-and when a database is missing or cannot be read. Removed cells are
-reported and not counted, as the specification bounds what a change adds or
-moves.
+changes and moved when its place or orientation changes. Fill, decap and
+taps are not counted, since each ECO round removes fill and decap and places
+them again under new names, and taps belong to the frozen floorplan. The
+check fails when more than 300 cells are added, moved or resized, each
+counted once, and when a database is missing or cannot be read. Removed
+cells are reported and not counted, as the specification bounds what a
+change adds or moves. On two lane databases of different outlines the
+script gave the same added, removed, moved and resized figures as the
+``frozen`` check (runs/015-revision-2.rst).
 
 Open items
 ----------

@@ -151,6 +151,41 @@ stream 0 low. In revision 2 the lanes send zeros in bits 47 to 0, so that
 bit is 0 whatever the mutant does. No test can catch it, and the tool did
 not prove it equivalent within its time.
 
+Cell count against the frozen check
+-----------------------------------
+
+The sign-off command's ``frozen`` check and ``checks/eco_cells.py`` were run
+on the same pair of lane databases, a routed ``5_2_route.odb`` and a
+``6_final.odb`` of a later build with a taller outline, through a trial
+configuration that was not kept. Both gave the same figures, once the
+script left taps out as the check does:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``frozen``
+     - ``eco_cells.py``
+   * - added
+     - 68
+     - 68
+   * - removed
+     - 39
+     - 39
+   * - moved
+     - 34,071
+     - 34,071
+   * - resized
+     - 529
+     - 529
+
+Every resized cell had moved as well, and the check's figures count it in
+both. The script counts such a cell once (34,139 changed cells), and the
+configurations' goal bounds ``cells_added + cells_moved``. The trial also
+showed that a ``frozen.except`` name matching no change fails the check, so
+the except lists of ``signoff/rev2/`` hold only the flip-flops that the
+changes add or remove.
+
 Not run
 -------
 

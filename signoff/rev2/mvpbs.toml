@@ -79,5 +79,5 @@ reason = "registers are 32-bit words at 4-byte aligned addresses; unaligned addr
 # the specification's bound on one change at the top
 [[goal]]
 figure = "eco_cells"
-value = "cells_added + cells_moved + cells_resized"
+value = "cells_added + cells_moved"
 max = 300

@@ -118,5 +118,5 @@ reason = "revision 2 rounds every result word to its top 16 bits and clears bits
 # the specification's bound on one change in a partition
 [[goal]]
 figure = "eco_cells"
-value = "cells_added + cells_moved + cells_resized"
+value = "cells_added + cells_moved"
 max = 300

@@ -74,7 +74,7 @@ the top the flag adds one flip-flop and a few gates. The synthesized totals
 of the patched copy (lane 31,679 to 31,766 cells, top 3,179 to 3,194) move
 with ABC's mapping of the whole level and do not measure the patch. On the
 synthesized netlists the stage into E6 arrives 110 ps later with the
-rounding (runs/015-revision-2.rst, runs 063 and 064).
+rounding (runs/019-revision-2.rst, runs 069 and 070).
 
 Build targets
 -------------
@@ -155,7 +155,7 @@ Open items
 - The meaning of OVERRUN awaits the customer's approval of the register map.
 - The testbench patch was written together with the RTL patches, not
   independently of them. Each of its checks was seen to fail on a changed
-  copy of the RTL (runs/015-revision-2.rst).
+  copy of the RTL (runs/019-revision-2.rst).
 - The design descriptions in ``eco/rev2/`` and the configurations in
   ``signoff/rev2/`` are copies of the base's with the changes above. A change
   to the base's must be carried over by hand.

@@ -46,6 +46,82 @@ even multiples taken as shifts. This applies to integer multiples the reuse
 of common doublings across constant multipliers described in "High Scalable
 Circuit Architectures of the Hash Function Whirlpool", section 4.3.
 
+Lane enables
+~~~~~~~~~~~~
+
+A lane accesses an SRAM or clocks a gated register only for a request at
+its ports, so each of its enables follows from the slot and write schedule.
+Edges are named as in Microarchitecture, Cycle reference: I is the
+sequencer's issue of a slot, E0 to E6 are its stages in the lane and A is the
+edge at which ingress takes a beat. An enable is high in the cycle that ends
+at the edge of its access or load, and low in every other cycle while
+``test_mode`` is 0. An accumulator never accesses the SRAMs of the other bank.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 26 30 34
+
+   * - Access
+     - SRAMs enabled
+     - Cycle before
+     - Accesses per accumulator and SRAM
+   * - Write
+     - the one of the write's segment and bank, ``write_enable`` high
+     - A+2
+     - 256, one for each offset, at either TPP
+   * - Read
+     - both of the slot's bank, ``write_enable`` low
+     - E0 (I+2) of a read slot
+     - 1,024 at TPP = 1 (four passes of offsets 0 to 255), 512 at TPP = 2
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 30 38
+
+   * - Clock gate
+     - Registers
+     - Enabled in the cycle before
+   * - ``g_factor[b].u_gate_factor``
+     - factor register of bank b
+     - the edge that samples ``fac_en`` with ``fac_bank`` = b
+   * - ``u_segment_store.u_gate_e1``
+     - ``rd_data``
+     - E1 of a read slot
+   * - ``u_gate_e3``
+     - broadcast word, bank and pass
+     - E3 of a slot (``bc_valid``)
+   * - ``u_gate_e4``
+     - odd multiples and tap selects
+     - E4 of a slot
+   * - ``u_gate_e5``
+     - sum and carry of each tree
+     - E5 of a slot
+   * - ``u_gate_e6``
+     - ``res_data``
+     - E6 of a slot
+
+The E3 to E6 gates open once for each slot, body slots included, which is
+1,024 times an accumulator at TPP = 1 and 514 at TPP = 2. The E1 gate opens
+once for each read slot. The sequencer loads an accumulator's factors once,
+when it takes the bank, at the latest with the issue of the first slot, and
+never while a slot of that bank is in E3. Hence ``rd_data`` changes only at
+E1 of a read and ``res_data`` only at E6 of a slot, and both hold their
+values in every other cycle.
+
+The request registers at the macros have no clock gate. Their valid bits are
+qualified, and their address, bank and data bits follow the ports in every
+cycle.
+
+The lane registers ``rst_n`` once more. It is in reset from the edge after it
+first samples ``rst_n`` low up to the edge at which it first samples it high
+again, and a request sampled there is dropped. The reset clears the valid
+bits of the request registers and of E0 and E3 to E5. A write or read taken
+before the reset still accesses its SRAMs, and ``rd_data`` and ``res_data``
+load at the first edge of the reset for a read at E0 or a slot at E5, and not
+after it. The factor and E3 registers are loaded on ``fac_en`` and
+``bc_valid`` alone, whatever the reset. The sequencer and the hub enter reset
+at the same edge as the lanes and drive both low after it.
+
 Sizing parameter
 ----------------
 
@@ -185,6 +261,20 @@ It is as long as evens the offset of the two trees' mean arrivals at SS
 against the one at FF, since the chain is all cell delay and the ``clk`` tree
 partly wire.
 
+Each partition's insertion delay is made equal, so that the top's tree can
+bring every partition's registers to one arrival. The lane's tree is built
+by the tree builder. The hub's 400 um strip has one clock pin at its left
+end and clock gates whose registers lie up to 300 um apart, which the
+builder cannot balance, so the hub builds its own tree
+(``build_clock_tree`` in ``flow/mvpbs_hub.tcl``). A buffer takes the clock
+to the middle of the strip, and a balanced binary trunk ends in eight taps,
+50 um apart. Under each tap, branch buffers drive at most eight leaves. A
+leaf drives at most 12 registers within 16 um: for gated registers it is a
+clone of their clock gate, with the gate's enable, and for the free-running
+registers a buffer. Every register is therefore the same number of stages
+from the port, and a clock gate is clocked only one stage before its
+registers. Leaf and branch sizes are then chosen to even out the arrival.
+
 Each clock has its own synchronous, active-low reset (``rst_n``,
 ``axi_rst_n``). A reset passes one register at the top, and each partition and
 the top's core logic register it once more. What each reset does alone or
@@ -210,16 +300,33 @@ notch, on any layer.
 
    * - Item
      - First cut
+     - At RTL freeze
    * - Bounding box
      - 420 x 280 um
+     - 414.72 x 276.48 um (114,663 um2)
    * - Notch
      - 260 x 135 um
+     - 254.83 x 135.0 um (30.0% of the box)
    * - Vertical arm, width
      - 160 um
-   * - Bottom strip, height (hub, channel, lane, channel)
+     - 159.89 um
+   * - Bottom strip, height (margin, hub, channel, lane, margin)
      - 145 um
+     - 141.48 um
    * - Channels between partitions
      - 12 um at most
+     - 8.64 to 10.8 um
+
+The outline at RTL freeze is derived from the routed lane of the first full
+pass. Its cells and taps (4,628 um2 at 45.4%) at the target of 46% and its
+four SRAMs need 12,870 um2 of core, which is 125.01 x 105.84 um at the width
+that holds the SRAMs and pins. The bottom strip is then a 2.16 um margin, the
+hub at its 21.6 um track height, the 10.8 um channel above it, the lane row
+and a 1.08 um core margin below the notch. The box height follows from
+114,663 um2 at 1.5:1, and the notch takes the rest of the height above the
+strip and 30% of the box. Lane 0 and the factor SRAM then fit left of the
+notch with a 2 um gap, a 9.2 um channel and a 6.9 um margin. The goal is a
+box of at most 115,000 um2.
 
 .. list-table::
    :header-rows: 1
@@ -405,6 +512,44 @@ drops add.
 IR drop is analysed at SS, with 3 mW for each ``fakeram_256x64`` and 1.5 mW
 for the ``fakeram7_128x64``.
 
+The grid is sized from the power of the first full pass (run 060, 190.4 mW
+in all, 302 mA a rail at 0.63 V).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Lane current
+     - 41.0 mW, 65 mA a rail
+   * - Hub current
+     - 14.3 mW, 23 mA a rail
+   * - Partition straps
+     - M6, 0.288 um, one pair every 5.4 um (20 a rail in a lane, 4 in the hub)
+   * - Partition supply pins
+     - each strap as pins of at least 12 um, 0.1 um apart: 200 a rail in a
+       lane (0.33 mA each), 132 in the hub (0.17 mA each)
+   * - Stacks onto the partitions
+     - M6 to M9 at every whole crossing of an M9 strap, 3 x 4 cuts at 98 nm on
+       V6, V7 and V8, 1.9 ohm a stack
+   * - Top straps
+     - M8, 1.6 um every 10 um a rail; M9, 2.0 um every 6 um a rail
+   * - Stacks in the top's rows
+     - M5 to M8, 78 nm cuts, six rows at most; M8 to M9, 114 nm cuts
+   * - Bumps
+     - each rail on a 50 um grid, VSS 25 um right of VDD, both with a row at
+       y = 12.5 um over the hub
+
+The solver draws a partition's current at the middle of each of its supply
+pin shapes. A strap given as one pin sends all of its current, 3.3 mA in a
+lane, through the stacks nearest its middle, so the pins are cut into pieces
+that each hold one whole M9 crossing, and a stack carries 0.33 mA or less
+(0.6 mV). Most of the top's drop is then in M9 between a bump and the
+stacks it feeds. A bump of the 50 um grid serves about 2,500 um2, and the
+straps under its 16 um pad carry its current out to 25 um. The rows at
+y = 12.5 um put a bump of each rail over the hub, whose current otherwise
+reached the nearest VSS bump through 25 to 45 um of M9.
+
 Budgets
 -------
 
@@ -473,8 +618,9 @@ Every transfer between partitions, or between a partition and the top's
 registers, is registered at both ends, so the period is split between the
 sending partition, the top-level wire and the receiving partition. A
 partition gets the following budgets in func mode. Minimum delays are in
-parentheses. They are 0 on every input between partitions, since the sender's
-own minimum output delay is 0 and hold must not rest on wire between them.
+parentheses. A sender's own minimum output delay is 0, so that hold never
+rests on wire between levels. The hub's minimum input delays are derived
+below.
 
 .. list-table::
    :header-rows: 1
@@ -504,7 +650,7 @@ own minimum output delay is 0 and hold must not rest on wire between them.
      - reset register at the top, ``lane_id`` static
    * - ``mvpbs_hub``
      - ``lane_rd_data``, ``lane_res_data``
-     - 400 (0) ps
+     - 400 (20) ps
      -
      - the lane's 300 ps and about 100 ps of wire from the lane above,
        leaving 600 ps for the run along the hub to the gather register or
@@ -524,7 +670,7 @@ own minimum output delay is 0 and hold must not rest on wire between them.
    * - ``mvpbs_hub``
      - ``slot_*``, ``fac_*``, ``bank_release*``, ``credit_live``,
        ``enable``, ``rst_n``
-     - 550 (0) ps
+     - 550 (20) ps
      -
      - top register and wire across the top
    * - ``mvpbs_hub``
@@ -548,6 +694,65 @@ own minimum output delay is 0 and hold must not rest on wire between them.
      - 3,000 ps
      - the shift budget
 
+The hub's minimum input delay on a port is what flat timing of the whole
+top leaves between the driving register's launch and the hub's hold check,
+counted from the hub's mean clock arrival::
+
+   m = t_co - 0.1 u - s
+
+t_co is the driving level's clock to output at the hub's pin, early. u is
+the hub's branch of the top's tree after its split from the driver's, on
+which the 5% OCV takes the launch early and the capture late. s is the time
+by which the hub's registers trail the driver's at the same corner. The 5%
+on the hub's own tree is already in the hub's check, whose reference
+register is taken early and whose capturing register late. Hold is checked
+at SS and FF, and FF binds. The top's tree is balanced at SS, so s is the
+difference of the two trees' ratios of FF to SS arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - FF
+     - SS
+     - Source
+   * - t_co, lane (``rd_data`` and ``res_data`` registers, inverter and
+       output buffer)
+     - 47 ps
+     - 92 ps
+     - flat timing, run 061, lane 1 into the gather and the extraction
+   * - u, the hub's branch after its split from the lanes'
+     - 101 ps
+     - 155 ps
+     - flat timing, run 061, with the hub's four delay buffers
+   * - s, on the hub's tree at CTS
+     - 15 ps
+     - 0 ps
+     - hub 220 of 336 ps (run 064), lane 175 of 286 ps (run 053)
+   * - s, on sign-off's extraction
+     - 21 ps
+     - 0 ps
+     - hub 249 of 371 ps (run 069), lane 175 of 286 ps (run 053)
+   * - m for the lanes' inputs
+     - 16 to 22 ps
+     - 76 ps
+     -
+   * - t_co, top port and the top's input buffer
+     - 11 ps
+     -
+     - flat timing, run 061, ``res2_credit``
+
+The hub takes 20 ps on ``lane_rd_data`` and ``lane_res_data``, from the
+tree at CTS. On sign-off's extraction the bound is 16 ps with the top's
+tree of run 061, and u falls once the top drops the hub's delay buffers.
+The top's registers reach the hub no sooner than the lanes' (79 ps for
+``slot_pass[1]`` at FF in run 061), so ``slot_*``, ``fac_*``,
+``bank_release*``, ``credit_live``, ``enable`` and ``rst_n`` take the same
+20 ps. Ports that come straight from the top's ports (``in_*``,
+``resK_credit``, scan) keep 0, since their t_co is below the OCV and skew
+terms. Shift mode uses the same minimum delays, since its hold paths are
+the same.
+
 Area and cells
 ~~~~~~~~~~~~~~
 
@@ -556,24 +761,34 @@ Area and cells
 
    * - Level
      - Cells, estimate
+     - Cells at RTL freeze, routed
      - Instances
      - Utilization
    * - ``mvpbs_lane``
      - 24,000
+     - 34,159 (run 053)
      - 4
      - 46%
    * - ``mvpbs_hub``
      - 17,000
+     - 22,660 (run 054)
      - 1
      - 50%
    * - ``mvpbs``, own logic
      - 9,000
+     - 7,719 (run 060)
      - 1
      -
    * - Total
      - 122,000
+     - 167,015
      -
      -
+
+The estimate was made before the RTL. The routed counts hold scan
+flip-flops, the clock trees, and hold and repair buffers, which the estimate
+left out (1,815 hold buffers in a lane and 4,583 in the hub at the first
+pass). Each level stays under its ceiling of twice the estimate.
 
 Utilization is standard cells and taps, without fill or decap, over core area
 less macro area, measured on the routed database. A partition is sized so
@@ -670,3 +885,6 @@ own scripts cover the rest:
      - SLVT share of cells at every level
    * - latency
      - SRAM read to result port on the netlist
+   * - lane enables
+     - each SRAM and clock-gate enable of a lane against Lane enables, on
+       the RTL

@@ -61,8 +61,17 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 059,mvpbs,ECO,,,,0,0,,,again on run 055 with the detailed route held to M7 and chain 12's scan ports on axi_clk: round 1 as 056 (24 cells; 74 nets; 0 router violations); round 2 crashed in repair_timing (signal 11); round 1's database kept; final and GDS
 060,mvpbs,sign-off,31.7,,1.1,0,24569,1230,7719,whole run of 059 with --record: OPEN; misses as listed (supply-grid DRC; IR; gated clock slew at TT; 2 slew pins); slack; routing; structure; crossings; constrained; lvs and gatesim pass
 061,mvpbs,flat timing,-60.4,-309.8,-24.4,,,,,flat sta on every level's final netlist and sign-off parasitics: func SS setup -60.4 ps (hub broadcast into lane 0); func FF hold -24.4 ps and shift FF hold -25.8 ps (credit inputs into the hub); shift SS passes; the tight-uncertainty case fails as expected
-062,all,revision 2 bench,,,,,,,,signoff/rev2 lock; design and bench pass at every level: lane and hub 6 runs; top 11 runs with rounding and overrun; cycles_per_acc 1024; the base's make test passes beside it; see 015-revision-2
-063,mvpbs_lane,revision 2 synthesis,,,,,,3937,31766,flow synthesis of the patched copy: base 31679 cells and 3469 flip-flops; revision 2 3380 flip-flops; mvpbs_round alone 106 cells; stage into E6 arrives at 574.8 ps against 464.8 ps (sta at SS; ideal clock; no wires)
-064,mvpbs,revision 2 synthesis,,,,,,450,3194,own logic of the patched copy: base 3179 cells and 854 flip-flops; revision 2 855 flip-flops
-065,mvpbs_lane,revision 2 mutants,,,,,,,,first 21 of 30 (FAIL) and 13 of 20; with boundary accumulators 27 of 30 and 13 of 20 (the base's open row); coverage 100% of lines and branches
-066,mvpbs,revision 2 mutants,,,,,,,,first 27 of 30 and 20 of 20; with rotated boundary accumulators 29 of 30 and 20 of 20; the survivor is unreachable in revision 2; coverage 100% of lines and 99.4% of branches
+062,mvpbs_lane,mutants,,,,,,,,the unit's bench alone: control 13 of 20 and all 27 of 30; survivors only widen SRAM or clock-gate enables; see 015-lane-enables
+063,mvpbs_lane,mutants,,,,,,,,with the lane's own bench as an extra bench: control 16 of 20 and all 28 of 30; coverage 100% lines and branches; see 015-lane-enables
+064,mvpbs,view timing,-68.8,,-16.3,,,,,views of run 060 written again with the derates and tables on input slew (flow/abstract.tcl): the top on views reads func SS setup -68.8 ps and FF hold -16.3 ps against flat -60.4 and -24.4; path bc_high to lane 0 within 2.0 ps of flat; see 016-views-and-flat-timing
+065,mvpbs,floorplan,,,,,0,,,grid alone on the outline at freeze (414.72 x 276.48 um); the kit's deck on M5 to M9: 0 markers in judged rules (24569 in run 060) with 78 nm cuts in six rows under M8; partition stacks at 98 nm in four columns; partial stacks removed; M9 2.0 um every 6 um; see 017-top-outline-and-grid
+066,mvpbs,global route,-674.8,-4360.5,,0,,,9155,on the outline at freeze with the views of runs 053 and 054 written again: no overflow; ingress into the hub -674.8 ps from buffers legalized 230 um away for the views' 320 ps slew limit; gated clock slew 94.1 ps at SS; detailed route stopped; see 017-top-outline-and-grid
+067,mvpbs_lane,detailed route,,,,0,0,4628,,outline 125.01 x 105.84 um: 1530 hold buffers at the tree (1815); global route +5.8 ps after repair; 0 violations in 42 minutes; 46.6% before the ECO stage; the ECO stage stopped three times on DRT-1231 at times3_e4[396]_reg/D; see 018-lane-outline-rebuild
+068,all,revision 2 bench,,,,,,,,signoff/rev2 lock; design and bench pass at every level: lane and hub 6 runs; top 11 runs with rounding and overrun; cycles_per_acc 1024; the base's make test passes beside it; see 019-revision-2
+069,mvpbs_lane,revision 2 synthesis,,,,,,3937,31766,flow synthesis of the patched copy: base 31679 cells and 3469 flip-flops; revision 2 3380 flip-flops; mvpbs_round alone 106 cells; stage into E6 arrives at 574.8 ps against 464.8 ps (sta at SS; ideal clock; no wires)
+070,mvpbs,revision 2 synthesis,,,,,,450,3194,own logic of the patched copy: base 3179 cells and 854 flip-flops; revision 2 855 flip-flops
+071,mvpbs_lane,revision 2 mutants,,,,,,,,first 21 of 30 (FAIL) and 13 of 20; with boundary accumulators 27 of 30 and 13 of 20 (the base's open row); coverage 100% of lines and branches
+072,mvpbs,revision 2 mutants,,,,,,,,first 27 of 30 and 20 of 20; with rotated boundary accumulators 29 of 30 and 20 of 20; the survivor is unreachable in revision 2; coverage 100% of lines and 99.4% of branches
+073,mvpbs_hub,clock tree,7.4,,,,,,,the hub's own tree (a trunk along the strip to eight taps; leaves of at most 12 registers; gated leaves as clones of their gate): 319 to 348 ps at SS; port registers within 17 ps of the mean; clock-pin slew 46.4 ps at SS; fac_en +7.4 ps; 2461 hold buffers with 20 ps minimum input delays (4583 in run 049); see 020-hub-tree
+074,mvpbs_hub,global route,-215,,,387,,,,hub 17.28 um high for 50%: 48.1% at the tree; 387 overflow after 50 iterations; does not route; see 020-hub-tree
+075,mvpbs_hub,global route,-152.8,,,2481,,,,17.28 um with the body tap sets fenced: 48.3% at the tree; 2481 overflow around the fence; does not route; the hub stays 21.6 um high at 38% of its core; see 020-hub-tree

@@ -8,7 +8,7 @@ exists yet.
 Bench
 -----
 
-``make bench-rev2`` passed at every level (run 062): the lane's and the
+``make bench-rev2`` passed at every level (run 068): the lane's and the
 hub's configurations with six runs each, the top's with eleven. The
 workload still completes an accumulator every 1,024 cycles, the latency run
 sees 12 cycles from beat 513 to the first result at idle, and the workload
@@ -53,8 +53,8 @@ not kept. Every copy failed the run named:
 Size
 ----
 
-``make synth-rev2`` runs ``flow/synth.tcl`` on the patched copy (runs 063
-and 064), beside ``make synth-LEVEL`` of the base:
+``make synth-rev2`` runs ``flow/synth.tcl`` on the patched copy (runs 069
+and 070), beside ``make synth-LEVEL`` of the base:
 
 .. list-table::
    :header-rows: 1
@@ -93,7 +93,7 @@ within the 300 ps that the specification reserves in that stage.
 Mutants and coverage
 --------------------
 
-The first ``make mutants-rev2-mvpbs_lane`` caught 21 of 30 (run 065, FAIL
+The first ``make mutants-rev2-mvpbs_lane`` caught 21 of 30 (run 071, FAIL
 against 85%). The base lane catches 27 of the same draw, whose survivors
 are three widened enables. The six new survivors sat in the product array,
 its adders and the weight map: a product-tree term bit, three carry bits of

@@ -14,8 +14,8 @@ holds the AXI4-Lite register port, the sequencer and the 128x64 factor SRAM.
 ![Placed top level: lanes blue, hub orange, factor SRAM grey, top-level cells green, the engine's notch light grey](doc/layout.png)
 
 The picture is drawn by `make picture` (`flow/picture.py`) from the placed
-top of run 051, on the routed partitions' views, with the channel above the
-hub 10.8 um high and words 0 and 1 of the ingress entering above lane 0.
+top of run 066: the outline at RTL freeze (414.72 x 276.48 um) with the
+routed partitions of runs 053 and 054, whose lanes are still 108 um tall.
 
 ## Targets and results
 
@@ -27,25 +27,26 @@ that touch an SRAM rest on its typical-only timing view and are estimates.
 
 | Target | Bar | Measured | Run |
 |---|---|---|---|
+| Flat timing | no violation across the hierarchy | functional setup -60.4 ps at SS (the hub's broadcast into lane 0), hold -24.4 ps at FF and -25.8 ps in shift mode (credit inputs into the hub); shift setup and hold at SS pass (listed). The views now agree with it within 2 ps on the broadcast | `make flat-timing`, 061, 064 |
 | Core clock, lane | 1.0 GHz at SS, 0.63 V, 100 C | sign-off `slack` passes in both modes at SS, TT and FF: setup +14.0 ps at SS, hold +4.1 ps at FF | 053 |
 | Core clock, hub | 1.0 GHz at SS | output setup -18.1 ps at SS on 2 broadcast outputs and -4.3 ps on `fac_en` (listed); hold +4.6 ps at FF | 054 |
 | Core clock, top | 1.0 GHz at SS | sign-off `slack` passes in both modes at SS, TT and FF on the partitions' views: setup +31.7 ps at SS, hold +1.1 ps at FF; the flow's own extraction reads -7.1 ps on `in_valid` | 057, 060 |
-| Flat timing | no violation across the hierarchy | functional setup -60.4 ps at SS (the hub's broadcast into lane 0), hold -24.4 ps at FF and -25.8 ps in shift mode (credit inputs into the hub); shift setup and hold at SS pass (listed) | `make flat-timing`, 061 |
 | Cells | about 122,000 | 144,561 at first synthesis; after routing lane 34,159 (x4), hub 22,660, top 7,719: 167,015 | 001, 053, 054, 060 |
 | SRAMs | 17 | 16 fakeram_256x64 and 1 fakeram7_128x64 | design |
 | Throughput | at most 1,024 cycles per accumulator | 1,024 (`bench_cycles_per_acc`) | testbench workload run |
 | Latency | lane SRAM read to result port, at most 8 cycles | 8 registers on every path, counted on the final netlists (`checks/latency.py`) | `make checks-mvpbs`, 060 |
-| Utilization | 46% lanes, 50% hub, on the routed database | lane 45.4%, hub 42.65% at 21.6 um (both listed); top 55.3% with the partitions | 053, 054, 060 |
+| Utilization | 46% lanes, 50% hub, on the routed database | lane 45.4%, hub 42.65% at 21.6 um (both listed); top 55.3% with the partitions. The lane on its outline at freeze routes at 46.6% before its ECO stage, which has not finished | 053, 054, 060, 067 |
+| Outline | bounding box at most 115,000 um2 (goal) | 117,939 um2 routed (listed); 414.72 x 276.48 um (114,663 um2) at freeze, routed to global route only | 060, 066 |
 | Channels | at most 12 um | 8.64 to 9.77 um between lanes, 10.8 um above the hub, 9.2 um beside the factor SRAM | `make checks-mvpbs`, 060 |
 | Routing layers | partitions M6, top M7 | lane and hub on M2 to M6, top on M2 to M7 (sign-off `routing`) | 053, 054, 060 |
 | Vt mix | SLVT at most 32% of cells | 0%: every cell is LVT | checks |
-| Static IR drop | 3% per rail (2.5% top, 0.5% a partition) | lane 0.51% VDD, 0.72% VSS; top 7.57% VDD, 18.67% VSS (all listed); hub passes | 053, 054, 060 |
+| Static IR drop | 3% per rail (2.5% top, 0.5% a partition) | lane 0.51% VDD, 0.72% VSS; top 7.57% VDD, 18.67% VSS (all listed); hub passes. The new top grid is not yet measured | 053, 054, 060 |
 | Hold at FF | no violation | lane +4.1 ps; hub +4.6 ps; top +1.1 ps | 053, 054, 060 |
-| Testbench | every run passes | 9 of 9 runs pass, on RTL and on each level's final netlist (`gatesim`) | `make bench`, 053, 054, 060 |
+| Testbench | every run passes | 9 of 9 runs pass, on RTL and on each level's final netlist (`gatesim`); the lane's own bench passes its 2 runs on RTL with the enable checker | `make bench`, 053, 054, 060; `make enables` |
 | Coverage | 90% of lines and branches | 100% lines at every level; branches 100% lane and hub, 99.4% top; in CI | `make coverage` |
-| Mutants | 85% of 30, 70% of 20 in control logic | top 30 of 30 and 20 of 20; hub passes both; lane 27 of 30 and control 13 of 20 (listed) | `make mutants` |
+| Mutants | 85% of 30, 70% of 20 in control logic | top 30 of 30 and 20 of 20; hub passes both; lane 28 of 30 and control 16 of 20 with its own bench, 27 and 13 by the unit's bench alone | `make mutants`, 063 |
 | Scan | every chain shifts | on the final netlists: lane 1,734 and 1,735 flops, hub 1,255, 1,256 and 1,256, top 13 chains with 18,497 flops | tests/gatesim, 054, 060 |
-| DRC | clean | lane and hub clean; top 24,569 markers, all in the supply grid's via arrays (listed) | 053, 054, 060 |
+| DRC | clean | lane and hub clean; top 24,569 markers, all in the supply grid's via arrays (listed). The new top grid has no marker in a judged rule on the floorplan (the kit's deck on M5 to M9, not sign-off) | 053, 054, 060, 065 |
 | Sign-off | SIGNOFF PASS at every level | lane, hub and top OPEN: every miss listed in signoff/pending | 053, 054, 060 |
 
 ## Status
@@ -63,18 +64,30 @@ RTL freeze is declared at commit 8bb864b, the last commit that changed
 rtl/; this pass ran on that RTL. From here an RTL change needs a reason from
 a report, a review or a failing test.
 
+Since the first pass: the partitions' views were found to pass what flat
+timing failed, for want of derates and input slew in their check arcs, and
+are now written with both (runs/016-views-and-flat-timing.rst). The outline
+at RTL freeze is 414.72 x 276.48 um, and the top's grid keeps to the deck's
+via rules on its floorplan (runs/017-top-outline-and-grid.rst). The lane has
+been routed on its new outline at 46.6% (runs/018-lane-outline-rebuild.rst),
+and has a bench of its own and an enable checker for its control mutants
+(runs/015-lane-enables.rst). None of these has reached a whole sign-off run
+yet: the figures in the table are those of the first pass where no newer
+run is named.
+
 Open, and listed in signoff/pending with their figures: the top's supply
 grid (24,569 DRC markers in its via arrays, IR drop 7.57% on VDD and 18.67%
-on VSS against 2.5%), the top's gated clock slew at TT, two slew pins on a
-hub broadcast net at the top, the hub's two output paths and `fac_en`, the
-lane's and the hub's utilization, the lane's IR drop, scan port buffers and
-control mutants. The design is not signed off.
+on VSS against 2.5%, both on run 060's grid), the outline goal, flat timing,
+the top's gated clock slew at TT, two slew pins on a hub broadcast net at
+the top, the hub's two output paths and `fac_en`, the lane's and the hub's
+utilization, and the lane's IR drop and scan port buffers. The design is not
+signed off.
 
 Revision 2, the two ECOs of the specification (rounding in the lanes and the
 overrun flag at the top), exists as patches in eco/rev2/ on a copy of the
 frozen RTL and testbench (doc/revision2.rst). Its bench passes at every level
-under `signoff/rev2/` (run 062), and the flow's synthesis gives the patches'
-sizes (run 063). Its databases are not built yet: the ECO stage on the base's
+under `signoff/rev2/` (run 068), and the flow's synthesis gives the patches'
+sizes (runs 069 and 070). Its databases are not built yet: the ECO stage on the base's
 routed lane and top, and the revision's whole sign-off run, are open.
 
 Known weaknesses, found by reasoning, by the runs or by the review of the
@@ -87,40 +100,55 @@ changed specification (doc/design_review.rst):
   (`flow/transition.tcl`); the detailed router and the views see the
   abstracts as they are. The global route is also given M8 at zero
   capacity; no wire uses it.
-- The top's supply grid breaks the deck's via spacing in pdngen's default
-  arrays and in the partitions' stacks, and its IR drop is seven times the
-  budget: the partitions' stacks are held to two columns of cuts, a limit
-  that came from the M7 shortage the transition-layer fix removed, and the
-  VSS bump grid puts no bump over the hub. Sign-off's solver draws each
-  partition's current at the middle of its supply pin shapes, which weighs
-  on the stacks beside those points.
-- The hub's clock pin is 90 ps later at SS than the top's tree gave it (a
-  chain of four buffers, `partition_clock_delay`), for the notch's inputs
-  into the hub; its outputs to the lanes and the top's registers give up as
-  much. The delay was set on the partitions' timing views, which showed
-  over 130 ps to spare on the hub's outputs. Flat timing (run 061) does not
-  agree: the broadcast into lane 0 misses setup by 60.4 ps and ingress words
-  into the hub by 40.7 ps at SS, and the credit inputs and lane 1's read data
-  into the hub miss hold by up to 25.8 ps at FF. The views disagree with flat
-  timing by tens of picoseconds at the hub's edge; the cause is not found
-  yet, and the hub's delay has to be set again on flat timing.
+- The top's supply grid of run 060 broke the deck's via spacing (24,569
+  markers) and dropped 7.57% and 18.67%. `flow/pdn_top.tcl` now builds every
+  stack to the deck's cut rules, M9 at 2 um every 6 um, and a bump of each
+  rail over the hub, and the partitions' abstracts give their straps as 12 um
+  pins, since sign-off's solver draws a partition's current at the middle
+  of each pin shape. On the top's floorplan the kit's deck finds no marker in
+  a judged rule of M5 to M9 (run 065). The top has not been routed on this
+  grid yet, so its IR drop and sign-off DRC are not measured.
+- The partitions' views passed paths that flat timing failed (run 061),
+  because `write_timing_model` leaves the SDC's derates out of its setup and
+  hold arcs and times them at an ideal input edge (run 016). The views now
+  time those arcs again with the derates over the input slew and carry a
+  320 ps slew limit on each input. On run 060's databases the top on the new
+  views reads the broadcast into lane 0 within 2 ps of flat timing. Still
+  different: the port budgets' reference register (up to 25 ps), and a
+  clock-to-output arc's longest path taken for hold (up to 7 ps). The hub's
+  90 ps clock delay at its pin was set on the old views and has not been set
+  again on flat timing.
+- With the slew limit visible, placement's repair buffers the ingress drops
+  from the notch to the hub, over lanes where the top has no rows, and the
+  legalizer put one buffer 230 um away: ingress misses setup by 674.8 ps at
+  global route on the new outline (run 066). The top needs rows for such
+  buffers or M7's resistance in its wire estimate before it is routed again.
 - The top's ECO stage runs one round: a second crashed in `repair_timing`
   (run 059). Two slew pins are left on the hub's broadcast net `bc_high[4]`.
 - The top's gated stage clocks in the factor store reach 141.7 ps of slew
-  at TT on 98 pins: their leaf buffers drive sinks spread over about 90 um.
+  at TT on 98 pins (run 060). Leaf buffers now move over the middle of their
+  registers after the tree (94.1 ps at SS at the tree of run 066, from
+  135.8), but the builder's clusters still spread one leaf's registers over
+  100 um of the arm.
 - The hub's clock tree has 108 to 149 ps of skew and 284 to 607 ps of
   insertion delay, against the lane's 300 to 340 ps at SS, and its inputs take
   about 4,500 hold buffers, since their minimum delay is 0 against registers
   late in the tree. Its factor clock gate is clocked about 190 ps before the
   mean arrival, so `fac_en` misses setup by 4.3 ps.
-- The lane's scan outputs have no port buffer, because the chains are
-  stitched after the ports are buffered (sign-off `electrical`). The hub's
-  got one from the ECO stage's repair.
+- The scan outputs get a port buffer on a net of their own after the
+  chains are stitched (`flow/global_place.tcl`). A first version put the
+  buffer on the chain's shared net and took two of the lane's functional
+  paths 95 um out to the die's edge and back.
 - The lane's and the hub's routed utilization (45.4% and 42.65%) are under
   the specification's 46% and 50%. The hub's height is set by the
   broadcast's horizontal tracks.
-- The lane's control mutants reach 13 of 20 against 14. The seven survivors
-  only widen clock-gate or SRAM enables, which no port shows.
+- The lane's control mutants reach 16 of 20 only with the lane's own bench
+  (tb/mvpbs_lane_tb.sv). Sign-off counts it as an extra bench, but not at a
+  release, where the unit's bench alone binds with 13 of 20. The four
+  survivors only add SRAM reads that no output uses. The enable checker
+  (`make enables`) catches them on the RTL, but it reaches inside the lane,
+  which sign-off's benches may not do, so sign-off does not count it
+  (run 063).
 - The overrun flag, as the requirements word it, sets in normal operation
   at one table per pass (R3-2), as revision 2's workload run shows. Its
   meaning goes to the customer with the register map, which is marked as
@@ -135,14 +163,13 @@ changed specification (doc/design_review.rst):
 - The top's SDC holds the result words that the hub ties low at one table
   per pass by case analysis on the hub's pins. It must change if
   `TABLES_PER_PASS` changes.
-- Stage hashes were refreshed by hand where a flow script changed without
-  changing a level's output (the lane's and the hub's global route and ECO
-  stages after `flow/transition.tcl`, whose default does nothing), and
-  where a stage was run by hand with make's own command line. The top's
-  floorplan to detailed route were built with the functional SDC from before
-  chain 12's ports moved to `axi_clk`, which only the ECO stage and sign-off
-  read; the top's tree and global route of run 052 ran on 4 threads, make
-  runs 8. A rebuild from a clean checkout runs every stage as committed.
+- Stage hashes were refreshed by hand in the first pass where a flow script
+  changed without changing a level's output, and where a stage was run by
+  hand with make's own command line (runs 051 to 060). No hash has been
+  refreshed since. Every flow script that the first pass ran has changed
+  since, so a rebuild from a clean checkout runs every stage again; the
+  build folder of this checkout still holds run 053's lane after its ECO
+  stage, run 054's hub and run 060's top.
 
 ## Tools
 
@@ -160,7 +187,8 @@ The project needs these installed tools, and uses them where they lie:
     make ci
 
 `.ci/run` calls it. It runs the reference model's self-tests, `signoff run
---only lock,design,bench`, then `--only mutants` and `--only coverage` at
+--only lock,design,bench`, the lane's bench with its enable checker
+(`make enables`), then `--only mutants` and `--only coverage` at
 every level, the flow
 of `mvpbs_lane` through placement with its checks (`make flowcheck-lane`:
 unconstrained endpoints, unmatched constraints, illegal macros, unconnected
@@ -168,9 +196,9 @@ supplies, then tests/flowcheck/ on utilization, keep-outs, pin sides, macro
 orientation, chains and routing layers), `signoff run --early` on every
 level, revision 2's lock, design and bench at every level (`make bench-rev2`)
 and the bad inputs of the ECO cell count (`make eco-cells-cases`). `make test`
-runs only the model and the bench, and `make test-rev2` the model and both
-revision-2 targets. Revision 2's mutants and coverage (`make mutants-rev2
-coverage-rev2`) run outside CI.
+runs only the model, the bench and `make enables`, and `make test-rev2` the
+model and both revision-2 targets. Revision 2's mutants and coverage (`make
+mutants-rev2 coverage-rev2`) run outside CI.
 
 `make signoff` builds every level from the RTL to GDS and its hand-off views
 (`make views-LEVEL`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and
@@ -179,7 +207,7 @@ project's own checks: the scan shift and four-state simulations
 (tests/gatesim/), utilization, channels, Vt mix, pin sides and the empty
 notch, skew and insertion delay, and latency (checks/), and flat timing of
 the top in both modes at SS and FF. Each own check has a bad-input case
-(`make gatesim-cases checks-cases flat-timing-case`). It takes hours and
+(`make gatesim-cases checks-cases flat-timing-case bench-cases`). It takes hours and
 runs outside CI.
 
 ## Layout of the repository
@@ -187,13 +215,13 @@ runs outside CI.
 | Folder | Contents |
 |---|---|
 | rtl/ | SystemVerilog, one module a file; rtl/models/ holds the SRAM models |
-| tb/ | the top-level testbench |
+| tb/ | the top-level testbench and the lane's own bench |
 | model/ | the Python reference model and its tests |
 | doc/ | specification, interfaces, microarchitecture, integration notes, design review |
 | constraints/ | SDC by level and mode |
 | flow/ | synthesis, floorplan, scan, power grid, placement and view scripts, and `flow.mk` |
 | signoff/ | sign-off configurations, the locked limits and the open items |
 | runs/ | the table of runs and a record of each run that decided something |
-| tests/ | the placed-design check, the gate-level simulations and the bad inputs of the own checks |
+| tests/ | the placed-design check, the gate-level simulations, the lane's enable checker and the bad inputs of the own checks |
 | checks/ | the own checks on the final layouts and netlists, flat timing, and the ECO cell count |
 | eco/ | revision 2: patches to the RTL and testbench, its design descriptions and `eco.mk` |

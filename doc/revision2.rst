@@ -31,6 +31,9 @@ Patches
      - expected values with rounding, a model of OVERRUN, an engine that
        can hold beat 2, and the runs ``rounding`` (with accumulators whose
        every value lies at a rounding boundary) and ``overrun``
+   * - ``lane_bench.patch``
+     - ``tb/mvpbs_lane_tb.sv``
+     - the rounding and the a'[0] mark in the lane bench's model
 
 Rounding
 ~~~~~~~~
@@ -110,8 +113,9 @@ revision 2, named ``LEVEL-rev2``. Each includes the same locked limits file
 as the base's, and reads the design description in ``eco/rev2/``, whose
 files are the patched copy and whose bench adds the run ``rounding`` at every
 level and ``overrun`` at the top. The macros, modes, port budgets and
-allowances are the base's. The lane's configuration also allows the 96
-cleared result bits as constant outputs.
+allowances are the base's. The lane's configuration runs the patched lane
+bench as its extra bench, as the base's runs the lane bench, and allows the
+96 cleared result bits as constant outputs.
 
 The ``[frozen]`` table of each level names the base's final database as the
 start and keeps what netlist freeze fixes: ports, pin shapes and order, the
@@ -139,7 +143,7 @@ counted once, and when a database is missing or cannot be read. Removed
 cells are reported and not counted, as the specification bounds what a
 change adds or moves. On two lane databases of different outlines the
 script gave the same added, removed, moved and resized figures as the
-``frozen`` check (runs/015-revision-2.rst).
+``frozen`` check (runs/019-revision-2.rst).
 
 Open items
 ----------

@@ -1,7 +1,7 @@
 # Revision 2: the rounding and overrun changes as patches on a copy of the frozen RTL and testbench.
 # rtl/ and tb/ stay as they are, so the base still builds from them.
 REV2 := build/rev2
-REV2_PATCHES := eco/rev2/rounding.patch eco/rev2/overrun.patch eco/rev2/bench.patch
+REV2_PATCHES := eco/rev2/rounding.patch eco/rev2/overrun.patch eco/rev2/bench.patch eco/rev2/lane_bench.patch
 REV2_STAMP := $(REV2)/sources.stamp
 REV2_LEVELS := mvpbs_lane mvpbs_hub mvpbs
 REV2_FILES := $(REV2)/rtl/mvpbs_pkg.sv $(filter-out $(REV2)/rtl/mvpbs_pkg.sv,$(patsubst %,$(REV2)/%,$(sort $(wildcard rtl/*.sv)))) \

@@ -151,6 +151,34 @@ stream 0 low. In revision 2 the lanes send zeros in bits 47 to 0, so that
 bit is 0 whatever the mutant does. No test can catch it, and the tool did
 not prove it equivalent within its time.
 
+With the lane bench
+-------------------
+
+The base's lane configuration later gained the lane's own bench
+(``tb/mvpbs_lane_tb.sv``) as an extra bench. ``lane_bench.patch`` gives its
+model the rounding and the a'[0] mark, and ``signoff/rev2/mvpbs_lane.toml``
+runs the patched copy in the same way (run 076). Built against the base RTL,
+the patched lane bench fails at the first result (``res_data at E6 of a
+slot``), and against the patched RTL it passes both of its runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``mvpbs_lane``, revision 2
+     - Mutants, all
+     - Mutants, control
+     - Lines
+     - Branches
+   * - with the lane bench
+     - 28 of 30
+     - 16 of 20
+     - 100% (74)
+     - 100% (15)
+
+The survivors are two widened enables among all mutants and four among the
+control ones, each an SRAM chip enable or read hit held high. The bench of
+revision 2 passed again at every level on the same sources.
+
 Cell count against the frozen check
 -----------------------------------
 

@@ -75,3 +75,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 073,mvpbs_hub,clock tree,7.4,,,,,,,the hub's own tree (a trunk along the strip to eight taps; leaves of at most 12 registers; gated leaves as clones of their gate): 319 to 348 ps at SS; port registers within 17 ps of the mean; clock-pin slew 46.4 ps at SS; fac_en +7.4 ps; 2461 hold buffers with 20 ps minimum input delays (4583 in run 049); see 020-hub-tree
 074,mvpbs_hub,global route,-215,,,387,,,,hub 17.28 um high for 50%: 48.1% at the tree; 387 overflow after 50 iterations; does not route; see 020-hub-tree
 075,mvpbs_hub,global route,-152.8,,,2481,,,,17.28 um with the body tap sets fenced: 48.3% at the tree; 2481 overflow around the fence; does not route; the hub stays 21.6 um high at 38% of its core; see 020-hub-tree
+076,mvpbs_lane,revision 2 mutants,,,,,,,,with the patched lane bench as extra bench: 28 of 30 and 16 of 20; coverage 100% of lines and branches; signoff/rev2 lock; design and bench pass again at every level; see 019-revision-2

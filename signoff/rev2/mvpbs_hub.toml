@@ -43,12 +43,12 @@ reason = "scan flip-flops are swapped in and chained by location after synthesis
 [[timing.port]]
 name = "lane_rd_data*"
 modes = ["func"]
-input_ns = [0.0, 0.4]
+input_ns = [0.02, 0.4]
 
 [[timing.port]]
 name = "lane_res_data*"
 modes = ["func"]
-input_ns = [0.0, 0.4]
+input_ns = [0.02, 0.4]
 
 [[timing.port]]
 name = "lane_*"
@@ -68,12 +68,77 @@ input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
 
 [[timing.port]]
+name = "slot_*"
+modes = ["func"]
+input_ns = [0.02, 0.55]
+
+[[timing.port]]
+name = "fac_*"
+modes = ["func"]
+input_ns = [0.02, 0.55]
+
+[[timing.port]]
+name = "bank_release*"
+modes = ["func"]
+input_ns = [0.02, 0.55]
+
+[[timing.port]]
+name = "credit_live"
+modes = ["func"]
+input_ns = [0.02, 0.55]
+
+[[timing.port]]
+name = "enable"
+modes = ["func"]
+input_ns = [0.02, 0.55]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.02, 0.55]
+
+[[timing.port]]
 name = "*"
 modes = ["func"]
 input_ns = [0.0, 0.55]
 output_ns = [0.0, 0.55]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
+
+[[timing.port]]
+name = "lane_r*_data*"
+modes = ["shift"]
+input_ns = [0.02, 3.0]
+
+[[timing.port]]
+name = "slot_*"
+modes = ["shift"]
+input_ns = [0.02, 3.0]
+
+[[timing.port]]
+name = "fac_*"
+modes = ["shift"]
+input_ns = [0.02, 3.0]
+
+[[timing.port]]
+name = "bank_release*"
+modes = ["shift"]
+input_ns = [0.02, 3.0]
+
+[[timing.port]]
+name = "credit_live"
+modes = ["shift"]
+input_ns = [0.02, 3.0]
+
+[[timing.port]]
+name = "enable"
+modes = ["shift"]
+input_ns = [0.02, 3.0]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.02, 3.0]
 
 [[timing.port]]
 name = "*"

@@ -45,6 +45,12 @@ model = ["rtl/models/fakeram_256x64.sv"]
 name = "fakeram7_128x64"
 model = ["rtl/models/fakeram7_128x64.sv"]
 
+# the lane alone, for what no port of the unit shows, with the rounding in its model
+[[extra_bench]]
+top = "mvpbs_lane_tb"
+files = ["build/rev2/tb/mvpbs_lane_tb.sv"]
+plusargs = ["+test=schedule +seed=1", "+test=reset +seed=2 +verilator+rand+reset+2"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mvpbs_lane.func.sdc"]

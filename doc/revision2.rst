@@ -31,6 +31,9 @@ Patches
      - expected values with rounding, a model of OVERRUN, an engine that
        can hold beat 2, and the runs ``rounding`` (with accumulators whose
        every value lies at a rounding boundary) and ``overrun``
+   * - ``lane_bench.patch``
+     - ``tb/mvpbs_lane_tb.sv``
+     - the rounding and the a'[0] mark in the lane bench's model
 
 Rounding
 ~~~~~~~~
@@ -110,8 +113,9 @@ revision 2, named ``LEVEL-rev2``. Each includes the same locked limits file
 as the base's, and reads the design description in ``eco/rev2/``, whose
 files are the patched copy and whose bench adds the run ``rounding`` at every
 level and ``overrun`` at the top. The macros, modes, port budgets and
-allowances are the base's. The lane's configuration also allows the 96
-cleared result bits as constant outputs.
+allowances are the base's. The lane's configuration runs the patched lane
+bench as its extra bench, as the base's runs the lane bench, and allows the
+96 cleared result bits as constant outputs.
 
 The ``[frozen]`` table of each level names the base's final database as the
 start and keeps what netlist freeze fixes: ports, pin shapes and order, the
@@ -119,8 +123,11 @@ outline and the clock tree. The clock tree's exceptions are the flip-flops
 that the change adds on existing leaves or removes: the lane's seven mark
 flip-flops and its 96 cleared result flip-flops, and the top's OVERRUN
 flip-flop. The hub is not changed, so its revision 2 is the base's database,
-held whole. A goal on the lane and the top bounds
-``cells_added + cells_moved + cells_resized`` by 300.
+held whole. A goal on the lane and the top bounds ``cells_added +
+cells_moved`` of the ``frozen`` check by 300. The sign-off command counts a
+cell that is resized and moved in both figures, so the goal leaves out
+``cells_resized``, and the project's own count below takes every changed cell
+once.
 
 Cell count
 ----------
@@ -128,12 +135,15 @@ Cell count
 ``checks/eco_cells.py`` compares a level's base and revised databases (.odb,
 through OpenROAD's ``write_def``, or DEF) by instance name. A cell is added
 or removed when its name is in one database only, resized when its master
-changes and moved when its place or orientation changes. Fill and decap are
-not counted, since each ECO round removes and places them again under new
-names. The check fails when the added, moved and resized cells exceed 300,
-and when a database is missing or cannot be read. Removed cells are
-reported and not counted, as the specification bounds what a change adds or
-moves.
+changes and moved when its place or orientation changes. Fill, decap and
+taps are not counted, since each ECO round removes fill and decap and places
+them again under new names, and taps belong to the frozen floorplan. The
+check fails when more than 300 cells are added, moved or resized, each
+counted once, and when a database is missing or cannot be read. Removed
+cells are reported and not counted, as the specification bounds what a
+change adds or moves. On two lane databases of different outlines the
+script gave the same added, removed, moved and resized figures as the
+``frozen`` check (runs/019-revision-2.rst).
 
 Open items
 ----------

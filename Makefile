@@ -94,5 +94,6 @@ picture: build/mvpbs/3_place.odb flow/picture.py flow/write_def.tcl
 	ODB=$< DEF=build/picture/mvpbs.def openroad -no_init -exit flow/write_def.tcl > build/picture/write_def.log 2>&1
 	klayout -zz -r flow/picture.py -rd def=build/picture/mvpbs.def -rd png=doc/layout.png -rd lefs="$(PICTURE_LEFS)"
 include flow/route.mk
+include flow/handoff.mk
 include checks/checks.mk
 include eco/eco.mk

@@ -217,6 +217,7 @@ notch, skew and insertion delay, and latency (checks/), and flat timing of
 the top in both modes at SS and FF. Each own check has a bad-input case
 (`make gatesim-cases checks-cases flat-timing-case bench-cases`). It takes hours and
 runs outside CI.
+The integrator's notes, with each level's pin order file, are in [doc/integration.rst](doc/integration.rst).
 
 ## Layout of the repository
 

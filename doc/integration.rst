@@ -337,7 +337,7 @@ top's grid. Its targets hold at SS, 0.63 V.
 Sign-off feeds the top's grid at points on the M9 straps under each bump pad
 (``signoff/mvpbs.bumps.toml``, generated from the top's floorplan), so the
 static drop budget runs from the bumps to the cells. The drop before the
-bumps belongs to the chip. The budget of 3% per rail is shared between the
+bumps belongs to the chip. The budget of 3% per rail is divided between the
 levels, since a cell in a partition sees the top's drop and its partition's.
 
 .. list-table::

@@ -45,11 +45,11 @@ early-mvpbs: build/mvpbs/1_synth.v
 
 test: model-test bench enables
 
-ci: model-test bench enables mutants coverage flowcheck-lane early bench-rev2 eco-cells-cases
+ci: model-test bench enables mutants coverage flowcheck-lane early bench-rev2 eco-cells-cases pin-order-cases
 
 # every level to GDS and its hand-off views, the whole sign-off run, then the project's own checks
 signoff: signoff-mvpbs_lane signoff-mvpbs_hub signoff-mvpbs
-	@status=0; $(MAKE) --no-print-directory -k flat-timing flat-timing-case gatesim-cases checks-cases bench-cases || status=1; \
+	@status=0; $(MAKE) --no-print-directory -k flat-timing flat-timing-case gatesim-cases checks-cases bench-cases pin-order-cases || status=1; \
 	exit $$status
 
 signoff-mvpbs: signoff-mvpbs_lane signoff-mvpbs_hub signoff/mvpbs.bumps.toml

@@ -195,20 +195,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
       lappend locked $inst
     }
   }
-  # A new cell abutting a kept one can take the only access point of the kept cell's pin (DRT-1231 in the
-  # detailed route, the lane's times3_e4[396]_reg/D beside a repair buffer), so new and resized cells keep a
-  # site free on each side.
-  set fresh {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![$inst isBlock]} {
-      lappend fresh [$inst getName]
-    }
-  }
-  if {[llength $fresh]} {
-    set_placement_padding -instances [get_cells $fresh] -left 1 -right 1
-  }
   detailed_placement {*}$legalizer_options
-  set_placement_padding -global -left 0 -right 0
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
@@ -235,38 +222,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
       dict set touched $name $net
     }
   }
-  # A new or moved cell can take the only access point of a neighbour's pin on a net that did not change, and
-  # the detailed router then stops on DRT-1231 (the lane's times3_e4[396]_reg/D). The nets of every cell
-  # within 1 um of a changed one are routed again too.
-  set changed {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $placed $name] || [dict get $placed $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
-      set box [$inst getBBox]
-      lappend changed [list [expr {[$box xMin] - [dbu 1]}] [expr {[$box yMin] - [dbu 1]}] \
-        [expr {[$box xMax] + [dbu 1]}] [expr {[$box yMax] + [dbu 1]}]]
-    }
-  }
-  set neighbours 0
-  foreach inst [$block getInsts] {
-    if {[$inst isBlock] || [[$inst getMaster] getType] ne "CORE"} continue
-    set box [$inst getBBox]
-    foreach area $changed {
-      lassign $area x0 y0 x1 y1
-      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-        foreach iterm [$inst getITerms] {
-          set net [$iterm getNet]
-          if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-          if {![dict exists $touched [$net getName]]} {
-            dict set touched [$net getName] $net
-            incr neighbours
-          }
-        }
-        break
-      }
-    }
-  }
-  utl::info FLW 85 "[dict size $touched] nets to reroute, $neighbours of them beside a changed cell"
+  utl::info FLW 85 "[dict size $touched] nets to reroute"
   set text [open $results/5_3_eco.rerouted.txt w]
   puts $text [join [dict keys $touched] \n]
   close $text

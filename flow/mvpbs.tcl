@@ -27,11 +27,6 @@ set eco_rounds 1
 # nets one round at a time, as the hub's did before GRT-0229, so the tree routes without it here too.
 set clock_rule 0
 
-# Useful skew for the hub: on the global route of run 051 its inputs from the notch missed setup by 91.9 ps at
-# SS, while, on the placement estimate, paths from the hub to the top's registers had 131 ps to spare and those
-# to the lanes 161 ps (flow/cts.tcl).
-set partition_clock_delay {u_hub 80}
-
 source flow/arrangement.tcl
 
 proc top_arrangement {} {
@@ -206,6 +201,14 @@ proc place_io {} {
     place_notch_port $name M7 notch_bottom $x
   }
 
+  # The notch's horizontal edge meets the lane row 1.08 um above the lanes, where the top has no row. A port
+  # buffer there was legalized 230 um away and ingress missed setup by 674.8 ps (run 066), so words 2 and 3
+  # stay unbuffered on their M7 drops to the hub.
+  set block [ord::get_db_block]
+  foreach name [bits in_data 128 255] {
+    [[$block findBTerm $name] getNet] setDoNotTouch 1
+  }
+
   set wanted {}
   foreach name [ports res*] {
     lappend wanted $name [hub_pin_x $name]
@@ -225,7 +228,8 @@ proc stitch_scan {} {
 # The factor store's registers sit in the channels, where the tree builder's leaf buffers stood at its
 # branch points, up to 90 um from their sinks: the gated stage clocks reached 141.7 ps of slew at TT (run
 # 060). Each buffer that drives registers goes to a free site of the row nearest the middle of its sinks, and
-# is held there while the repair's legalization moves other cells aside.
+# is held there while the repair's legalization moves other cells aside. It keeps its size, since repair
+# upsized such buffers in place onto their neighbours (DPL-0033 after the tree).
 proc overlaps {box boxes} {
   lassign $box x0 y0 x1 y1
   foreach other $boxes {
@@ -237,7 +241,109 @@ proc overlaps {box boxes} {
   return 0
 }
 
+# The builder's leaves of the gated stage clocks still spread a buffer's registers over 100 um of the arm
+# (94.1 ps of slew at SS, run 066). Each further group of registers, 20 um across at most, gets a copy of
+# its leaf buffer on the same input net, so that the tree keeps its depth.
+proc split_spread_leaves {} {
+  set block [ord::get_db_block]
+  set span [dbu 20]
+  set copies 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        set driver $inst
+      } elseif {![$inst isBlock] && [[$inst getMaster] isSequential]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend sinks [list [expr {$x + $y}] $x $y $iterm]
+      }
+    }
+    if {$driver eq "" || [llength $sinks] < 2 || ![string match BUF* [[$driver getMaster] getName]]} continue
+
+    set groups {}
+    set sinks [lsort -integer -index 0 $sinks]
+    while {[llength $sinks]} {
+      lassign [lindex $sinks 0] sum seed_x seed_y
+      set group {}
+      set rest {}
+      foreach sink $sinks {
+        lassign $sink sum x y
+        if {abs($x - $seed_x) + abs($y - $seed_y) <= $span} {
+          lappend group $sink
+        } else {
+          lappend rest $sink
+        }
+      }
+      lappend groups $group
+      set sinks $rest
+    }
+    if {[llength $groups] < 2} continue
+
+    set input [[$driver findITerm A] getNet]
+    foreach group [lrange $groups 1 end] {
+      set copy [odb::dbInst_create $block [$driver getMaster] clkbuf_split_$copies]
+      set branch [odb::dbNet_create $block clknet_split_$copies]
+      $branch setSigType CLOCK
+      [$copy findITerm A] connect $input
+      [$copy findITerm Y] connect $branch
+      set sum_x 0
+      set sum_y 0
+      foreach sink $group {
+        lassign $sink sum x y iterm
+        $iterm disconnect
+        $iterm connect $branch
+        incr sum_x $x
+        incr sum_y $y
+      }
+      $copy setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      $copy setPlacementStatus PLACED
+      incr copies
+    }
+  }
+  global_connect
+  utl::info FLW 75 "$copies copies of leaf clock buffers for registers more than 20 um apart"
+}
+
+# The top's own registers arrive later than the partitions' registers, since the ungated leaves gain a stage
+# after the builder has balanced them, and port budgets count from the top's mean arrival: the hub's inputs
+# from the notch missed setup by 67.3 ps at the tree. A chain of delay buffers ahead of each partition's
+# clock pin brings its registers to the top's mean at SS. A partition's own arrival is taken as the middle of
+# its view's shortest and longest clock tree path.
+proc view_insertion {name} {
+  set file [open build/$name/views/${name}_SS.lib]
+  set text [read $file]
+  close $file
+  set paths [regexp -all -inline {timing_type : (?:min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text]
+  if {[llength $paths] != 4} {
+    utl::error FLW 74 "$name: no clock tree paths in its SS view"
+  }
+  return [expr {([lindex $paths 1] + [lindex $paths 3]) / 2.0}]
+}
+
+proc align_partitions {} {
+  set target [mean_latency clk]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [[$inst getMaster] getName]
+    if {$name ni $::partitions} continue
+    set pin [$inst getName]/clk
+    set before [pin_arrival $pin SS]
+    set before_ff [pin_arrival $pin FF]
+    set delay [expr {$target - $before - [view_insertion $name]}]
+    set count 0
+    while {[pin_arrival $pin SS] < $before + $delay - 10} {
+      add_pin_delay $pin
+      incr count
+    }
+    utl::info FLW 73 [format "%s: %d delay buffers for %.1f ps, arrival %.1f to %.1f ps at SS, %.1f to %.1f ps at FF" \
+      $pin $count $delay $before [pin_arrival $pin SS] $before_ff [pin_arrival $pin FF]]
+  }
+}
+
 proc after_clock_tree {} {
+  split_spread_leaves
   set block [ord::get_db_block]
   set held {}
   foreach inst [$block getInsts] {
@@ -282,9 +388,10 @@ proc after_clock_tree {} {
           if {$candidate < [$box xMin] || $candidate + $width > [$box xMax]} continue
           set target [list $candidate [$box yMin] [expr {$candidate + $width}] [expr {[$box yMin] + $height}]]
           if {[overlaps $target $held]} continue
-          $driver setLocation $candidate [$box yMin]
           $driver setOrient [$row getOrient]
+          $driver setLocation $candidate [$box yMin]
           $driver setPlacementStatus FIRM
+          $driver setDoNotTouch 1
           lappend held $target
           set placed 1
           break
@@ -296,4 +403,5 @@ proc after_clock_tree {} {
   }
   utl::info FLW 68 "$moved leaf clock buffers moved over their registers"
   estimate_parasitics -placement
+  align_partitions
 }

@@ -201,6 +201,10 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   }
   check_placement -verbose
   utl::info FLW 84 "$added cells added, $resized resized"
+  # a round that finds nothing to change ends the repair
+  if {$round > 1 && !$added && !$resized} {
+    break
+  }
 
   # new routes only for nets whose pins changed or moved
   set touched {}
@@ -227,73 +231,64 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   puts $text [join [dict keys $touched] \n]
   close $text
 
-  set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
-  if {![info exists routing_adjustment]} {
-    set routing_adjustment 0.25
-  }
-  set_global_routing_layer_adjustment M2-$max_routing_layer $routing_adjustment
-  if {[info exists layer_adjustments]} {
-    foreach {layer adjustment} $layer_adjustments {
-      set_global_routing_layer_adjustment $layer $adjustment
-    }
-  }
-  if {[info exists capacity_layer_above]} {
-    set_routing_layers -signal M2-$capacity_layer_above -clock M4-$capacity_layer_above
-    set_global_routing_layer_adjustment $capacity_layer_above 1.0
-  }
-
   # Only the touched nets get new global routes. Every other signal net is held as special meanwhile, so the
   # router keeps its guides and counts its wires as blockages. The incremental global route (-start_incremental
   # and -end_incremental) rerouted none of the new nets, and the detailed router left those 203 nets open.
-  set held {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [dict exists $touched [$net getName]]} continue
-    $net setSpecial
-    lappend held $net
-  }
-  dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  obstructions_to_blockages
-  global_route -congestion_report_file $results/5_3_eco.congestion.rpt
-  blockages_to_obstructions
-  foreach net $held {
-    $net clearSpecial
-  }
-
-  # the detailed router stops at the top routing layer, whatever layer the global route was given above it
-  set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
-  # The router can stop on DRT-1231 (a pin with no access point) at a pin of a net that the repair did not
-  # touch, whose old wires block the pin's access (the lane's times3_e4[396]_reg/D, run 067). Every signal net
-  # of that pin's cell but its clock then loses its wires too, and the route runs again, at most four times.
+  # The detailed router can stop on DRT-1231 (a pin with no access point) at a pin of a net that the repair did
+  # not touch, far from any new cell (the lane's times3_e4[396]_reg/D, run 067). Rerouting that cell's nets
+  # only moved the stop to another scan pin three times, so every net is then routed again from new global
+  # routes.
   set attempt 0
   while 1 {
     incr attempt
+    set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
+    if {![info exists routing_adjustment]} {
+      set routing_adjustment 0.25
+    }
+    set_global_routing_layer_adjustment M2-$max_routing_layer $routing_adjustment
+    if {[info exists layer_adjustments]} {
+      foreach {layer adjustment} $layer_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+      }
+    }
+    if {[info exists capacity_layer_above]} {
+      set_routing_layers -signal M2-$capacity_layer_above -clock M4-$capacity_layer_above
+      set_global_routing_layer_adjustment $capacity_layer_above 1.0
+    }
+
+    set held {}
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [dict exists $touched [$net getName]]} continue
+      $net setSpecial
+      lappend held $net
+    }
+    dict for {name net} $touched {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    obstructions_to_blockages
+    global_route -congestion_report_file $results/5_3_eco.congestion.rpt
+    blockages_to_obstructions
+    foreach net $held {
+      $net clearSpecial
+    }
+
+    # the detailed router stops at the top routing layer, whatever layer the global route was given above it
+    set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
     utl::teeStringBegin
     set failed [catch {detailed_route -output_drc $results/5_3_eco.drc.rpt -droute_end_iter 64 -verbose 1} message]
     set route_log [utl::teeStringEnd]
     if {!$failed} break
     set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
-    if {$attempt >= 4 || ![llength $pins]} {
+    if {$attempt >= 2 || ![llength $pins]} {
       error $message
     }
-    foreach {- pin} $pins {
-      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-      if {$inst eq "NULL"} {
-        error "$message: no cell for pin $pin"
-      }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
-        if {[$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-        }
-        dict set touched [$net getName] $net
-      }
-      utl::info FLW 88 "detailed route attempt $attempt stopped on $pin: the wires of [$inst getName]'s nets are removed"
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+      dict set touched [$net getName] $net
     }
+    utl::info FLW 88 "detailed route stopped on [lindex $pins 1]: every net is routed again"
   }
   set markers [llength [regexp -all -inline {violation type} [exec cat $results/5_3_eco.drc.rpt]]]
   set open {}

@@ -261,6 +261,16 @@ It is as long as evens the offset of the two trees' mean arrivals at SS
 against the one at FF, since the chain is all cell delay and the ``clk`` tree
 partly wire.
 
+The builder balances the partitions' clock pins on the insertion delay in
+their timing views, but the top's own registers end up later, since their
+leaves gain a stage after the build. Port budgets at the top count from the
+mean arrival of the top's registers, so after the tree each partition's
+clock pin gets a chain of delay buffers that brings the middle of its
+view's shortest and longest clock path to that mean at SS. Leaf buffers of
+the factor store's gated stage clocks are split so that no leaf drives
+registers more than 20 um apart, and each leaf buffer is placed over its
+registers.
+
 The partitions' insertion delays are kept close, so that the top's tree
 brings every partition's registers to one arrival with few delay buffers.
 The lane's tree is built

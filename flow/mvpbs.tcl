@@ -343,6 +343,13 @@ proc align_partitions {} {
 }
 
 proc after_clock_tree {} {
+  # Ingress words 2 and 3 were held unbuffered through placement. The hub's registers trail the top's at FF,
+  # so they are released for the hold repair.
+  set block [ord::get_db_block]
+  foreach name [bits in_data 128 255] {
+    [[$block findBTerm $name] getNet] setDoNotTouch 0
+  }
+
   split_spread_leaves
   set block [ord::get_db_block]
   set held {}

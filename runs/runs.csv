@@ -82,3 +82,8 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 080,mvpbs_hub,ECO,-109.4,,,,,,,a buffer for each tap's clock gate clones on test_mode: the routed hub read -109.4 ps at SS and the ECO's detailed route stopped on DRT-1231; not kept
 081,mvpbs_hub,sign-off,4.6,,6.0,0,0,2952,19730,whole run of 078 with --record: OPEN on electrical alone (11 test-input slew pins at FF up to 0.332 ns); DRC; LVS; IR 0.31%; equivalence; bench; mutants; clocks (skew 30 ps; slew 34.3 ps at TT); slack pass; 12.3 mW
 082,mvpbs_hub,rebuild,,,,,,,,the hub rebuilt from the committed scripts on 6 threads gives run 078's DEF; netlist and SPEF byte for byte apart from the SPEF's date
+083,mvpbs_hub,ECO,-27.9,,-5.8,,0,,,one round on run 077's database with the neighbours of changed cells rerouted too: 3656 nets rerouted (3486 untouched neighbours); -27.9 ps (17 endpoints) at SS; hold -5.8 ps at FF; 9 slew pins at SS; not kept; see 022-eco-reroute-and-top-clock
+084,mvpbs_hub,sign-off,4.6,,6.0,0,0,2952,19730,ECO stage on touched nets only gives run 078's DEF and database byte for byte; whole run again: OPEN on electrical alone (11 clock-gate test inputs up to 0.3317 ns at FF); scan shift and four-state pass; utilization 38.43% (listed)
+085,mvpbs_lane,ECO,,,,,,,,one round on run 067's database: 5 slew buffers and 1 hold buffer; 12 nets; detailed route stopped on DRT-1231 three times (times3_e4[396]_reg/D; then g_tree[1].sum_e5[4]_reg/SI and g_tree[0].sum_e5[4]_reg/SI after the failing cell's nets were rerouted); repair saw no setup violation on estimates against -14.1 ps extracted; see 022-eco-reroute-and-top-clock
+086,mvpbs,clock tree,-67.3,,,,,,,by hand on the views of run 053 (old lane outline) and the hub of run 084: ingress words 2 and 3 unbuffered (placement input +42.3 ps); leaf clock buffers split to 20 um groups (clock-pin slew 36.4 ps at SS; 94.1 in run 066); hub inputs -67.3 ps at the tree without the hub's 80 ps; global route not judged (lane and hub pins no longer aligned)
+087,mvpbs,global route,-5.7,,-65.3,0,,,,by hand on provisional lane views (run 067's routed database before its ECO stage) and the hub of run 084: placement input +35.7 ps; partitions aligned to the top's mean arrival (hub 4 and lanes 2 to 6 delay buffers); clock-pin slew 39.0 ps at SS; 0 overflow after 24 extra iterations; SS -5.7 ps after repair; FF hold -65.3 ps on the held ingress nets (released after the tree since; -10.8 ps at the tree); see 022-eco-reroute-and-top-clock

@@ -116,33 +116,42 @@ changed specification (doc/design_review.rst):
   320 ps slew limit on each input. On run 060's databases the top on the new
   views reads the broadcast into lane 0 within 2 ps of flat timing. Still
   different: the port budgets' reference register (up to 25 ps), and a
-  clock-to-output arc's longest path taken for hold (up to 7 ps). The hub's
-  90 ps clock delay at its pin was set on the old views and has not been set
-  again on flat timing.
-- With the slew limit visible, placement's repair buffers the ingress drops
-  from the notch to the hub, over lanes where the top has no rows, and the
-  legalizer put one buffer 230 um away: ingress misses setup by 674.8 ps at
-  global route on the new outline (run 066). The top needs rows for such
-  buffers or M7's resistance in its wire estimate before it is routed again.
+  clock-to-output arc's longest path taken for hold (up to 7 ps). The fixed
+  80 ps of clock delay on the hub is gone: after the tree, delay buffers at
+  each partition's clock pin bring its registers to the top's mean arrival
+  at SS (runs/022-eco-reroute-and-top-clock.rst).
+- Ingress words 2 and 3 enter 1.08 um above lanes 2 and 3, where the top
+  has no row. Their port buffers were legalized up to 230 um away (ingress
+  -674.8 ps, run 066), so the nets are now held unbuffered through placement
+  and released for the hold repair after the tree. The top has been routed
+  this way only on provisional lane views (run 087, runs/022-eco-reroute-and-top-clock.rst).
 - The top's ECO stage runs one round: a second crashed in `repair_timing`
   (run 059). Two slew pins are left on the hub's broadcast net `bc_high[4]`.
-- The top's gated stage clocks in the factor store reach 141.7 ps of slew
-  at TT on 98 pins (run 060). Leaf buffers now move over the middle of their
-  registers after the tree (94.1 ps at SS at the tree of run 066, from
-  135.8), but the builder's clusters still spread one leaf's registers over
-  100 um of the arm.
+- The top's gated stage clocks in the factor store reached 141.7 ps of slew
+  at TT on 98 pins (run 060), because a leaf buffer drove registers up to
+  100 um apart. Such leaves are now split into groups within 20 um under
+  copies of their buffer, and the buffers placed over their registers: 39.0
+  ps at SS at the tree of run 087, not yet signed off.
 - The hub builds its own tree, with its clock gates cloned at the leaves
   (runs/020-hub-tree.rst). Sign-off puts its mean arrival at 371 ps at SS and
   249 ps at FF, above the lane's 300 to 340 ps at SS; the trunk's routed
   segments from the left-end clock pin to the quarter taps take about 65 to
-  77 ps each. The top has not been rebuilt on this hub: its 80 ps of
-  `partition_clock_delay` on the hub was set for the old tree's 520 ps.
+  77 ps each. At the top it is balanced against the lanes by delay buffers
+  at the partitions' clock pins, which the top has on provisional lane views
+  only (run 087).
 - The hub's minimum input delay of 20 ps on the lanes' data and the top's
   registers rests on the top's tree of run 061 (specification, Budgets);
   on sign-off's extraction of the hub the bound is 16 ps.
 - The hub's ECO stage runs one round: a second stopped on EST-0104 in
   `repair_design` (run 078), and 11 test inputs of clock gate clones stay
-  over the slew limit at FF.
+  over the slew limit at FF (runs 078 and 084).
+- The ECO stage's repair reads placement estimates, not the extracted
+  parasitics, for timing: on the lane it reports no setup violation where
+  the extraction misses setup by 14.1 ps on 6 endpoints (run 085), so the
+  stage does not close setup there.
+- On the lane, the ECO stage's detailed route stops on DRT-1231 at pins far
+  from any change, and rerouting the failing cell's nets moves the stop to
+  another pin. The stage then routes every net again (run 088).
 - The scan outputs get a port buffer on a net of their own after the
   chains are stitched (`flow/global_place.tcl`). A first version put the
   buffer on the chain's shared net and took two of the lane's functional

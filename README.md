@@ -13,9 +13,11 @@ holds the AXI4-Lite register port, the sequencer and the 128x64 factor SRAM.
 
 ![Placed top level: lanes blue, hub orange, factor SRAM grey, top-level cells green, the engine's notch light grey](doc/layout.png)
 
-The picture is drawn by `make picture` (`flow/picture.py`) from the placed
-top of run 066: the outline at RTL freeze (414.72 x 276.48 um) with the
-routed partitions of runs 053 and 054, whose lanes are still 108 um tall.
+The picture is drawn by `flow/picture.py` (`make picture` on the placed
+top) from the placed top of run 087: the outline at RTL freeze (414.72 x
+276.48 um) with the hub of run 084 and the lanes on their outline at freeze,
+read from provisional views of run 067's routed lane. Run 087 was built by
+hand, so `make picture` on a make build draws the same from that build.
 
 ## Targets and results
 

@@ -10,7 +10,7 @@ REV2_FILES := $(REV2)/rtl/mvpbs_pkg.sv $(filter-out $(REV2)/rtl/mvpbs_pkg.sv,$(p
 .PHONY: rev2-sources test-rev2 bench-rev2 mutants-rev2 coverage-rev2 synth-rev2 eco-cells eco-cells-cases
 .PHONY: $(addprefix bench-rev2-,$(REV2_LEVELS)) $(addprefix mutants-rev2-,$(REV2_LEVELS))
 .PHONY: $(addprefix coverage-rev2-,$(REV2_LEVELS)) $(addprefix synth-rev2-,$(REV2_LEVELS) mvpbs_round)
-.PHONY: $(addprefix eco-cells-,$(REV2_LEVELS))
+.PHONY: $(addprefix eco-cells-,$(REV2_ECO_LEVELS))
 
 # a patch that no longer applies exactly stops the build
 $(REV2_STAMP): $(wildcard rtl/*.sv rtl/models/*.sv tb/*.sv tb/cells/*.v) $(REV2_PATCHES)
@@ -24,7 +24,7 @@ $(REV2_STAMP): $(wildcard rtl/*.sv rtl/models/*.sv tb/*.sv tb/cells/*.v) $(REV2_
 
 rev2-sources: $(REV2_STAMP)
 
-test-rev2: model-test bench-rev2 eco-cells-cases
+test-rev2: model-test bench-rev2 eco-cells-cases rev2-unchanged
 
 bench-rev2: $(addprefix bench-rev2-,$(REV2_LEVELS))
 
@@ -56,8 +56,101 @@ $(addprefix synth-rev2-,$(REV2_LEVELS) mvpbs_round): synth-rev2-%: $(REV2_STAMP)
 eco-cells-cases:
 	@$(PYTHON) checks/eco_cells.py cases
 
-# the same count on each level's revision-2 database, which the revision's ECO stage writes
-eco-cells: $(addprefix eco-cells-,$(REV2_LEVELS))
+# the same count on each changed level's revision-2 database, which the revision's ECO stage writes
+eco-cells: $(addprefix eco-cells-,$(REV2_ECO_LEVELS))
 
-$(addprefix eco-cells-,$(REV2_LEVELS)): eco-cells-%:
+$(addprefix eco-cells-,$(REV2_ECO_LEVELS)): eco-cells-%:
 	@$(PYTHON) checks/eco_cells.py build/$*/6_final.odb $(REV2)/$*/6_final.odb
+
+# The hub's sources in the revised copy equal the base's, so its revised database is the base's. The case
+# runs the same comparison on the lane, which it must fail.
+rev2-unchanged: $(REV2_STAMP)
+	@$(PYTHON) checks/unchanged.py eco/rev2/mvpbs_hub.json
+	@$(PYTHON) checks/unchanged.py eco/rev2/mvpbs_lane.json --expect-change
+
+# Revision-2 databases: the ECO stage on the level's routed base (eco/rev2/stage.tcl with the level's edit),
+# then the flow's own repair, final and view stages. The flow's scripts read partitions from build/NAME, so
+# they run in a folder whose build/ holds the revised lane, the base's hub and the revised top.
+REV2_ECO_LEVELS := mvpbs_lane mvpbs
+REV2_RUN := $(REV2)/run
+REV2_ECO_SCRIPTS := eco/rev2/stage.tcl eco/rev2/edit.tcl $(ROUTE_SCRIPTS) flow/transition.tcl
+rev2_env = cd $(REV2_RUN) && env LEVEL=$(1) RESULTS_DIR=build/$(1) THREADS=$(THREADS) \
+	SDC_FILE=constraints/$(1).func.sdc CLOCK_PERIOD=$(CLOCK_PERIOD)
+mvpbs_lane_REV2_UPSTREAM :=
+mvpbs_REV2_UPSTREAM := $(foreach c,$(CORNERS),$(REV2)/mvpbs_lane/views/mvpbs_lane_$(c).lib) \
+	$(call partition_views,mvpbs_hub)
+mvpbs_lane_REV2_STREAM_LEFS := $(mvpbs_lane_STREAM_LEFS)
+mvpbs_REV2_STREAM_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef \
+	$(REV2)/mvpbs_lane/views/mvpbs_lane.lef build/mvpbs_hub/views/mvpbs_hub.lef
+mvpbs_lane_REV2_STREAM_GDS :=
+mvpbs_REV2_STREAM_GDS := $(REV2)/mvpbs_lane/6_final.gds build/mvpbs_hub/6_final.gds
+
+.PHONY: rev2-unchanged eco-rev2 views-rev2 $(addprefix eco-rev2-,$(REV2_ECO_LEVELS))
+.PHONY: $(addprefix views-rev2-,$(REV2_ECO_LEVELS)) $(addprefix gds-rev2-,$(REV2_ECO_LEVELS))
+.PHONY: $(addprefix eco-rev2-timing-,$(REV2_ECO_LEVELS))
+
+$(REV2_RUN)/links.stamp:
+	mkdir -p $(REV2_RUN)/build $(REV2)/mvpbs_lane $(REV2)/mvpbs
+	ln -sfn $(CURDIR)/flow $(REV2_RUN)/flow
+	ln -sfn $(CURDIR)/constraints $(REV2_RUN)/constraints
+	ln -sfn $(CURDIR)/eco $(REV2_RUN)/eco
+	ln -sfn $(CURDIR)/$(REV2)/mvpbs_lane $(REV2_RUN)/build/mvpbs_lane
+	ln -sfn $(CURDIR)/build/mvpbs_hub $(REV2_RUN)/build/mvpbs_hub
+	ln -sfn $(CURDIR)/$(REV2)/mvpbs $(REV2_RUN)/build/mvpbs
+	touch $@
+
+define rev2_level
+$(REV2)/$(1)/5_2_route.odb: build/$(1)/6_final.odb eco/rev2/$(1).tcl $(REV2_ECO_SCRIPTS) $($(1)_REV2_UPSTREAM) \
+		$(REV2_RUN)/links.stamp
+	@echo "ECO $(1) revision 2"
+	@$$(call run_logged,$(CURDIR)/$(REV2)/$(1)/5_2_route.log,$(call rev2_env,$(1)) \
+		BASE_DATABASE=$(CURDIR)/build/$(1)/6_final.odb $(OPENROAD) eco/rev2/stage.tcl)
+	@cat $(REV2)/$(1)/5_2_route.eco.rpt
+
+$(REV2)/$(1)/5_3_eco.odb: $(REV2)/$(1)/5_2_route.odb flow/eco.tcl flow/extract.tcl
+	@echo "repair $(1) revision 2"
+	@$$(call run_logged,$(CURDIR)/$(REV2)/$(1)/5_3_eco.log,$(call rev2_env,$(1)) $(OPENROAD) flow/eco.tcl)
+
+$(REV2)/$(1)/6_final.odb: $(REV2)/$(1)/5_3_eco.odb flow/final.tcl
+	@echo "final $(1) revision 2"
+	@$$(call run_logged,$(CURDIR)/$(REV2)/$(1)/6_final.log,$(call rev2_env,$(1)) $(OPENROAD) flow/final.tcl)
+
+$(REV2)/$(1)/6_final.def $(REV2)/$(1)/views/$(1).v $(REV2)/$(1)/views/$(1).spef: $(REV2)/$(1)/6_final.odb
+
+$(REV2)/$(1)/6_final.gds: $(REV2)/$(1)/6_final.odb $($(1)_REV2_STREAM_GDS)
+	@echo "stream $(1) revision 2"
+	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+		--output $(REV2)/$(1)/klayout.lyt --reference-dir $(REV2)/$(1) \
+		--lef-files $(CELL_LEFS) $($(1)_REV2_STREAM_LEFS) > $(REV2)/$(1)/6_stream.log 2>&1
+	@$$(call run_logged,$(REV2)/$(1)/6_stream.log,GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT) -zz \
+		-rd design_name=$(1) -rd in_def=$(REV2)/$(1)/6_final.def \
+		-rd in_files="$(CELL_GDS) $($(1)_REV2_STREAM_GDS)" -rd seal_file= -rd layer_map= \
+		-rd out_file=$$@ -rd tech_file=$(REV2)/$(1)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py)
+
+# setup at SS and hold at FF into the registers that the revision feeds, on the base and on the revision
+eco-rev2-timing-$(1): $(REV2)/$(1)/6_final.odb
+	@$$(call run_logged,build/$(1)/rev2_endpoints.log,$(call stage_env,$(1)) $(OPENROAD) eco/rev2/report.tcl)
+	@cat build/$(1)/rev2_endpoints.rpt
+	@$$(call run_logged,$(CURDIR)/$(REV2)/$(1)/rev2_endpoints.log,$(call rev2_env,$(1)) $(OPENROAD) eco/rev2/report.tcl)
+	@cat $(REV2)/$(1)/rev2_endpoints.rpt
+
+eco-rev2-$(1): $(REV2)/$(1)/6_final.odb
+gds-rev2-$(1): $(REV2)/$(1)/6_final.gds
+views-rev2-$(1): $(REV2)/$(1)/6_final.gds $(REV2)/$(1)/views/$(1).v $(REV2)/$(1)/views/$(1).spef
+endef
+
+$(foreach level,$(REV2_ECO_LEVELS),$(eval $(call rev2_level,$(level))))
+
+# the revised lane's abstract and timing views, one corner a session, for the top and for hand-off
+$(REV2)/mvpbs_lane/views/mvpbs_lane_%.lib: $(REV2)/mvpbs_lane/6_final.odb flow/abstract.tcl
+	@echo "abstract mvpbs_lane $* revision 2"
+	@$(call run_logged,$(CURDIR)/$(REV2)/mvpbs_lane/abstract_$*.log,$(call rev2_env,mvpbs_lane) CORNER=$* \
+		$(OPENROAD) flow/abstract.tcl)
+
+$(REV2)/mvpbs_lane/views/mvpbs_lane.lef $(REV2)/mvpbs_lane/views/mvpbs_lane.constants: \
+	$(REV2)/mvpbs_lane/views/mvpbs_lane_SS.lib
+
+views-rev2-mvpbs_lane: $(foreach c,$(CORNERS),$(REV2)/mvpbs_lane/views/mvpbs_lane_$(c).lib)
+
+eco-rev2: $(addprefix eco-rev2-,$(REV2_ECO_LEVELS))
+views-rev2: $(addprefix views-rev2-,$(REV2_ECO_LEVELS))

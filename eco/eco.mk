@@ -107,11 +107,11 @@ $(REV2)/$(1)/5_2_route.odb: build/$(1)/6_final.odb eco/rev2/$(1).tcl $(REV2_ECO_
 		BASE_DATABASE=$(CURDIR)/build/$(1)/6_final.odb $(OPENROAD) eco/rev2/stage.tcl)
 	@cat $(REV2)/$(1)/5_2_route.eco.rpt
 
-$(REV2)/$(1)/5_3_eco.odb: $(REV2)/$(1)/5_2_route.odb flow/eco.tcl flow/extract.tcl
+$(REV2)/$(1)/5_3_eco.odb: $(REV2)/$(1)/5_2_route.odb flow/eco.tcl flow/extract.tcl | $(REV2_RUN)/links.stamp
 	@echo "repair $(1) revision 2"
 	@$$(call run_logged,$(CURDIR)/$(REV2)/$(1)/5_3_eco.log,$(call rev2_env,$(1)) $(OPENROAD) flow/eco.tcl)
 
-$(REV2)/$(1)/6_final.odb: $(REV2)/$(1)/5_3_eco.odb flow/final.tcl
+$(REV2)/$(1)/6_final.odb: $(REV2)/$(1)/5_3_eco.odb flow/final.tcl | $(REV2_RUN)/links.stamp
 	@echo "final $(1) revision 2"
 	@$$(call run_logged,$(CURDIR)/$(REV2)/$(1)/6_final.log,$(call rev2_env,$(1)) $(OPENROAD) flow/final.tcl)
 
@@ -128,7 +128,7 @@ $(REV2)/$(1)/6_final.gds: $(REV2)/$(1)/6_final.odb $($(1)_REV2_STREAM_GDS)
 		-rd out_file=$$@ -rd tech_file=$(REV2)/$(1)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py)
 
 # setup at SS and hold at FF into the registers that the revision feeds, on the base and on the revision
-eco-rev2-timing-$(1): $(REV2)/$(1)/6_final.odb
+eco-rev2-timing-$(1): $(REV2)/$(1)/6_final.odb | $(REV2_RUN)/links.stamp
 	@$$(call run_logged,build/$(1)/rev2_endpoints.log,$(call stage_env,$(1)) $(OPENROAD) eco/rev2/report.tcl)
 	@cat build/$(1)/rev2_endpoints.rpt
 	@$$(call run_logged,$(CURDIR)/$(REV2)/$(1)/rev2_endpoints.log,$(call rev2_env,$(1)) $(OPENROAD) eco/rev2/report.tcl)
@@ -142,7 +142,7 @@ endef
 $(foreach level,$(REV2_ECO_LEVELS),$(eval $(call rev2_level,$(level))))
 
 # the revised lane's abstract and timing views, one corner a session, for the top and for hand-off
-$(REV2)/mvpbs_lane/views/mvpbs_lane_%.lib: $(REV2)/mvpbs_lane/6_final.odb flow/abstract.tcl
+$(REV2)/mvpbs_lane/views/mvpbs_lane_%.lib: $(REV2)/mvpbs_lane/6_final.odb flow/abstract.tcl | $(REV2_RUN)/links.stamp
 	@echo "abstract mvpbs_lane $* revision 2"
 	@$(call run_logged,$(CURDIR)/$(REV2)/mvpbs_lane/abstract_$*.log,$(call rev2_env,mvpbs_lane) CORNER=$* \
 		$(OPENROAD) flow/abstract.tcl)

@@ -112,7 +112,7 @@ proc remove_cell {inst} {
 
 # the clock net above a leaf, through buffers and inverters, up to a clock gate or a port
 proc clock_root {net} {
-  for {set depth 0} {$depth < 32} {incr depth} {
+  for {set depth 0} {$depth < 256} {incr depth} {
     if {[llength [$net getBTerms]]} {
       return [$net getName]
     }

@@ -56,8 +56,12 @@ proc add_cell {master name connections} {
   return $inst
 }
 
-# a gate whose output drives a new net of the given name
-proc gate {master name inputs output} {
+# A gate whose output drives a new net, named NAME_y unless given. A net and a cell never share a
+# name, since the Verilog netlist holds both in one scope.
+proc gate {master name inputs {output ""}} {
+  if {$output eq ""} {
+    set output ${name}_y
+  }
   set net [new_net $output]
   set connections {}
   foreach pin {A B C D E} input $inputs {

@@ -18,23 +18,22 @@ set prefix eco_rev2_overrun
 
 # a completed access to STATUS (address 0x002), which is never the factor window, so that complete is
 # taken && !ack there
-set status_low [gate AND5x1_ASAP7_75t_L ${prefix}_status_low [list {*}[lrange $address 0 0] {*}[lrange $address 2 5]] \
-  ${prefix}_status_low]
-set status_high [gate AND4x1_ASAP7_75t_L ${prefix}_status_high [lrange $address 6 9] ${prefix}_status_high]
-set taken_one [gate NOR2x1_ASAP7_75t_L ${prefix}_taken_one [list $taken [lindex $address 1]] ${prefix}_taken_one]
-set status [gate AND4x1_ASAP7_75t_L ${prefix}_status [list $taken_one $ack $status_low $status_high] ${prefix}_status]
+set status_low [gate AND5x1_ASAP7_75t_L ${prefix}_status_low [list {*}[lrange $address 0 0] {*}[lrange $address 2 5]]]
+set status_high [gate AND4x1_ASAP7_75t_L ${prefix}_status_high [lrange $address 6 9]]
+set taken_one [gate NOR2x1_ASAP7_75t_L ${prefix}_taken_one [list $taken [lindex $address 1]]]
+set status [gate AND4x1_ASAP7_75t_L ${prefix}_status [list $taken_one $ack $status_low $status_high]]
 
 # clear on a write of bit 1 with byte strobe 0
-set write_one [gate NOR3x1_ASAP7_75t_L ${prefix}_write_one [list $write $strobe $data] ${prefix}_write_one]
-set clear [gate AND2x2_ASAP7_75t_L ${prefix}_clear [list $status $write_one] ${prefix}_clear]
+set write_one [gate NOR3x1_ASAP7_75t_L ${prefix}_write_one [list $write $strobe $data]]
+set clear [gate AND2x2_ASAP7_75t_L ${prefix}_clear [list $status $write_one]]
 
 # set wins over clear, and either reset clears
 set flag_inverted [new_net ${prefix}_n]
 set flop [add_cell SDFHx1_ASAP7_75t_L u_core_regs.overrun_reg [list QN $flag_inverted]]
-set hold [gate NOR2x1_ASAP7_75t_L ${prefix}_hold [list $flag_inverted $clear] ${prefix}_hold]
-set next [gate OR2x2_ASAP7_75t_L ${prefix}_next [list $waiting $hold] ${prefix}_next]
-set out_of_reset [gate NOR2x1_ASAP7_75t_L ${prefix}_out_of_reset [list $core_reset $port_reset] ${prefix}_out_of_reset]
-set flag_next [gate AND2x2_ASAP7_75t_L ${prefix}_flag_next [list $next $out_of_reset] ${prefix}_flag_next]
+set hold [gate NOR2x1_ASAP7_75t_L ${prefix}_hold [list $flag_inverted $clear]]
+set next [gate OR2x2_ASAP7_75t_L ${prefix}_next [list $waiting $hold]]
+set out_of_reset [gate NOR2x1_ASAP7_75t_L ${prefix}_out_of_reset [list $core_reset $port_reset]]
+set flag_next [gate AND2x2_ASAP7_75t_L ${prefix}_flag_next [list $next $out_of_reset]]
 [$flop findITerm D] connect $flag_next
 
 # The base's read data is 0 in bit 1 for STATUS, so the flag is ORed into the capture of ack_data[1]:
@@ -42,7 +41,7 @@ set flag_next [gate AND2x2_ASAP7_75t_L ${prefix}_flag_next [list $next $out_of_r
 set flag [gate INVx1_ASAP7_75t_L ${prefix}_inverter [list $flag_inverted] u_core_regs.overrun]
 set capture [find_inst {u_core_regs.ack_data\[1\]_reg}]
 set base_capture [pin_net $capture D]
-set read [new_net ${prefix}_read]
+set read [new_net ${prefix}_read_y]
 add_cell AO21x1_ASAP7_75t_L ${prefix}_read [list A1 $status A2 $flag B $base_capture Y $read]
 [$capture findITerm D] disconnect
 [$capture findITerm D] connect $read

@@ -14,18 +14,18 @@ proc round_value {tree value half_up} {
   # bits 46 to 0, with half_up beside the last two
   set groups {}
   for {set low 0} {$low < 45} {incr low 5} {
-    lappend groups [gate OR5x1_ASAP7_75t_L ${prefix}_or_$low [lrange $v $low [expr {$low + 4}]] ${prefix}_or_$low]
+    lappend groups [gate OR5x1_ASAP7_75t_L ${prefix}_or_$low [lrange $v $low [expr {$low + 4}]]]
   }
   if {$half_up eq ""} {
-    lappend groups [gate OR2x2_ASAP7_75t_L ${prefix}_or_45 [lrange $v 45 46] ${prefix}_or_45]
+    lappend groups [gate OR2x2_ASAP7_75t_L ${prefix}_or_45 [lrange $v 45 46]]
   } else {
-    lappend groups [gate OR3x1_ASAP7_75t_L ${prefix}_or_45 [concat [lrange $v 45 46] $half_up] ${prefix}_or_45]
+    lappend groups [gate OR3x1_ASAP7_75t_L ${prefix}_or_45 [concat [lrange $v 45 46] $half_up]]
   }
-  set low_half [gate OR5x1_ASAP7_75t_L ${prefix}_or_low [lrange $groups 0 4] ${prefix}_or_low]
-  set high_half [gate OR5x1_ASAP7_75t_L ${prefix}_or_high [lrange $groups 5 9] ${prefix}_or_high]
+  set low_half [gate OR5x1_ASAP7_75t_L ${prefix}_or_low [lrange $groups 0 4]]
+  set high_half [gate OR5x1_ASAP7_75t_L ${prefix}_or_high [lrange $groups 5 9]]
   set up {}
   foreach copy {0 1} {
-    set net [new_net ${prefix}_up_$copy]
+    set net [new_net ${prefix}_up_${copy}_y]
     add_cell OA21x2_ASAP7_75t_L ${prefix}_up_$copy [list A1 $low_half A2 $high_half B [lindex $v 47] Y $net]
     lappend up $net
   }
@@ -33,12 +33,12 @@ proc round_value {tree value half_up} {
 
   # carries into bits 49 to 63: the round-up bit and every bit below from 48
   set bit [lmap index {48 49 50 51 52 53 54 55 56 57 58 59 60 61 62} {lindex $v $index}]
-  set p5 [gate AND5x1_ASAP7_75t_L ${prefix}_and_48_52 [lrange $bit 0 4] ${prefix}_and_48_52]
-  set p53_56 [gate AND4x1_ASAP7_75t_L ${prefix}_and_53_56 [lrange $bit 5 8] ${prefix}_and_53_56]
-  set p53_57 [gate AND5x1_ASAP7_75t_L ${prefix}_and_53_57 [lrange $bit 5 9] ${prefix}_and_53_57]
-  set p10 [gate AND2x2_ASAP7_75t_L ${prefix}_and_48_57 [list $p5 $p53_57] ${prefix}_and_48_57]
-  set p58_61 [gate AND4x1_ASAP7_75t_L ${prefix}_and_58_61 [lrange $bit 10 13] ${prefix}_and_58_61]
-  set p58_62 [gate AND5x1_ASAP7_75t_L ${prefix}_and_58_62 [lrange $bit 10 14] ${prefix}_and_58_62]
+  set p5 [gate AND5x1_ASAP7_75t_L ${prefix}_and_48_52 [lrange $bit 0 4]]
+  set p53_56 [gate AND4x1_ASAP7_75t_L ${prefix}_and_53_56 [lrange $bit 5 8]]
+  set p53_57 [gate AND5x1_ASAP7_75t_L ${prefix}_and_53_57 [lrange $bit 5 9]]
+  set p10 [gate AND2x2_ASAP7_75t_L ${prefix}_and_48_57 [list $p5 $p53_57]]
+  set p58_61 [gate AND4x1_ASAP7_75t_L ${prefix}_and_58_61 [lrange $bit 10 13]]
+  set p58_62 [gate AND5x1_ASAP7_75t_L ${prefix}_and_58_62 [lrange $bit 10 14]]
   set terms [list \
     [list $up_low] \
     [list $up_low [lindex $bit 0]] \
@@ -66,10 +66,9 @@ proc round_value {tree value half_up} {
       set carry [lindex $term 0]
     } else {
       set master [dict get $masters [llength $term]]_ASAP7_75t_L
-      set carry [gate $master ${prefix}_carry_$index $term ${prefix}_carry_$index]
+      set carry [gate $master ${prefix}_carry_$index $term]
     }
-    lappend rounded [gate XOR2x2_ASAP7_75t_L ${prefix}_sum_$index [list [lindex $v [expr {48 + $index}]] $carry] \
-      ${prefix}_sum_$index]
+    lappend rounded [gate XOR2x2_ASAP7_75t_L ${prefix}_sum_$index [list [lindex $v [expr {48 + $index}]] $carry]]
   }
   return $rounded
 }
@@ -120,7 +119,7 @@ foreach tree {0 1} {
 }
 set buffers [lmap entry [lsort -integer -index 0 $buffers] {lindex $entry 1}]
 for {set first 0} {$first < [llength $buffers]} {incr first 8} {
-  set tie [new_net eco_rev2_tie_low_$first]
+  set tie [new_net eco_rev2_tie_low_${first}_y]
   add_cell TIELOx1_ASAP7_75t_L eco_rev2_tie_low_$first [list L $tie]
   foreach buffer [lrange $buffers $first [expr {$first + 7}]] {
     [$buffer findITerm A] connect $tie
@@ -132,10 +131,10 @@ for {set first 0} {$first < [llength $buffers]} {incr first 8} {
 set address [lmap bit {0 1 2 3 4 5 6 7} {buffered_input "rd_addr\[$bit\]"}]
 set lane_low [pin_net [find_inst {lane_number\[0\]_reg}] QN]
 set lane_high [pin_net [find_inst {lane_number\[1\]_reg}] QN]
-set any_low [gate OR4x1_ASAP7_75t_L eco_rev2_origin_address_low [lrange $address 0 3] eco_rev2_origin_address_low]
-set any_high [gate OR4x1_ASAP7_75t_L eco_rev2_origin_address_high [lrange $address 4 7] eco_rev2_origin_address_high]
-set zero [gate NOR2x1_ASAP7_75t_L eco_rev2_origin_address_zero [list $any_low $any_high] eco_rev2_origin_address_zero]
-set mark [gate AND3x1_ASAP7_75t_L eco_rev2_origin_decode [list $zero $lane_low $lane_high] eco_rev2_origin_decode]
+set any_low [gate OR4x1_ASAP7_75t_L eco_rev2_origin_address_low [lrange $address 0 3]]
+set any_high [gate OR4x1_ASAP7_75t_L eco_rev2_origin_address_high [lrange $address 4 7]]
+set zero [gate NOR2x1_ASAP7_75t_L eco_rev2_origin_address_zero [list $any_low $any_high]]
+set mark [gate AND3x1_ASAP7_75t_L eco_rev2_origin_decode [list $zero $lane_low $lane_high]]
 
 set flops {}
 set names [list origin_request {*}[lmap stage {0 1 2 3 4 5} {string cat "origin_delay\\\[" $stage "\\\]"}]]

@@ -25,26 +25,32 @@ source $platform/setRC.tcl
 read_spef -corner SS $results/views/$level.spef
 read_spef -corner FF $results/views/$level.spef
 
-set pins {}
-foreach pattern [dict get $endpoints $level] {
-  lappend pins {*}[get_pins -quiet $pattern]
-}
 set text [open $results/rev2_endpoints.rpt w]
-puts $text "$results/6_final.odb, [llength $pins] endpoints of revision 2"
-foreach {corner side} {SS max FF min} {
-  set worst ""
-  foreach pin $pins {
-    set path [lindex [find_timing_paths -to $pin -path_delay $side -scenes $corner] 0]
-    if {$path eq ""} continue
-    set slack [get_property $path slack]
-    if {$worst eq "" || $slack < [lindex $worst 0]} {
-      set worst [list $slack [get_full_name $pin] [sta::time_sta_ui [$path data_arrival_time]]]
+puts $text "$results/6_final.odb"
+foreach pattern [dict get $endpoints $level] {
+  set pins [get_pins -quiet $pattern]
+  foreach {corner side} {SS max FF min} {
+    set worst ""
+    foreach pin $pins {
+      set path [lindex [find_timing_paths -to $pin -path_delay $side -scenes $corner] 0]
+      if {$path eq ""} continue
+      set slack [get_property $path slack]
+      if {$worst eq "" || $slack < [lindex $worst 0]} {
+        set worst [list $slack [get_full_name $pin] [sta::time_sta_ui [$path data_arrival_time]]]
+      }
     }
+    if {$worst eq ""} {
+      puts $text [format "%s %s %s: no timed endpoint of %d" $corner [dict get {max setup min hold} $side] $pattern \
+        [llength $pins]]
+      continue
+    }
+    puts $text [format "%s %s %s: %.1f ps at %s (arrival %.1f ps), %d endpoints" $corner \
+      [dict get {max setup min hold} $side] $pattern {*}$worst [llength $pins]]
   }
+}
+foreach {corner side} {SS max FF min} {
   set whole [lindex [find_timing_paths -path_delay $side -scenes $corner] 0]
-  puts $text [format "%s %s: worst of these %.1f ps at %s (arrival %.1f ps), whole level %.1f ps" $corner \
-    [dict get {max setup min hold} $side] [lindex $worst 0] [lindex $worst 1] [lindex $worst 2] \
-    [get_property $whole slack]]
+  puts $text [format "%s %s, whole level: %.1f ps" $corner [dict get {max setup min hold} $side] [get_property $whole slack]]
 }
 close $text
 puts [exec cat $results/rev2_endpoints.rpt]

@@ -70,14 +70,131 @@ it through ``ack_data`` to ``axi_clk``, on the path that WAITING takes.
 Size
 ----
 
-The flow's synthesis maps ``mvpbs_round`` alone to 106 cells, so an ECO that
-keeps the lane's adders adds two of them, the seven mark flip-flops and the
-mark's decode, about 225 cells, and removes the 96 cleared flip-flops. At
-the top the flag adds one flip-flop and a few gates. The synthesized totals
-of the patched copy (lane 31,679 to 31,766 cells, top 3,179 to 3,194) move
-with ABC's mapping of the whole level and do not measure the patch. On the
-synthesized netlists the stage into E6 arrives 110 ps later with the
-rounding (runs/019-revision-2.rst, runs 069 and 070).
+The flow's synthesis maps ``mvpbs_round`` alone to 106 cells, and an ECO
+that copied it twice with the mark would add about 225 cells to a lane. The
+synthesized totals of the patched copy (lane 31,679 to 31,766 cells, top
+3,179 to 3,194) move with ABC's mapping of the whole level and do not
+measure the patch. On the synthesized netlists the stage into E6 arrives
+110 ps later with the rounding (runs/019-revision-2.rst, runs 069 and 070).
+The ECO below is mapped by hand instead and adds 132 cells to a lane and 13
+to the top.
+
+ECO stage
+---------
+
+Each changed level is revised on its base's routed database
+(``build/LEVEL/6_final.odb``) by ``eco/rev2/stage.tcl``, which reads the
+database, removes fill, applies the level's edit (``eco/rev2/LEVEL.tcl``),
+places the new cells and routes what changed. Its result is
+``build/rev2/LEVEL/5_2_route.odb``, the name that the flow's repair stage
+reads. The flow's own stages then run unchanged on the revised folder:
+``flow/eco.tcl`` (extraction, repair at SS and FF, incremental route),
+``flow/final.tcl`` (final database, netlist, SPEF, SDC and DEF),
+``flow/abstract.tcl`` for the lane's views and the GDS stream of
+``flow/route.mk``. Those scripts read partitions from ``build/NAME``, so
+they run in ``build/rev2/run``, whose ``build/`` links hold the revised lane,
+the base's hub and the revised top.
+
+The edits are netlist edits written for each level, since no tool derives a
+functional patch. Every cell that they add is named ``eco_rev2_*`` or after
+its RTL register, and every register that they add has the name that
+synthesis gives it in the patched copy, so that the equivalence checks pair
+them. Flip-flops hold the true value of their register at D and give QN, as
+the base's scan flip-flops do, so an inverter follows each new flip-flop.
+
+Placement and routing follow these rules:
+
+- A new cell starts at the mean position of the pins that its nets reach,
+  nets of more than 16 pins aside, and the positions settle over 30 rounds,
+  since some new cells reach only other new cells.
+- The legalizer moves new cells only. Every other cell is locked meanwhile,
+  and new cells keep one free site on each side, as in ``flow/eco.tcl``.
+- A new flip-flop joins the leaf net of the same clock root (the clock port
+  or clock gate output above it) whose nearest register is closest to it,
+  and enters the scan chain just ahead of that register, so that the shift
+  path between them has no skew between leaves. The clock tree's buffers
+  and nets stay as built.
+- Only nets whose pins changed, and the nets of every cell within 1 um of a
+  new cell, lose their wires and are routed again. Every other signal net is
+  held as special during the global route, and the detailed route runs again
+  (at most four times) on the nets of a cell that it stops on with DRT-1231.
+
+Lane
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 54
+
+   * - Part
+     - Cells
+     - Structure
+   * - 47-input OR, each tree
+     - 12
+     - nine OR5 and one OR2 (OR3 with ``half_up`` in tree 0), then two OR5
+   * - round-up bit, each tree
+     - 2
+     - OA21 of the two OR halves with bit 47, built twice to halve its load
+   * - carries, each tree
+     - 21
+     - AND2 to AND5 of the round-up bit and the bits from 48 up
+   * - top bits, each tree
+     - 16
+     - XOR2 of bit 48 + i with its carry into ``res_data`` at E6
+   * - a'[0] mark
+     - 18
+     - OR4, OR4, NOR2 and AND3 decode of ``rd_addr`` and ``lane_number``;
+       seven flip-flops on ``clk``, each followed by an inverter
+   * - ties
+     - 12
+     - one TIELO for eight neighbouring output buffers of cleared bits
+   * - removed
+     - 192
+     - the 96 cleared result flip-flops and the inverter behind each
+
+The 47-input OR reads bits that arrive about 80 ps before bit 63 at SS, so
+it joins the carries at their last gate. ``rd_addr`` is tapped behind its
+own input and hold buffers, so that each port keeps one buffer as its only
+load.
+
+The cleared bits' flip-flops are removed rather than kept with D tied low.
+Synthesis of the patched copy removes them and ties the outputs, and the
+equivalence with that netlist pairs registers by name. A kept flip-flop
+would also hold an unknown value until its first E6 clock, and its output
+would not show as constant to the top (``flow/abstract.tcl`` finds a tie
+cell through buffers only). Each output buffer stays, with a tie cell at its
+input, so every result port still has a buffer. The E6 gate's leaf buffers
+that drove cleared bits alone stay in place and reach no register, and the
+lane's ``[frozen]`` table excepts the E6 tree's buffers for that reason. The removed cells are
+reported and not counted against the 300, because the specification bounds
+what a change adds or moves.
+
+Top
+~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 54
+
+   * - Part
+     - Cells
+     - Structure
+   * - completed access to STATUS
+     - 4
+     - AND5, AND4 and NOR2 of ``cmd_addr``, ``taken`` and ``ack``, then AND4.
+       STATUS is never the factor window, so ``complete`` is
+       ``taken && !ack`` there
+   * - clear
+     - 2
+     - NOR3 of ``cmd_write``, ``cmd_strb[0]`` and ``cmd_data[1]``, AND2
+   * - flag
+     - 6
+     - ``overrun_reg`` on ``clk``, its inverter, and NOR2, OR2, NOR2, AND2
+       for set over clear and both resets
+   * - read
+     - 1
+     - AO21 into ``ack_data[1]``: the base's D, or the flag in a completed
+       STATUS access, where the base reads 0 in bit 1
 
 Build targets
 -------------
@@ -97,13 +214,26 @@ Build targets
    * - ``synth-rev2``, ``synth-rev2-LEVEL``
      - the flow's synthesis (``flow/synth.tcl``) of the patched copy into
        ``build/rev2/LEVEL/``, and of ``mvpbs_round`` alone
+   * - ``eco-rev2``, ``eco-rev2-LEVEL``
+     - the ECO stage and the flow's repair and final stages, into
+       ``build/rev2/LEVEL/6_final.odb``, for the lane and the top
+   * - ``views-rev2``, ``views-rev2-LEVEL``, ``gds-rev2-LEVEL``
+     - the revised GDS, netlist and SPEF, and the lane's LEF, Liberty and
+       constants, as the base's views
+   * - ``eco-rev2-timing-LEVEL``
+     - ``eco/rev2/report.tcl``: setup at SS and hold at FF into the
+       registers that the revision feeds, on the base and on the revision
    * - ``eco-cells``, ``eco-cells-LEVEL``
-     - ``checks/eco_cells.py`` on a level's base and revision-2 final
-       databases
+     - ``checks/eco_cells.py`` on the base and revision-2 final databases of
+       the lane and the top
    * - ``eco-cells-cases``
      - the same script on the bad inputs that it must fail
+   * - ``rev2-unchanged``
+     - ``checks/unchanged.py``: every source of the hub in the patched copy
+       equals the base's, and the same comparison fails on the lane
    * - ``test-rev2``
-     - the model's tests, ``bench-rev2`` and ``eco-cells-cases``
+     - the model's tests, ``bench-rev2``, ``eco-cells-cases`` and
+       ``rev2-unchanged``
 
 Sign-off configurations
 -----------------------
@@ -122,8 +252,10 @@ start and keeps what netlist freeze fixes: ports, pin shapes and order, the
 outline and the clock tree. The clock tree's exceptions are the flip-flops
 that the change adds on existing leaves or removes: the lane's seven mark
 flip-flops and its 96 cleared result flip-flops, and the top's OVERRUN
-flip-flop. The hub is not changed, so its revision 2 is the base's database,
-held whole. A goal on the lane and the top bounds ``cells_added +
+flip-flop, and in the lane the E6 gate's buffers that are left without a
+register. Neither patch touches a source of the hub, as ``make
+rev2-unchanged`` checks, so the hub's revision 2 is the base's database, held
+whole, and its ``[files]`` name the base's netlist, database and GDS. A goal on the lane and the top bounds ``cells_added +
 cells_moved`` of the ``frozen`` check by 300. The sign-off command counts a
 cell that is resized and moved in both figures, so the goal leaves out
 ``cells_resized``, and the project's own count below takes every changed cell
@@ -148,14 +280,19 @@ script gave the same added, removed, moved and resized figures as the
 Open items
 ----------
 
-- The revision-2 databases are not built. The ECO stage that puts the
-  patches into the base's routed lane and top, and the whole sign-off run of
-  revision 2 with its ``frozen``, ``goals`` and ``eco_cells`` checks, are the
-  next work.
-- The stage into E6 with the rounding is timed on synthesized netlists only,
-  with an ideal clock and no wires.
-- An ECO of about 225 cells leaves about 75 of the lane's 300 for timing
-  repair and any cell that placement moves.
+- The ECO stage has run on development copies of older routed databases
+  only (runs/019-revision-2.rst, runs 090 to 094): the lane through its
+  edit, route and final stage, the top through its edit and legalization.
+  The repair stage, the lane's views, both GDS and the whole sign-off run of
+  revision 2 wait for the base's final databases.
+- On the lane the change misses setup at SS before repair: -15.7 ps into the
+  rounded E6 bits, whose stage had 213.3 ps in the base, and -135.6 ps into
+  ``origin_request_reg`` from ``rd_addr`` (650 ps input budget), which the
+  stage placed along its delay chain, away from its decode. ``flow/eco.tcl``
+  has not yet run on the revision with correct parasitics.
+- Counted with its 192 removed cells, the lane's change is 324 cells, over
+  300. The specification bounds what a change adds or moves, and the lane
+  adds 132.
 - The meaning of OVERRUN awaits the customer's approval of the register map.
 - The testbench patch was written together with the RTL patches, not
   independently of them. Each of its checks was seen to fail on a changed

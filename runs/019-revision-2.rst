@@ -221,3 +221,135 @@ Gate-level simulation, equivalence and every layout check of revision 2 wait
 for its databases, and so do ``make eco-cells`` and the ``frozen`` check.
 The hub's mutants and coverage were not run again, since its RTL is the
 base's.
+
+ECO stage on development databases
+----------------------------------
+
+The ECO stage of doc/revision2.rst was run on development copies of older
+routed databases, not on the base that ``make`` now builds: the lane of run
+053 (an older outline, with its views) and the top of run 060. The base's
+final databases were being rebuilt meanwhile, so every figure below must be
+taken again on them. The copies were put where the make targets read the
+base (``build/mvpbs_lane/6_final.odb`` and ``build/mvpbs/6_final.odb``).
+These are runs 090 to 094.
+
+Before the change, ``eco/rev2/report.tcl`` on the base lane, with its own
+SPEF in functional mode, gave the stage into E6 213.3 ps of setup slack at
+SS (run 090)::
+
+    build/mvpbs_lane/6_final.odb
+    SS setup res_data*_reg/D: 213.3 ps at res_data[61]_reg/D (arrival 1003.6 ps), 128 endpoints
+    FF hold res_data*_reg/D: 12.0 ps at res_data[1]_reg/D (arrival 198.2 ps), 128 endpoints
+    SS setup, whole level: 14.0 ps
+
+Bits 46 to 0 of each tree arrived by 919 ps and bits 63 to 48 by 1004 ps.
+
+Lane
+~~~~
+
+The stage (``eco/rev2/stage.tcl`` with ``eco/rev2/mvpbs_lane.tcl``, run
+091) added 132 cells, removed 192, legalized the new cells with a largest
+move of 10.3 um, and routed 3,382 nets (3,053 of them beside a new cell)
+with no violation left. The detailed route took seven passes (4,142, 346,
+214, 11, 2, 2 and 0 violations) and the stage 78 minutes on 4 threads. The
+mark's flip-flops joined two leaves of the core clock::
+
+    origin_request_reg on clknet_leaf_regs_14, ahead of u_segment_store.read_valid_e0_reg in its chain
+    origin_delay\[3\]_reg on clknet_leaf_regs_17, ahead of u_segment_store.write_data\[22\]_reg in its chain
+    132 cells added, 192 removed, 3382 nets routed, 0 router violations
+
+``flow/eco.tcl`` on the result (run 092) read -25.3 ps of setup at SS and
+-8.4 ps of hold at FF, both at ``origin_request_reg/D``, and repaired both
+on its estimates (6 cells resized, 2 hold buffers). Its detailed route was
+stopped from outside after 62 minutes, with no database written. These
+figures were wrong, because each new gate's output net had the name of its
+cell. The SPEF reader then annotated none of those nets::
+
+    [WARNING STA-1652] build/mvpbs_lane/5_3_eco.before.spef line 121076, pin eco_rev2_origin_address_high:24 not found.
+
+and yosys stopped on the final netlist in sign-off's ``equiv`` and ``rtl``::
+
+    ERROR: Cannot add cell `\eco_rev2_origin_address_high' because a signal with the same name was already created
+
+A new gate's output net is now named ``NAME_y``. The routed database of run
+091 was given those names by a scratch script (118 nets renamed, wires
+untouched), and ``flow/final.tcl`` was run on it without repair (run 093).
+With every new net annotated, the stage into E6 misses at SS, and the mark's
+first flip-flop more so:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base (run 090)
+     - Revision, before repair (run 093)
+   * - Setup at SS into ``res_data`` at E6
+     - 213.3 ps
+     - -15.7 ps (``res_data[116]``)
+   * - Setup at SS into the mark's flip-flops
+     -
+     - -135.6 ps (``origin_request_reg``)
+   * - Setup at SS, whole lane
+     - 14.0 ps
+     - -135.6 ps (TNS -266.1 ps)
+   * - Hold at FF, whole lane
+     - 3.8 ps
+     - 3.8 ps
+   * - Cells added, moved, resized (``checks/eco_cells.py``)
+     -
+     - 132, 0, 0
+   * - Cells removed
+     -
+     - 192
+   * - Router violations
+     -
+     - 0
+
+The worst E6 path runs through the 47-input OR of tree 1, not through the
+top bits. Tree 1's bits 40 and 44 to 47 arrive at 975 to 983 ps, later than
+the assumption that the low bits settle by 919 ps, and the OR, the round-up
+bit, a carry and the XOR then take 271 ps::
+
+     1    1.4   60.2 1020.8 v eco_rev2_round1_or_40/Y (OR5x1_ASAP7_75t_L)
+     2    3.8   74.5 1095.3 v eco_rev2_round1_or_high/Y (OR5x1_ASAP7_75t_L)
+     8    5.8   52.5 1147.8 v eco_rev2_round1_up_0/Y (OA21x2_ASAP7_75t_L)
+     1    1.8   36.5 1184.4 v eco_rev2_round1_carry_4/Y (AND5x1_ASAP7_75t_L)
+     1    2.6   47.2 1231.6 ^ eco_rev2_round1_sum_4/Y (XOR2x2_ASAP7_75t_L)
+                     -15.7   slack (VIOLATED)
+
+``origin_request_reg`` takes ``rd_addr`` at 974 ps (650 ps input budget on
+307 ps of clock latency), behind the port's hold buffer (137 ps) and input
+buffer (69 ps), and its OR4, NOR2 and AND3 decode takes 190 ps. Its wires
+are short, so placement is not the cause. Repair by ``flow/eco.tcl`` with
+correct parasitics, a decode of NAND and NOR gates, a tap on ``rd_addr``
+ahead of its input buffer, and an OR of NOR and NAND levels for the late
+bits of tree 1 are the next work.
+
+Sign-off's equivalence checks on the final database of run 093 pass, both
+by proof (no point left in ``points.txt``)::
+
+    PASS  equiv        6 of 6 items passed, 66 s
+            note: compared only with scan_en = 0
+    PASS  rtl          6 of 6 items passed, 68 s
+
+Top
+~~~
+
+The top's stage could not run whole on the development copy, which comes
+without the hub's views that the top's global route and timing read. Its
+edit and legalization ran in a scratch session on the copy (run 094): 13
+cells added, none moved or removed, with the flag on
+``clknet_leaf_regs_68`` ahead of ``u_sequencer.bank_release_reg`` in its
+chain::
+
+    check eco_cells mvpbs: PASS 13 cells added, moved or resized against 300 (13 added, 0 moved, 0 resized); 0 removed
+
+Not run
+~~~~~~~
+
+The repair stage on the lane with correct parasitics, the lane's abstract
+views, both GDS streams, the top's route, repair, final stage and
+equivalence, and every other sign-off check of revision 2. The stage was
+not run again after its last two changes (net names, and the clock root
+search that follows the top's 32 delay buffers on ``axi_clk``), so the
+lane's run 091 carries the old names and the renaming script.

@@ -10,7 +10,9 @@ gds = "build/rev2/mvpbs_lane/6_final.gds"
 
 # Revision 2 is an ECO on the base's routed lane. The rounding adds the a'[0] mark's seven flip-flops on
 # existing clock leaves and removes the 96 result flip-flops of the cleared bits, so those are the tree's
-# only changed sinks. Placement and wiring change at the patch alone, and checks/eco_cells.py counts the cells.
+# only changed sinks. Leaf buffers of the E6 gate's tree that drove cleared bits alone stay in place but
+# reach no register, so the check counts them as removed. Placement and wiring change at the patch alone,
+# and checks/eco_cells.py counts the cells.
 [frozen]
 start = "build/mvpbs_lane/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
@@ -33,6 +35,7 @@ except = [
   "res_data[94]_reg", "res_data[95]_reg", "res_data[96]_reg", "res_data[97]_reg", "res_data[98]_reg", "res_data[99]_reg",
   "res_data[100]_reg", "res_data[101]_reg", "res_data[102]_reg", "res_data[103]_reg", "res_data[104]_reg", "res_data[105]_reg",
   "res_data[106]_reg", "res_data[107]_reg", "res_data[108]_reg", "res_data[109]_reg", "res_data[110]_reg", "res_data[111]_reg",
+  "clkbuf_*_clk_e6",
 ]
 reason = "after netlist freeze the floorplan, pins, macros and clock tree are frozen, and a change joins existing clock leaves"
 

@@ -152,8 +152,10 @@ Lane
      - 192
      - the 96 cleared result flip-flops and the inverter behind each
 
-The 47-input OR reads bits that arrive about 80 ps before bit 63 at SS, so
-it joins the carries at their last gate. ``rd_addr`` is tapped behind its
+The round-up bit enters each carry at its last gate. In tree 0 of the base
+the bits under the OR arrive about 80 ps before bit 63 at SS, but in tree 1
+bits 40 and 44 to 47 arrive nearly with it, so there the OR is the critical
+path (runs/019-revision-2.rst, run 093). ``rd_addr`` is tapped behind its
 own input and hold buffers, so that each port keeps one buffer as its only
 load.
 
@@ -165,9 +167,9 @@ would not show as constant to the top (``flow/abstract.tcl`` finds a tie
 cell through buffers only). Each output buffer stays, with a tie cell at its
 input, so every result port still has a buffer. The E6 gate's leaf buffers
 that drove cleared bits alone stay in place and reach no register, and the
-lane's ``[frozen]`` table excepts the E6 tree's buffers for that reason. The removed cells are
-reported and not counted against the 300, because the specification bounds
-what a change adds or moves.
+lane's ``[frozen]`` table excepts the E6 tree's buffers for that reason.
+The removed cells are reported and not counted against the 300, because the
+specification bounds what a change adds or moves.
 
 Top
 ~~~

@@ -283,15 +283,16 @@ Open items
 ----------
 
 - The ECO stage has run on development copies of older routed databases
-  only (runs/019-revision-2.rst, runs 090 to 094): the lane through its
+  only (runs/019-revision-2.rst, runs 090 to 095): the lane through its
   edit, route and final stage, the top through its edit and legalization.
   The repair stage, the lane's views, both GDS and the whole sign-off run of
   revision 2 wait for the base's final databases.
 - On the lane the change misses setup at SS before repair: -15.7 ps into the
   rounded E6 bits, whose stage had 213.3 ps in the base, and -135.6 ps into
-  ``origin_request_reg`` from ``rd_addr`` (650 ps input budget), which the
-  stage placed along its delay chain, away from its decode. ``flow/eco.tcl``
-  has not yet run on the revision with correct parasitics.
+  ``origin_request_reg``, which reads ``rd_addr`` (650 ps input budget)
+  behind the port's hold and input buffers through a three-gate decode. The first repair round of ``flow/eco.tcl`` leaves -12.7 ps there on
+  its estimates, and its route has not finished on the revision. A faster
+  decode and OR are the next change to the edit.
 - Counted with its 192 removed cells, the lane's change is 324 cells, over
   300. The specification bounds what a change adds or moves, and the lane
   adds 132.

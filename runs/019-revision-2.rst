@@ -231,7 +231,7 @@ routed databases, not on the base that ``make`` now builds: the lane of run
 final databases were being rebuilt meanwhile, so every figure below must be
 taken again on them. The copies were put where the make targets read the
 base (``build/mvpbs_lane/6_final.odb`` and ``build/mvpbs/6_final.odb``).
-These are runs 090 to 094.
+These are runs 090 to 095.
 
 Before the change, ``eco/rev2/report.tcl`` on the base lane, with its own
 SPEF in functional mode, gave the stage into E6 213.3 ps of setup slack at
@@ -324,6 +324,20 @@ are short, so placement is not the cause. Repair by ``flow/eco.tcl`` with
 correct parasitics, a decode of NAND and NOR gates, a tap on ``rd_addr``
 ahead of its input buffer, and an OR of NOR and NAND levels for the late
 bits of tree 1 are the next work.
+
+``flow/eco.tcl`` was started again on the renamed database (run 095) and
+read the same misses on its own extraction, 16 endpoints at SS. Its repair
+of the first round brought them, on its estimates for the touched nets, to
+one endpoint::
+
+    SS: setup WNS -135.6 ps (16 endpoints), hold WNS 12.5 ps (0 endpoints), 0 slew/cap pins
+    FF: setup WNS 93.4 ps (0 endpoints), hold WNS 3.8 ps (0 endpoints), 0 slew/cap pins
+        final |       0 |      18 |        0 |      0 |     2 |    +0.0% |  -12.721 |      -63.4 |      -12.7 |      1 | origin_request_reg/D
+    [INFO FLW-0084] 3 cells added, 12 resized
+    [INFO FLW-0085] 500 nets to reroute, 466 of them beside a changed cell
+
+Its detailed route did not finish within this work and was stopped, so no
+repaired database exists.
 
 Sign-off's equivalence checks on the final database of run 093 pass, both
 by proof (no point left in ``points.txt``)::

@@ -88,8 +88,12 @@ Revision 2, the two ECOs of the specification (rounding in the lanes and the
 overrun flag at the top), exists as patches in eco/rev2/ on a copy of the
 frozen RTL and testbench (doc/revision2.rst). Its bench passes at every level
 under `signoff/rev2/` (run 068), and the flow's synthesis gives the patches'
-sizes (runs 069 and 070). Its databases are not built yet: the ECO stage on the base's
-routed lane and top, and the revision's whole sign-off run, are open.
+sizes (runs 069 and 070). The ECO stage (`make eco-rev2`) edits the base's
+routed lane and top and routes the change. On development copies of older
+databases the lane's stage routed clean with 132 cells added, and proved
+equal to the patched RTL, but misses setup at SS by up to 135.6 ps before
+repair (runs 090 to 095). The revised databases of the current base, their
+repair and the revision's whole sign-off run are open.
 
 Known weaknesses, found by reasoning, by the runs or by the review of the
 changed specification (doc/design_review.rst):
@@ -231,5 +235,5 @@ runs outside CI.
 | signoff/ | sign-off configurations, the locked limits and the open items |
 | runs/ | the table of runs and a record of each run that decided something |
 | tests/ | the placed-design check, the gate-level simulations, the lane's enable checker and the bad inputs of the own checks |
-| checks/ | the own checks on the final layouts and netlists, flat timing, and the ECO cell count |
-| eco/ | revision 2: patches to the RTL and testbench, its design descriptions and `eco.mk` |
+| checks/ | the own checks on the final layouts and netlists, flat timing, the ECO cell count and the revision's unchanged sources |
+| eco/ | revision 2: patches to the RTL and testbench, its design descriptions, the ECO stage scripts and `eco.mk` |

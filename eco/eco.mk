@@ -4,6 +4,8 @@ REV2 := build/rev2
 REV2_PATCHES := eco/rev2/rounding.patch eco/rev2/overrun.patch eco/rev2/bench.patch eco/rev2/lane_bench.patch
 REV2_STAMP := $(REV2)/sources.stamp
 REV2_LEVELS := mvpbs_lane mvpbs_hub mvpbs
+# levels that the revision changes; the hub's revised database is the base's
+REV2_ECO_LEVELS := mvpbs_lane mvpbs
 REV2_FILES := $(REV2)/rtl/mvpbs_pkg.sv $(filter-out $(REV2)/rtl/mvpbs_pkg.sv,$(patsubst %,$(REV2)/%,$(sort $(wildcard rtl/*.sv)))) \
 	$(REV2)/rtl/mvpbs_round.sv
 
@@ -71,7 +73,6 @@ rev2-unchanged: $(REV2_STAMP)
 # Revision-2 databases: the ECO stage on the level's routed base (eco/rev2/stage.tcl with the level's edit),
 # then the flow's own repair, final and view stages. The flow's scripts read partitions from build/NAME, so
 # they run in a folder whose build/ holds the revised lane, the base's hub and the revised top.
-REV2_ECO_LEVELS := mvpbs_lane mvpbs
 REV2_RUN := $(REV2)/run
 REV2_ECO_SCRIPTS := eco/rev2/stage.tcl eco/rev2/edit.tcl $(ROUTE_SCRIPTS) flow/transition.tcl
 rev2_env = cd $(REV2_RUN) && env LEVEL=$(1) RESULTS_DIR=build/$(1) THREADS=$(THREADS) \

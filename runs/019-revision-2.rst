@@ -384,4 +384,7 @@ equivalence, and every other sign-off check of revision 2 (``frozen``,
 ``goals``, ``equiv`` and ``rtl`` aside on the lane). The stage was
 not run again after its last two changes (net names, and the clock root
 search that follows the top's 32 delay buffers on ``axi_clk``), so the
-lane's run 091 carries the old names and the renaming script.
+lane's run 091 carries the old names and the renaming script. The committed
+lane edit was run again in a scratch session through legalization on the
+same copy: 132 cells added, 192 removed and the same leaves and chain
+places.

@@ -336,8 +336,9 @@ one endpoint::
     [INFO FLW-0084] 3 cells added, 12 resized
     [INFO FLW-0085] 500 nets to reroute, 466 of them beside a changed cell
 
-Its detailed route did not finish within this work and was stopped, so no
-repaired database exists.
+Its detailed route had 1,311 violations after the first pass and was
+stopped in the second by the run's own 50-minute time-out, so no repaired
+database exists.
 
 Sign-off's equivalence checks on the final database of run 093 pass, both
 by proof (no point left in ``points.txt``)::

@@ -87,3 +87,9 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 085,mvpbs_lane,ECO,,,,,,,,one round on run 067's database: 5 slew buffers and 1 hold buffer; 12 nets; detailed route stopped on DRT-1231 three times (times3_e4[396]_reg/D; then g_tree[1].sum_e5[4]_reg/SI and g_tree[0].sum_e5[4]_reg/SI after the failing cell's nets were rerouted); repair saw no setup violation on estimates against -14.1 ps extracted; see 022-eco-reroute-and-top-clock
 086,mvpbs,clock tree,-67.3,,,,,,,by hand on the views of run 053 (old lane outline) and the hub of run 084: ingress words 2 and 3 unbuffered (placement input +42.3 ps); leaf clock buffers split to 20 um groups (clock-pin slew 36.4 ps at SS; 94.1 in run 066); hub inputs -67.3 ps at the tree without the hub's 80 ps; global route not judged (lane and hub pins no longer aligned)
 087,mvpbs,global route,-5.7,,-65.3,0,,,,by hand on provisional lane views (run 067's routed database before its ECO stage) and the hub of run 084: placement input +35.7 ps; partitions aligned to the top's mean arrival (hub 4 and lanes 2 to 6 delay buffers); clock-pin slew 39.0 ps at SS; 0 overflow after 24 extra iterations; SS -5.7 ps after repair; FF hold -65.3 ps on the held ingress nets (released after the tree since; -10.8 ps at the tree); see 022-eco-reroute-and-top-clock
+090,mvpbs_lane,revision 2 base timing,14.0,,3.8,,,,,eco/rev2/report.tcl on a development copy of run 053's lane: stage into E6 213.3 ps at SS; see 019-revision-2
+091,mvpbs_lane,revision 2 ECO stage,,,,,0,,,development copy of run 053: 132 cells added and 192 removed; 3382 nets routed in seven passes to 0 violations; 78 minutes on 4 threads; see 019-revision-2
+092,mvpbs_lane,revision 2 repair,-25.3,,-8.4,,,,,flow/eco.tcl on run 091 with the new nets unannotated (each named as its cell); detailed route stopped from outside; no database; see 019-revision-2
+093,mvpbs_lane,revision 2 final,-135.6,-266.1,3.8,,,,,run 091 with new nets renamed; flow/final.tcl without repair: E6 -15.7 ps and origin_request_reg -135.6 ps at SS; sign-off equiv and rtl pass by proof; frozen and goals pass with the E6 tree excepted; scan shift passes (chains 1738 and 1642); see 019-revision-2
+094,mvpbs,revision 2 ECO edit,,,,,,,,development copy of run 060: edit and legalization only (no hub views): 13 cells added; see 019-revision-2
+095,mvpbs_lane,revision 2 repair,-12.7,,,,,,,flow/eco.tcl on run 093's routed database: 16 setup endpoints at -135.6 ps to one at -12.7 ps (origin_request_reg) on its estimates; 12 resized and 3 added; detailed route at 1311 violations after one pass when its 50-minute time-out stopped it; see 019-revision-2

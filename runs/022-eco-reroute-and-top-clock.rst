@@ -17,7 +17,25 @@ nets and routing again (run 085) only moved the stop to another scan pin,
 once on ``g_tree[1].sum_e5[4]_reg/SI`` and once on
 ``g_tree[0].sum_e5[4]_reg/SI``, each attempt taking about 20 minutes.
 ``flow/eco.tcl`` now routes every net again from new global routes when the
-detailed route stops on DRT-1231 (run 088).
+detailed route stops on DRT-1231 (run 088). That route did not converge.
+It fell from 9,272 violations to 93 by the fourth pass and stayed at 93 to
+the 64th::
+
+    Viol/Layer          M1     M2     M3     M4
+    Metal Spacing       28     59      0      0
+    Recheck              0      1      4      1
+
+The markers are spread over the lane, between the supply rails and the
+clock tree's root nets (``clknet_0_clk_e6``, ``clknet_0_clk``), which the
+full reroute had taken up with every other net, so the clock nets should
+keep their wires. The round then stopped in its own extraction::
+
+    [ERROR EST-0104] inconsistent parasitics state
+
+the same error that stops the hub's second round in ``repair_design``. It
+follows a second global route in one session, so the figures after a round
+should be read in a session of their own. make deleted the lane's ECO
+database, and the lane has no final database on its outline at freeze yet.
 
 The rerouting of neighbours had also cost the hub. With it, the hub's ECO
 stage rerouted 3,656 nets, 3,486 of them untouched neighbours, and left
@@ -112,6 +130,13 @@ database before its ECO stage (runs 086 and 087).
 
 Not done or not checked
 -----------------------
+
+- The lane's ECO stage has not finished on run 067's database, so the lane
+  was neither streamed nor signed off on its outline at freeze, and the top
+  was not rebuilt through make.
+- The top's detailed route on run 087's global route was stopped after 40
+  minutes to give the lane's route the cores. Its supply grid has therefore
+  not been measured for IR drop or run through sign-off's DRC.
 
 - Run 087 is the top on provisional lane views, written from the lane's
   routed database before its ECO stage, and its tree predates the release of

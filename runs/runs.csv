@@ -93,3 +93,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 093,mvpbs_lane,revision 2 final,-135.6,-266.1,3.8,,,,,run 091 with new nets renamed; flow/final.tcl without repair: E6 -15.7 ps and origin_request_reg -135.6 ps at SS; sign-off equiv and rtl pass by proof; frozen and goals pass with the E6 tree excepted; scan shift passes (chains 1738 and 1642); see 019-revision-2
 094,mvpbs,revision 2 ECO edit,,,,,,,,development copy of run 060: edit and legalization only (no hub views): 13 cells added; see 019-revision-2
 095,mvpbs_lane,revision 2 repair,-12.7,,,,,,,flow/eco.tcl on run 093's routed database: 16 setup endpoints at -135.6 ps to one at -12.7 ps (origin_request_reg) on its estimates; 12 resized and 3 added; detailed route at 1311 violations after one pass when its 50-minute time-out stopped it; see 019-revision-2
+088,mvpbs_lane,ECO,,,,,93,,,one round on run 067's database with every net routed again after DRT-1231 at times3_e4[396]_reg/D: 9272 violations to 93 by the fourth pass and 93 to the 64th (M1 and M2 spacing between the rails and the clock tree's root nets); then EST-0104 in the round's extraction; database deleted by make; see 022-eco-reroute-and-top-clock

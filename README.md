@@ -24,7 +24,7 @@ hand, so `make picture` on a make build draws the same from that build.
 Figures from the runs named (runs/runs.csv has every run). Every level has
 been routed, streamed to GDS and run whole through sign-off in both modes:
 the lane again with signoff 1.6d on its routed views (run 053), the hub on
-its own clock tree (runs 078 and 081), the top on its repaired routed database
+its own clock tree (runs 078, 081 and 084), the top on its repaired routed database
 (runs 059 and 060), still on the hub of run 049. Paths
 that touch an SRAM rest on its typical-only timing view and are estimates.
 
@@ -74,9 +74,13 @@ at RTL freeze is 414.72 x 276.48 um, and the top's grid keeps to the deck's
 via rules on its floorplan (runs/017-top-outline-and-grid.rst). The lane has
 been routed on its new outline at 46.6% (runs/018-lane-outline-rebuild.rst),
 and has a bench of its own and an enable checker for its control mutants
-(runs/015-lane-enables.rst). None of these has reached a whole sign-off run
-yet: the figures in the table are those of the first pass where no newer
-run is named.
+(runs/015-lane-enables.rst). The hub on its own clock tree has been routed
+and signed off whole twice, OPEN only on 11 slew pins at FF and its listed
+utilization (runs/021-hub-route-and-signoff.rst, run 084). The top's ingress,
+gated clock leaves and partition clock alignment were reworked and judged
+up to global route on provisional lane views, and the lane's ECO stage still
+does not finish (runs/022-eco-reroute-and-top-clock.rst). The figures in the
+table are those of the first pass where no newer run is named.
 
 Open, and listed in signoff/pending with their figures: the top's supply
 grid (24,569 DRC markers in its via arrays, IR drop 7.57% on VDD and 18.67%
@@ -94,8 +98,11 @@ sizes (runs 069 and 070). The ECO stage (`make eco-rev2`) edits the base's
 routed lane and top and routes the change. On development copies of older
 databases the lane's stage routed clean with 132 cells added, and proved
 equal to the patched RTL, but misses setup at SS by up to 135.6 ps before
-repair (runs 090 to 095). The revised databases of the current base, their
-repair and the revision's whole sign-off run are open.
+repair (runs 090 to 095). `checks/eco_cells.py` bounds the cells added and
+moved; counted with the 192 cells it removes (the 96 result flip-flops that
+rounding makes constant, and their inverters), the lane's change is 324
+cells, over the specification's 300. The revised databases of the current
+base, their repair and the revision's whole sign-off run are open.
 
 Known weaknesses, found by reasoning, by the runs or by the review of the
 changed specification (doc/design_review.rst):
@@ -157,7 +164,11 @@ changed specification (doc/design_review.rst):
   stage does not close setup there.
 - On the lane, the ECO stage's detailed route stops on DRT-1231 at pins far
   from any change, and rerouting the failing cell's nets moves the stop to
-  another pin. The stage then routes every net again (run 088).
+  another pin. The stage then routes every net again, but that route kept
+  93 M1 and M2 spacing markers between the rails and the clock's root nets,
+  and the round stopped in its extraction with EST-0104 (run 088). The lane
+  therefore has no final database on its outline at freeze, and the
+  lane's figures in the table are still those of run 053.
 - The scan outputs get a port buffer on a net of their own after the
   chains are stitched (`flow/global_place.tcl`). A first version put the
   buffer on the chain's shared net and took two of the lane's functional

@@ -159,12 +159,14 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   set_dont_use $place_dont_use
   set_dont_use [get_lib_cells {*/SDF* */DFF* */DHL* */DLL* */ICG*}]
 
-  # The repair runs on extracted parasitics, with Steiner estimates for the nets it changes. The global
-  # routes that the router rebuilds from a routed database's guides miss pins: repair on them stopped with
-  # RSZ-0074 (a tree from the global route that reached fewer pins than the net has) or GRT-0703.
-  # A touched net loses its extracted value: upsizing on the hub's long nets then reads up to 25 ps better
-  # than it extracts, and a larger setup margin only made it worse.
-  est::set_parasitics_src placement
+  # The repair runs on the extracted parasitics that were read above, with no estimator source: a net that
+  # the repair makes has none until the next extraction (EST-0027), which the figures after the round come
+  # from. With the placement source the estimator replaced the extracted values, so that the lane's repair saw
+  # no setup miss against -14.1 ps extracted (run 085), and the next read_spef stopped on EST-0104
+  # (inconsistent parasitics state) in the hub's second round and after the lane's reroute (runs 068, 088).
+  # The detailed-routing source wants global routes in the session: repair_design stopped with signal 11 in
+  # GlobalRouter::getPinGridPositions. The global routes that the router rebuilds from a routed database's
+  # guides miss pins: repair on them stopped with RSZ-0074 or GRT-0703.
   repair_design -slew_margin 10 -cap_margin 10 -verbose
   repair_timing -setup -setup_margin 5 -verbose
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
@@ -206,6 +208,15 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     break
   }
 
+  # Decap and fillers go back ahead of the router, as in the detailed-route stage, so that every cell that
+  # did not move keeps the neighbours that its pin access was found with. With the gaps left open the router
+  # stopped on DRT-1231 (a pin with no access point) at pins of cells far from any change (run 085), and
+  # placing the fill after the router met EST-0104 (run 088).
+  filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
+    DECAPx1_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+  global_connect
+  check_placement -verbose
+
   # new routes only for nets whose pins changed or moved
   set touched {}
   foreach inst [$block getInsts] {
@@ -235,9 +246,10 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   # router keeps its guides and counts its wires as blockages. The incremental global route (-start_incremental
   # and -end_incremental) rerouted none of the new nets, and the detailed router left those 203 nets open.
   # The detailed router can stop on DRT-1231 (a pin with no access point) at a pin of a net that the repair did
-  # not touch, far from any new cell (the lane's times3_e4[396]_reg/D, run 067). Rerouting that cell's nets
-  # only moved the stop to another scan pin three times, so every net is then routed again from new global
-  # routes.
+  # not touch, far from any new cell (the lane's times3_e4[396]_reg/D, run 085). Rerouting that cell's nets
+  # only moved the stop to another scan pin three times, so every signal net is then routed again from new
+  # global routes. The clock nets keep their wires: routed again, the tree's root nets met the rails in 93
+  # M1 and M2 spacing markers that 60 passes did not clear (run 088).
   set attempt 0
   while 1 {
     incr attempt
@@ -285,10 +297,10 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
       error $message
     }
     foreach net [$block getNets] {
-      if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+      if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
       dict set touched [$net getName] $net
     }
-    utl::info FLW 88 "detailed route stopped on [lindex $pins 1]: every net is routed again"
+    utl::info FLW 88 "detailed route stopped on [lindex $pins 1]: every signal net is routed again"
   }
   set markers [llength [regexp -all -inline {violation type} [exec cat $results/5_3_eco.drc.rpt]]]
   set open {}
@@ -302,8 +314,6 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     utl::error FLW 87 "[llength $open] nets left without wires after the detailed route, the first: [lindex $open 0]"
   }
 
-  filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
-    DECAPx1_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
   global_connect
   check_placement -verbose
 

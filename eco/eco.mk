@@ -108,7 +108,8 @@ $(REV2)/$(1)/5_2_route.odb: build/$(1)/6_final.odb eco/rev2/$(1).tcl $(REV2_ECO_
 		BASE_DATABASE=$(CURDIR)/build/$(1)/6_final.odb $(OPENROAD) eco/rev2/stage.tcl)
 	@cat $(REV2)/$(1)/5_2_route.eco.rpt
 
-$(REV2)/$(1)/5_3_eco.odb: $(REV2)/$(1)/5_2_route.odb flow/eco.tcl flow/extract.tcl | $(REV2_RUN)/links.stamp
+$(REV2)/$(1)/5_3_eco.odb: $(REV2)/$(1)/5_2_route.odb flow/eco.tcl flow/eco_load.tcl flow/eco_route.tcl \
+		flow/eco_figures.tcl flow/extract.tcl | $(REV2_RUN)/links.stamp
 	@echo "repair $(1) revision 2"
 	@$$(call run_logged,$(CURDIR)/$(REV2)/$(1)/5_3_eco.log,$(call rev2_env,$(1)) $(OPENROAD) flow/eco.tcl)
 

@@ -1,93 +1,22 @@
-source flow/common.tcl
-source flow/pins.tcl
-source flow/report.tcl
-source flow/transition.tcl
-
 set start [clock seconds]
+set database $::env(RESULTS_DIR)/5_2_route.odb
+source flow/eco_load.tcl
 
-define_corners SS FF
-foreach corner {SS FF} {
-  foreach lib [cell_libraries $corner] {
-    read_liberty -corner $corner $lib
-  }
-  foreach name $macros {
-    read_liberty -corner $corner [lindex [macro_files $name] 1]
-  }
-  foreach name $partitions {
-    read_liberty -corner $corner build/$name/views/${name}_$corner.lib
-  }
-  read_obstruction_copy_liberty $corner
-}
-read_db $results/5_2_route.odb
-
-set ::clock_tree_built 1
-read_constraints $sdc
-unset_case_analysis [get_ports {scan_en test_mode}]
-set_multicycle_path -setup 10 -from [get_ports {scan_en test_mode}]
-set_multicycle_path -hold -end 9 -from [get_ports {scan_en test_mode}]
-hold_partition_constants
-set_max_transition -clock_path 60 [all_clocks]
-source $platform/setRC.tcl
-
-# extraction in a session of its own, since it drops the router's patches from the database in memory
-proc extract {database file} {
-  exec env DATABASE=$database SPEF=$file openroad -no_init -exit flow/extract.tcl > $file.log 2>@1
-  read_spef -corner SS $file
-  read_spef -corner FF $file
+# routing and figures in sessions of their own
+proc route_apart {step input output} {
+  exec env STEP=$step DATABASE=$input OUTPUT=$output openroad -no_init -exit flow/eco_route.tcl \
+    > $::results/5_3_eco.$step.log 2>@1
 }
 
-# pins over their slew or capacitance limit, on signal nets only
-proc electrical_violations {corner} {
-  set file [file tempfile name]
-  close $file
-  report_check_types -max_slew -max_capacitance -violators -scenes $corner > $name
-  set file [open $name]
-  set lines [split [read $file] \n]
-  close $file
-  file delete $name
-  set count 0
-  foreach line $lines {
-    if {![string match "*VIOLATED*" $line]} continue
-    set pin [get_pins -quiet [lindex $line 0]]
-    if {$pin eq ""} {
-      set pin [get_ports -quiet [lindex $line 0]]
-    }
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net ne "" && [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} continue
-    incr count
-  }
-  return $count
-}
-
-proc corner_figures {} {
-  set figures {}
-  foreach corner {SS FF} {
-    set setup [tcl::mathfunc::min {*}[lmap path [find_timing_paths -path_delay max -scenes $corner] {get_property $path slack}]]
-    set hold [tcl::mathfunc::min {*}[lmap path [find_timing_paths -path_delay min -scenes $corner] {get_property $path slack}]]
-    set setup_ends [llength [find_timing_paths -path_delay max -scenes $corner -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]
-    set hold_ends [llength [find_timing_paths -path_delay min -scenes $corner -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]
-    dict set figures $corner [list $setup $setup_ends $hold $hold_ends [electrical_violations $corner]]
-  }
+proc apart_figures {database spef} {
+  exec env DATABASE=$database SPEF=$spef openroad -no_init -exit flow/extract.tcl > $spef.log 2>@1
+  set file $::results/5_3_eco.figures
+  exec env DATABASE=$database SPEF=$spef FIGURES=$file PATHS=$::results/5_3_eco.paths.rpt \
+    openroad -no_init -exit flow/eco_figures.tcl > $file.log 2>@1
+  set channel [open $file]
+  set figures [read $channel]
+  close $channel
   return $figures
-}
-
-proc figure_lines {figures} {
-  set lines {}
-  dict for {corner values} $figures {
-    lappend lines [format "%s: setup WNS %.1f ps (%d endpoints), hold WNS %.1f ps (%d endpoints), %d slew/cap pins" \
-      $corner {*}$values]
-  }
-  return [join $lines \n]
-}
-
-proc violating {figures} {
-  dict for {corner values} $figures {
-    lassign $values setup setup_ends hold hold_ends electrical
-    if {$setup_ends || $hold_ends || $electrical} {
-      return 1
-    }
-  }
-  return 0
 }
 
 extract $results/5_2_route.odb $results/5_3_eco.before.spef
@@ -159,14 +88,12 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   set_dont_use $place_dont_use
   set_dont_use [get_lib_cells {*/SDF* */DFF* */DHL* */DLL* */ICG*}]
 
-  # The repair runs on the extracted parasitics that were read above, with no estimator source: a net that
-  # the repair makes has none until the next extraction (EST-0027), which the figures after the round come
-  # from. With the placement source the estimator replaced the extracted values, so that the lane's repair saw
-  # no setup miss against -14.1 ps extracted (run 085), and the next read_spef stopped on EST-0104
-  # (inconsistent parasitics state) in the hub's second round and after the lane's reroute (runs 068, 088).
-  # The detailed-routing source wants global routes in the session: repair_design stopped with signal 11 in
-  # GlobalRouter::getPinGridPositions. The global routes that the router rebuilds from a routed database's
-  # guides miss pins: repair on them stopped with RSZ-0074 or GRT-0703.
+  # The repair runs on extracted parasitics, with Steiner estimates for the nets it changes. The global
+  # routes that the router rebuilds from a routed database's guides miss pins: repair on them stopped with
+  # RSZ-0074 (a tree from the global route that reached fewer pins than the net has) or GRT-0703.
+  # A touched net loses its extracted value: upsizing on the hub's long nets then reads up to 25 ps better
+  # than it extracts, and a larger setup margin only made it worse.
+  est::set_parasitics_src placement
   repair_design -slew_margin 10 -cap_margin 10 -verbose
   repair_timing -setup -setup_margin 5 -verbose
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
@@ -208,15 +135,6 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     break
   }
 
-  # Decap and fillers go back ahead of the router, as in the detailed-route stage, so that every cell that
-  # did not move keeps the neighbours that its pin access was found with. With the gaps left open the router
-  # stopped on DRT-1231 (a pin with no access point) at pins of cells far from any change (run 085), and
-  # placing the fill after the router met EST-0104 (run 088).
-  filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
-    DECAPx1_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
-  global_connect
-  check_placement -verbose
-
   # new routes only for nets whose pins changed or moved
   set touched {}
   foreach inst [$block getInsts] {
@@ -245,64 +163,85 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   # Only the touched nets get new global routes. Every other signal net is held as special meanwhile, so the
   # router keeps its guides and counts its wires as blockages. The incremental global route (-start_incremental
   # and -end_incremental) rerouted none of the new nets, and the detailed router left those 203 nets open.
-  # The detailed router can stop on DRT-1231 (a pin with no access point) at a pin of a net that the repair did
-  # not touch, far from any new cell (the lane's times3_e4[396]_reg/D, run 085). Rerouting that cell's nets
-  # only moved the stop to another scan pin three times, so every signal net is then routed again from new
-  # global routes. The clock nets keep their wires: routed again, the tree's root nets met the rails in 93
-  # M1 and M2 spacing markers that 60 passes did not clear (run 088).
-  set attempt 0
-  while 1 {
-    incr attempt
-    set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
-    if {![info exists routing_adjustment]} {
-      set routing_adjustment 0.25
+  set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
+  if {![info exists routing_adjustment]} {
+    set routing_adjustment 0.25
+  }
+  set_global_routing_layer_adjustment M2-$max_routing_layer $routing_adjustment
+  if {[info exists layer_adjustments]} {
+    foreach {layer adjustment} $layer_adjustments {
+      set_global_routing_layer_adjustment $layer $adjustment
     }
-    set_global_routing_layer_adjustment M2-$max_routing_layer $routing_adjustment
-    if {[info exists layer_adjustments]} {
-      foreach {layer adjustment} $layer_adjustments {
-        set_global_routing_layer_adjustment $layer $adjustment
-      }
-    }
-    if {[info exists capacity_layer_above]} {
-      set_routing_layers -signal M2-$capacity_layer_above -clock M4-$capacity_layer_above
-      set_global_routing_layer_adjustment $capacity_layer_above 1.0
-    }
+  }
+  if {[info exists capacity_layer_above]} {
+    set_routing_layers -signal M2-$capacity_layer_above -clock M4-$capacity_layer_above
+    set_global_routing_layer_adjustment $capacity_layer_above 1.0
+  }
 
-    set held {}
-    foreach net [$block getNets] {
-      if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [dict exists $touched [$net getName]]} continue
-      $net setSpecial
-      lappend held $net
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [dict exists $touched [$net getName]]} continue
+    $net setSpecial
+    lappend held $net
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
-    dict for {name net} $touched {
+  }
+  obstructions_to_blockages
+  global_route -congestion_report_file $results/5_3_eco.congestion.rpt
+  blockages_to_obstructions
+  foreach net $held {
+    $net clearSpecial
+  }
+
+  # the detailed router stops at the top routing layer, whatever layer the global route was given above it
+  set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $results/5_3_eco.drc.rpt -droute_end_iter 64 -verbose 1} message]
+  set route_log [utl::teeStringEnd]
+
+  # The detailed router can stop on DRT-1231 (a pin with no access point) at a pin of a net that the repair
+  # did not touch, far from any new cell (the lane's times3_e4[396]_reg/D, run 085). Rerouting that cell's
+  # nets only moved the stop to another scan pin three times, and every net routed again in this session kept
+  # 93 markers that 60 passes did not touch (lane run 088, hub run 097). The repaired placement is then routed
+  # again whole, global and detailed route each in a session of its own as in the route stages, and the
+  # rounds end there, since this session no longer holds the routed database.
+  set apart 0
+  if {$failed} {
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
+    if {![llength $pins]} {
+      error $message
+    }
+    utl::info FLW 88 "detailed route stopped on [lindex $pins 1]: the placement is routed again whole"
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+      dict set touched [$net getName] $net
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
     }
-    obstructions_to_blockages
-    global_route -congestion_report_file $results/5_3_eco.congestion.rpt
-    blockages_to_obstructions
-    foreach net $held {
-      $net clearSpecial
+    foreach net $frozen_nets {
+      $net setDoNotTouch 0
     }
-
-    # the detailed router stops at the top routing layer, whatever layer the global route was given above it
-    set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $results/5_3_eco.drc.rpt -droute_end_iter 64 -verbose 1} message]
-    set route_log [utl::teeStringEnd]
-    if {!$failed} break
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
-    if {$attempt >= 2 || ![llength $pins]} {
-      error $message
+    foreach inst $frozen {
+      $inst setDoNotTouch 0
     }
-    foreach net [$block getNets] {
-      if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
-      dict set touched [$net getName] $net
-    }
-    utl::info FLW 88 "detailed route stopped on [lindex $pins 1]: every signal net is routed again"
+    write_db $results/5_3_eco.placed.odb
+    route_apart global $results/5_3_eco.placed.odb $results/5_3_eco.global.odb
+    route_apart detail $results/5_3_eco.global.odb $results/5_3_eco.odb
+    set apart 1
   }
   set markers [llength [regexp -all -inline {violation type} [exec cat $results/5_3_eco.drc.rpt]]]
+  if {$apart} {
+    set figures [apart_figures $results/5_3_eco.odb $results/5_3_eco.after.spef]
+    lappend rounds [list $added $resized [dict size $touched] $markers [dict get $figures corners]]
+    if {[dict get $figures open]} {
+      utl::error FLW 87 "[dict get $figures open] nets left without wires after the detailed route"
+    }
+    break
+  }
   set open {}
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
@@ -314,6 +253,8 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     utl::error FLW 87 "[llength $open] nets left without wires after the detailed route, the first: [lindex $open 0]"
   }
 
+  filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
+    DECAPx1_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
   global_connect
   check_placement -verbose
 
@@ -343,8 +284,10 @@ foreach figures $rounds {
 }
 puts $text [format "run time %.1f min" [expr {([clock seconds] - $start) / 60.0}]]
 close $text
-report_checks -path_delay min_max -group_path_count 5 -digits 1 > $results/5_3_eco.paths.rpt
+if {!$apart} {
+  report_checks -path_delay min_max -group_path_count 5 -digits 1 > $results/5_3_eco.paths.rpt
+}
 puts [exec cat $results/5_3_eco.corners.rpt]
-if {$markers > 0 || [violating $after]} {
+if {$markers > 0 || [violating [lindex $rounds end end]]} {
   utl::warn FLW 82 "repaired database still violates: see 5_3_eco.corners.rpt"
 }

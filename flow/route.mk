@@ -27,7 +27,8 @@ define route_level
 $(eval $(call route_stage,$(1),cts,3_place.odb,4_cts.odb,flow/cts.tcl))
 $(eval $(call route_stage,$(1),groute,4_cts.odb,5_1_grt.odb,flow/route_global.tcl,flow/transition.tcl))
 $(eval $(call route_stage,$(1),droute,5_1_grt.odb,5_2_route.odb,flow/route_detail.tcl))
-$(eval $(call route_stage,$(1),eco,5_2_route.odb,5_3_eco.odb,flow/eco.tcl,flow/extract.tcl flow/transition.tcl))
+$(eval $(call route_stage,$(1),eco,5_2_route.odb,5_3_eco.odb,flow/eco.tcl,flow/eco_load.tcl flow/eco_route.tcl flow/eco_figures.tcl \
+	flow/extract.tcl flow/transition.tcl))
 $(eval $(call route_stage,$(1),final,5_3_eco.odb,6_final.odb,flow/final.tcl))
 
 $(FLOW_BUILD)/$(1)/6_final.def $(FLOW_BUILD)/$(1)/views/$(1).v $(FLOW_BUILD)/$(1)/views/$(1).spef \

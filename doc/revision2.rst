@@ -76,7 +76,7 @@ synthesized totals of the patched copy (lane 31,679 to 31,766 cells, top
 3,179 to 3,194) move with ABC's mapping of the whole level and do not
 measure the patch. On the synthesized netlists the stage into E6 arrives
 110 ps later with the rounding (runs/019-revision-2.rst, runs 069 and 070).
-The ECO below is mapped by hand instead and adds 132 cells to a lane and 13
+The ECO below is mapped by hand instead and adds 166 cells to a lane and 13
 to the top.
 
 ECO stage
@@ -130,11 +130,12 @@ Lane
      - Cells
      - Structure
    * - 47-input OR, each tree
-     - 12
-     - nine OR5 and one OR2 (OR3 with ``half_up`` in tree 0), then two OR5
+     - 26
+     - alternating NOR and NAND levels of two or three inputs: bits 39 to 0
+       (with ``half_up`` in tree 0) in four levels, bits 46 to 40 in two
    * - round-up bit, each tree
      - 2
-     - OA21 of the two OR halves with bit 47, built twice to halve its load
+     - OA21 of the two ORs with bit 47, built twice to halve its load
    * - carries, each tree
      - 21
      - AND2 to AND5 of the round-up bit and the bits from 48 up
@@ -142,9 +143,10 @@ Lane
      - 16
      - XOR2 of bit 48 + i with its carry into ``res_data`` at E6
    * - a'[0] mark
-     - 18
-     - OR4, OR4, NOR2 and AND3 decode of ``rd_addr`` and ``lane_number``;
-       seven flip-flops on ``clk``, each followed by an inverter
+     - 24
+     - NOR2 of each pair of ``rd_addr`` bits at the ports, NAND3 and NAND2
+       with the AND2 of ``lane_number``, NOR2, then an HB4 and an HB1 hold
+       buffer; seven flip-flops on ``clk``, each followed by an inverter
    * - ties
      - 12
      - one TIELO for eight neighbouring output buffers of cleared bits
@@ -152,12 +154,19 @@ Lane
      - 192
      - the 96 cleared result flip-flops and the inverter behind each
 
-The round-up bit enters each carry at its last gate. In tree 0 of the base
-the bits under the OR arrive about 80 ps before bit 63 at SS, but in tree 1
-bits 40 and 44 to 47 arrive nearly with it, so there the OR is the critical
-path (runs/019-revision-2.rst, run 093). ``rd_addr`` is tapped behind its
-own input and hold buffers, so that each port keeps one buffer as its only
-load.
+The round-up bit enters each carry at its last gate. The final adder's carry
+makes the high bits of the low part the latest, and in tree 1 of the
+development base bits 40 and 44 to 47 arrive about 80 ps after bit 39 at SS
+(runs/019-revision-2.rst, run 100), so bits 46 to 40 enter the OR two levels
+from its output and the others four.
+
+The decode takes ``rd_addr`` at the ports, ahead of the input buffers and of
+the hold buffers that six of the eight bits have. Behind those buffers the
+port's 650 ps input budget left no room for the decode at SS
+(runs/019-revision-2.rst, run 093). The ports' minimum input delay is 0, so
+the decode ends in two hold buffers of its own, sized for hold at FF at the
+first flip-flop. Each ``rd_addr`` port then drives one more gate input
+beside its buffer.
 
 The cleared bits' flip-flops are removed rather than kept with D tied low.
 Synthesis of the patched copy removes them and ties the outputs, and the

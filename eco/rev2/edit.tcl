@@ -72,24 +72,6 @@ proc gate {master name inputs {output ""}} {
   return $net
 }
 
-# the net that a port reaches through its own buffers, where the logic taps it
-proc buffered_input {port} {
-  set net [[[ord::get_db_block] findBTerm $port] getNet]
-  while 1 {
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads $iterm
-      }
-    }
-    if {[llength $loads] != 1} break
-    set inst [[lindex $loads 0] getInst]
-    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} break
-    set net [pin_net $inst Y]
-  }
-  return $net
-}
-
 # A scan flip-flop leaves its chain: whatever its QN drove besides the given functional loads now
 # hangs on its SI net, so that the chain closes over the gap.
 proc remove_flop {name} {

@@ -4,29 +4,49 @@ proc result_flop {bit} {
   return [find_inst "res_data\\\[$bit\\\]_reg"]
 }
 
+# OR of the nets as alternating NOR and NAND levels of two or three inputs, which gives the OR itself after
+# an even number of levels
+proc any_set {name inputs} {
+  set level 0
+  set nets $inputs
+  while {[llength $nets] > 1} {
+    set kind [expr {$level % 2 ? "NAND" : "NOR"}]
+    set groups [expr {([llength $nets] + 2) / 3}]
+    set next {}
+    set first 0
+    for {set group 0} {$group < $groups} {incr group} {
+      set size [expr {([llength $nets] - $first) / ($groups - $group)}]
+      set members [lrange $nets $first [expr {$first + $size - 1}]]
+      lappend next [gate ${kind}[llength $members]x1_ASAP7_75t_L ${name}_${level}_$group $members]
+      incr first $size
+    }
+    set nets $next
+    incr level
+  }
+  if {$level % 2} {
+    utl::error FLW 232 "$name: [llength $inputs] inputs give an odd number of levels"
+  }
+  return [lindex $nets 0]
+}
+
 # The value rounded to its top 16 bits: bit 47 is added to bits 63 to 48 when bits 46 to 0 are not all
-# zero or when half_up is high. The 47-input OR settles early (bit 46 arrives about 80 ps before bit 63
-# at SS), so the increment's carries take it at their last gate, and it is built twice to halve its load.
+# zero or when half_up is high. The final adder's carry makes bits 40 to 46 the latest of the low part
+# (up to 80 ps after bit 39 at SS), so they take two levels of the OR and the rest four. The round-up
+# bit is built twice to halve its load.
 proc round_value {tree value half_up} {
   set prefix eco_rev2_round${tree}
   set v $value
 
-  # bits 46 to 0, with half_up beside the last two
-  set groups {}
-  for {set low 0} {$low < 45} {incr low 5} {
-    lappend groups [gate OR5x1_ASAP7_75t_L ${prefix}_or_$low [lrange $v $low [expr {$low + 4}]]]
+  set early [lrange $v 0 39]
+  if {$half_up ne ""} {
+    lappend early $half_up
   }
-  if {$half_up eq ""} {
-    lappend groups [gate OR2x2_ASAP7_75t_L ${prefix}_or_45 [lrange $v 45 46]]
-  } else {
-    lappend groups [gate OR3x1_ASAP7_75t_L ${prefix}_or_45 [concat [lrange $v 45 46] $half_up]]
-  }
-  set low_half [gate OR5x1_ASAP7_75t_L ${prefix}_or_low [lrange $groups 0 4]]
-  set high_half [gate OR5x1_ASAP7_75t_L ${prefix}_or_high [lrange $groups 5 9]]
+  set early_any [any_set ${prefix}_early $early]
+  set late_any [any_set ${prefix}_late [lrange $v 40 46]]
   set up {}
   foreach copy {0 1} {
     set net [new_net ${prefix}_up_${copy}_y]
-    add_cell OA21x2_ASAP7_75t_L ${prefix}_up_$copy [list A1 $low_half A2 $high_half B [lindex $v 47] Y $net]
+    add_cell OA21x2_ASAP7_75t_L ${prefix}_up_$copy [list A1 $late_any A2 $early_any B [lindex $v 47] Y $net]
     lappend up $net
   }
   lassign $up up_low up_high
@@ -128,13 +148,24 @@ for {set first 0} {$first < [llength $buffers]} {incr first 8} {
 
 # a'[0] mark: a read at offset 0 in lane 0, registered beside the read request and carried to E5. The
 # flip-flops hold true values as synthesis maps them (D in, QN out), so an inverter follows each one.
-set address [lmap bit {0 1 2 3 4 5 6 7} {buffered_input "rd_addr\[$bit\]"}]
+set block [ord::get_db_block]
+set address [lmap bit {0 1 2 3 4 5 6 7} {[$block findBTerm "rd_addr\[$bit\]"] getNet}]
 set lane_low [pin_net [find_inst {lane_number\[0\]_reg}] QN]
 set lane_high [pin_net [find_inst {lane_number\[1\]_reg}] QN]
-set any_low [gate OR4x1_ASAP7_75t_L eco_rev2_origin_address_low [lrange $address 0 3]]
-set any_high [gate OR4x1_ASAP7_75t_L eco_rev2_origin_address_high [lrange $address 4 7]]
-set zero [gate NOR2x1_ASAP7_75t_L eco_rev2_origin_address_zero [list $any_low $any_high]]
-set mark [gate AND3x1_ASAP7_75t_L eco_rev2_origin_decode [list $zero $lane_low $lane_high]]
+set lane_zero [gate AND2x2_ASAP7_75t_L eco_rev2_origin_lane_zero [list $lane_low $lane_high]]
+set pairs {}
+foreach low {0 2 4 6} {
+  lappend pairs [gate NOR2x1_ASAP7_75t_L eco_rev2_origin_address_zero_$low [lrange $address $low [expr {$low + 1}]]]
+}
+set any_low [gate NAND3x1_ASAP7_75t_L eco_rev2_origin_address_low [list {*}[lrange $pairs 0 1] $lane_zero]]
+set any_high [gate NAND2x1_ASAP7_75t_L eco_rev2_origin_address_high [lrange $pairs 2 3]]
+set mark [gate NOR2x1_ASAP7_75t_L eco_rev2_origin_decode [list $any_low $any_high]]
+
+# The decode takes rd_addr at its ports, ahead of the input buffers and of the hold buffers that some bits
+# have, since the buffered path missed setup at SS by 136 ps. Two hold buffers then keep FF hold at the
+# first flip-flop, where the ports' minimum input delay is 0.
+set mark [gate HB4xp67_ASAP7_75t_L eco_rev2_origin_hold_0 [list $mark]]
+set mark [gate HB1xp67_ASAP7_75t_L eco_rev2_origin_hold_1 [list $mark]]
 
 set flops {}
 set names [list origin_request {*}[lmap stage {0 1 2 3 4 5} {string cat "origin_delay\\\[" $stage "\\\]"}]]

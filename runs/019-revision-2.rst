@@ -389,3 +389,184 @@ lane's run 091 carries the old names and the renaming script. The committed
 lane edit was run again in a scratch session through legalization on the
 same copy: 132 cells added, 192 removed and the same leaves and chain
 places.
+
+Decode at the ports and a NOR and NAND OR
+-----------------------------------------
+
+Runs 100 to 105 change the lane's edit (``eco/rev2/mvpbs_lane.tcl``) so that
+the revised lane meets timing before repair. They use the same development
+copy of run 053's lane as runs 090 to 095, copied into the working build
+folder (``build/mvpbs_lane/6_final.odb`` with its views and synthesis
+netlist). Judging follows run 093: the stage alone, then ``flow/final.tcl``
+on a copy of its database as ``5_3_eco.odb``, without repair.
+
+Cause
+~~~~~
+
+A scratch timing session on the development base with its own SPEF
+(run 100) gave the arrival at SS of every result bit at its E6 register. The
+final adder's carry makes the high bits of the low part the latest. In tree
+1 bits 0 to 39 arrive by 901 ps and bits 40 and 44 to 46 at 978 to 986 ps.
+In tree 0 the low part settles by 919 ps. The OR5 tree of run 091 put these
+bits through two OR5 levels before the OA21 of the round-up bit.
+
+The same session showed that six ``rd_addr`` bits (0 to 4 and 6) pass an
+HB4xp67 hold buffer ahead of their input buffer, and bits 5 and 7 only the
+input buffer. A tap between the two buffers would help the six bits but
+leave bits 5 and 7 with too little delay for hold at FF, where the ports'
+minimum input delay is 0. Tapping behind the input buffer on bit 5 already
+gave 36.5 ps of hold in run 093 through the slow OR4 decode, and a faster
+decode would lose most of it.
+
+Fix
+~~~
+
+Each tree's OR is now alternating NOR and NAND levels of two or three
+inputs: bits 39 to 0 (and ``half_up`` in tree 0) in four levels, bits 46 to
+40 in two, the two results into the OA21 with bit 47. The mark's decode
+takes all eight ``rd_addr`` bits at their port nets, NOR2 on each pair,
+NAND3 and NAND2 with the AND2 of both ``lane_number`` bits, and a NOR2. An
+HB4xp67 and an HB1xp67 then delay the mark into ``origin_request_reg``, so
+every address bit sees the same path, whatever hold buffers the base's
+repair placed. The unused ``buffered_input`` procedure left
+``eco/rev2/edit.tcl``.
+
+The hold buffers were chosen in scratch sessions (run 101) that ran the
+stage's edit and legalization and timed the result with placement estimates
+for every net. Their clock latencies are 20 to 60 ps above the extracted
+ones (``origin_request_reg`` at 351.9 ps at SS against 296.9 ps in run 093),
+so the path delays were taken from them and the clock latencies from run
+093. The committed edit of run 091 estimated at -156.3 ps into
+``origin_request_reg`` and -29.5 ps into E6, against -135.6 and -15.7 ps
+extracted. With run 093's latencies, an HB4xp67
+and HB3xp67 pair missed setup by about 25 ps with about 45 ps of hold, and
+the HB4xp67 and HB1xp67 pair gave about 18 ps of setup and 25 ps of hold.
+
+Runs
+~~~~
+
+The stage (run 102, ``make -o build/mvpbs_lane/6_final.odb
+build/rev2/mvpbs_lane/5_2_route.odb THREADS=4``, with the copied base marked
+old so that make does not build it again) added 166 cells and removed 192, with a largest legalizer move of 2.1 um. It routed 4,896 nets (4,533
+beside a new cell) in five passes (5,337, 357, 202, 1 and 0 violations), in
+63.9 minutes on 4 threads, with no DRT-1231 stop::
+
+    166 cells added, 192 removed, 4896 nets routed, 0 router violations
+
+``origin_request_reg`` and the first two delay stages joined
+``clknet_leaf_regs_14`` and the other four ``clknet_leaf_regs_17``, the
+same leaves as in run 091, although stage 2 now sits on the second.
+
+``flow/final.tcl`` ran on a copy of the stage's database as
+``5_3_eco.odb``, marked old as well, and ``make eco-rev2-timing-mvpbs_lane``
+(``eco/rev2/report.tcl``) timed the result (run 103)::
+
+    SS setup res_data*_reg/D: 34.4 ps at res_data[61]_reg/D (arrival 1181.2 ps), 32 endpoints
+    FF hold res_data*_reg/D: 56.7 ps at res_data[63]_reg/D (arrival 237.0 ps), 32 endpoints
+    SS setup origin_*_reg/D: 21.7 ps at origin_request_reg/D (arrival 1222.7 ps), 7 endpoints
+    FF hold origin_*_reg/D: 23.2 ps at origin_delay[0]_reg/D (arrival 225.4 ps), 7 endpoints
+    SS setup, whole level: 16.7 ps
+    FF hold, whole level: 3.4 ps
+
+The worst mark path now starts at ``rd_addr[5]``, which has no hold buffer
+and whose port net carries the input buffer and the NOR2::
+
+     16.4   61.7   28.8  985.4 ^ rd_addr[5] (in)
+      2.1   35.2   28.5 1014.0 v eco_rev2_origin_address_zero_4/Y (NOR2x1_ASAP7_75t_L)
+      3.1   49.1   35.9 1049.9 ^ eco_rev2_origin_address_high/Y (NAND2x1_ASAP7_75t_L)
+      2.9   36.2   30.9 1080.8 v eco_rev2_origin_decode/Y (NOR2x1_ASAP7_75t_L)
+      1.9   44.3   96.0 1176.8 v eco_rev2_origin_hold_0/Y (HB4xp67_ASAP7_75t_L)
+      2.4   36.6   45.4 1222.1 v eco_rev2_origin_hold_1/Y (HB1xp67_ASAP7_75t_L)
+                         21.7   slack (MET)
+
+Hold at FF on ``origin_request_reg`` itself is 36.4 ps, from ``rd_addr[1]``.
+Tree 1's late bits reach ``res_data[116]`` with 58.4 ps, and the worst E6
+path is now tree 0's carry through the AND5 of bits 48 to 52, whose
+structure the edit did not change::
+
+      1.9   29.4   22.4  988.4 v eco_rev2_round1_late_0_2/Y (NOR3x1_ASAP7_75t_L)
+      2.1   43.9   33.5 1021.9 ^ eco_rev2_round1_late_1_0/Y (NAND3x1_ASAP7_75t_L)
+      5.8   41.8   47.4 1069.3 ^ eco_rev2_round1_up_0/Y (OA21x2_ASAP7_75t_L)
+      1.8   32.4   53.9 1123.2 ^ eco_rev2_round1_carry_4/Y (AND5x1_ASAP7_75t_L)
+      2.7   23.9   35.3 1158.4 ^ eco_rev2_round1_sum_4/Y (XOR2x2_ASAP7_75t_L)
+                         58.4   slack (MET)
+
+The whole lane's worst hold at FF is the base's own path from ``wr_data[28]``
+into ``u_segment_store.write_data[28]_reg`` (3.8 ps in the base), which
+moves to 3.4 ps with the ports' input clock latency (160.3 to 160.7 ps at
+FF) as the mean register arrival changes. The worst setup of the whole lane
+is the base's E5 stage (``g_tree[0].sum_e5[49]_reg``, 14.0 ps in the base).
+
+The read address registers behind the tapped ports keep 25.6 ps of setup at
+SS (27.9 ps in the base) and 12.6 ps of hold at FF (10.9 ps). The NOR2
+raises the load on ``rd_addr[5]`` from 12.2 to 16.4 fF.
+
+Sign-off on the final database of run 103 (run 104, ``--only
+lock,design,equiv,rtl`` and then ``--only frozen,goals``) passes, both
+equivalence checks by proof (``points.txt`` empty)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 27 s
+    PASS  equiv        6 of 6 items passed, 52 s
+    PASS  rtl          6 of 6 items passed, 52 s
+    PASS  frozen       6 of 6 items passed, 65 s
+    PASS  goals        1 of 1 items passed, 0 s
+    figures: eco_cells=166
+
+    check eco_cells mvpbs_lane: PASS 166 cells added, moved or resized against 300 (166 added, 0 moved, 0 resized); 192 removed; 34163 cells in the base, fill, decap and taps aside
+
+The revised synthesis netlist that ``equiv`` reads was made again with
+``make synth-rev2-mvpbs_lane`` and equals the one of runs 090 to 095. The
+scan shift simulation on the revised netlist passes (run 105). The chains
+are one flip-flop apart from run 093's, since delay stage 2 joined the other
+leaf and chain::
+
+    check scan-mvpbs_lane: PASS chains 0:1737i 1:1643i; 3380 of 3380 scan flops, 6980 shift cycles in icarus (160 s)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 093
+     - Run 103
+   * - Setup at SS into ``res_data`` at E6
+     - -15.7 ps (``res_data[116]``)
+     - 34.4 ps (``res_data[61]``)
+   * - Setup at SS into the mark's flip-flops
+     - -135.6 ps (``origin_request_reg``)
+     - 21.7 ps (``origin_request_reg``)
+   * - Hold at FF into the mark's flip-flops
+     - 23.7 ps (``origin_delay[0]``)
+     - 23.2 ps (``origin_delay[0]``)
+   * - Hold at FF into ``res_data``
+     - 55.5 ps
+     - 56.7 ps
+   * - Setup at SS, whole lane
+     - -135.6 ps
+     - 16.7 ps
+   * - Hold at FF, whole lane
+     - 3.8 ps
+     - 3.4 ps
+   * - Cells added, moved, resized
+     - 132, 0, 0
+     - 166, 0, 0
+   * - Cells removed
+     - 192
+     - 192
+   * - Nets routed, router violations
+     - 3,382, 0
+     - 4,896, 0
+
+Not run
+~~~~~~~
+
+The repair stage, the views, the GDS and every other sign-off check were not
+run on this result. The margins hold on the development base only. The
+split of the OR follows that base's late bits, and the hold buffers its
+clock latencies (leaf 14 at 294.9 ps at SS and 215.4 ps at FF against the
+ports' 306.6 and 160.7 ps), so both must be timed again on the current base.
+The larger load on the ``rd_addr`` ports reaches the top only through new
+lane views, and the top's timing of those ports was not run. The whole
+lane's hold at FF stays at the base's 3.4 ps on an input path that the edit
+does not touch, which is below a 10 ps margin and is left to the repair
+stage. Runs 100 and 101 were scratch sessions whose scripts were not kept.

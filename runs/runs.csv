@@ -94,3 +94,9 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 094,mvpbs,revision 2 ECO edit,,,,,,,,development copy of run 060: edit and legalization only (no hub views): 13 cells added; see 019-revision-2
 095,mvpbs_lane,revision 2 repair,-12.7,,,,,,,flow/eco.tcl on run 093's routed database: 16 setup endpoints at -135.6 ps to one at -12.7 ps (origin_request_reg) on its estimates; 12 resized and 3 added; detailed route at 1311 violations after one pass when its 50-minute time-out stopped it; see 019-revision-2
 088,mvpbs_lane,ECO,,,,,93,,,one round on run 067's database with every net routed again after DRT-1231 at times3_e4[396]_reg/D: 9272 violations to 93 by the fourth pass and 93 to the 64th (M1 and M2 spacing between the rails and the clock tree's root nets); then EST-0104 in the round's extraction; database deleted by make; see 022-eco-reroute-and-top-clock
+100,mvpbs_lane,revision 2 base timing,,,,,,,,scratch session on the development base (run 053's lane) with its SPEF: tree 1 bits 40 and 44 to 46 at 978 to 986 ps at SS against 901 ps for bits 0 to 39; rd_addr bits 0 to 4 and 6 behind an HB4xp67 hold buffer and 5 and 7 behind the input buffer alone; see 019-revision-2
+101,mvpbs_lane,revision 2 edit estimate,,,,,,,,scratch sessions of edit and legalization with placement estimates (clock latencies 20 to 60 ps above extracted): run 091's edit -156.3 ps at origin_request_reg against -135.6 extracted; HB4xp67 and HB1xp67 chosen over HB4xp67 and HB3xp67 for the mark's hold; see 019-revision-2
+102,mvpbs_lane,revision 2 ECO stage,,,,,0,,,development copy of run 053: decode at the rd_addr ports with two hold buffers and a NOR and NAND OR; 166 cells added and 192 removed; 4896 nets routed in five passes to 0 violations; 63.9 minutes on 4 threads; see 019-revision-2
+103,mvpbs_lane,revision 2 final,16.7,0.0,3.4,,,,,run 102 with flow/final.tcl without repair: origin_request_reg +21.7 ps and E6 +34.4 ps at SS; mark hold +23.2 ps at FF; whole-lane hold 3.4 ps on the base's wr_data[28] path; eco_cells 166 added 0 moved 0 resized; see 019-revision-2
+104,mvpbs_lane,revision 2 sign-off,,,,,,,,run 103: lock and design pass; equiv and rtl pass by proof; frozen and goals pass (eco_cells=166); see 019-revision-2
+105,mvpbs_lane,revision 2 scan shift,,,,,,,,run 103's netlist: scan shift passes in icarus with chains 1737 and 1643; see 019-revision-2

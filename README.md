@@ -92,15 +92,16 @@ design is not signed off.
 
 Revision 2, the two ECOs of the specification (rounding in the lanes and the
 overrun flag at the top), exists as patches in eco/rev2/ on a copy of the
-frozen RTL and testbench (doc/revision2.rst). Its bench passes at every level
-under `signoff/rev2/` (run 068), and the flow's synthesis gives the patches'
-sizes (runs 069 and 070). The ECO stage (`make eco-rev2`) edits the base's
-routed lane and top and routes the change. On development copies of older
-databases the lane's stage routed clean with 132 cells added, and proved
-equal to the patched RTL, but misses setup at SS by up to 135.6 ps before
-repair (runs 090 to 095). `checks/eco_cells.py` bounds the cells added and
-moved; counted with the 192 cells it removes (the 96 result flip-flops that
-rounding makes constant, and their inverters), the lane's change is 324
+frozen RTL and testbench (doc/revision2.rst). Its bench passes at every
+level under `signoff/rev2/` (run 068), and the flow's synthesis gives the
+patches' sizes (runs 069 and 070). The ECO stage (`make eco-rev2`) edits the
+base's routed lane and top and routes the change. On development copies of
+older databases the lane's stage routed clean with 166 cells added, proved
+equal to the patched RTL, and meets setup at SS (21.7 ps) and the mark's
+hold at FF (23.2 ps) before repair (runs 100 to 105, after the misses of
+runs 090 to 095). `checks/eco_cells.py` bounds the cells added and moved;
+counted with the 192 cells it removes (the 96 result flip-flops that
+rounding makes constant, and their inverters), the lane's change is 358
 cells, over the specification's 300. The revised databases of the current
 base, their repair and the revision's whole sign-off run are open.
 

@@ -100,3 +100,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 103,mvpbs_lane,revision 2 final,16.7,0.0,3.4,,,,,run 102 with flow/final.tcl without repair: origin_request_reg +21.7 ps and E6 +34.4 ps at SS; mark hold +23.2 ps at FF; whole-lane hold 3.4 ps on the base's wr_data[28] path; eco_cells 166 added 0 moved 0 resized; see 019-revision-2
 104,mvpbs_lane,revision 2 sign-off,,,,,,,,run 103: lock and design pass; equiv and rtl pass by proof; frozen and goals pass (eco_cells=166); see 019-revision-2
 105,mvpbs_lane,revision 2 scan shift,,,,,,,,run 103's netlist: scan shift passes in icarus with chains 1737 and 1643; see 019-revision-2
+096,mvpbs_lane,ECO,,,,,,,,run 067's database with no estimator source and decap and fill ahead of the router: 6 cells added; DRT-1231 at times3_e4[396]_reg/D again; stopped in the in-session route of every signal net; see 023-eco-route-apart
+097,mvpbs_hub,ECO,-37.0,,-4.6,,93,,96,run 077's database as run 096: 96 added and 21 resized; DRT-1231 at a term register's SI; every signal net routed again in the session stayed at 93 markers from the fifth pass to the 64th; not kept; see 023-eco-route-apart
+098,mvpbs_lane,ECO,8.7,,3.6,0,0,,,run 067's database: 5 slew buffers and 1 hold buffer; DRT-1231 at times3_e4[396]_reg/D; routed again whole in sessions of their own (pin access and global route 4 minutes; detailed route 0 violations in 37 minutes); SS +8.7 ps and FF hold +3.6 ps; 8 slew pins at SS and 17 at FF (one net up to 349.9 ps); see 023-eco-route-apart
+099,mvpbs_hub,ECO,6.5,,7.9,0,0,,,run 077's database: the first route as in run 078; database equal to run 078's byte for byte (sha256 4fd982bd); hub final and views unchanged; see 023-eco-route-apart

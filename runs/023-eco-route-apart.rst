@@ -53,3 +53,74 @@ since its own session no longer holds the routed database.
 With it, the hub's stage gave run 078's database again, byte for byte
 (run 099, sha256 ``4fd982bd...``), so the hub's final database and views
 did not change.
+
+The lane on its outline at freeze
+---------------------------------
+
+On the lane's routed database of run 067 (run 098) the first route stopped on
+DRT-1231 at ``times3_e4[396]_reg/D`` as before. Routed again whole, global
+route took 4 minutes without overflow, and the detailed route reached no
+violation in 37 minutes (9,247 violations after the first pass)::
+
+    after repair round 1
+    SS: setup WNS 8.7 ps (0 endpoints), hold WNS 17.7 ps (0 endpoints), 8 slew/cap pins
+    FF: setup WNS 147.8 ps (0 endpoints), hold WNS 3.6 ps (0 endpoints), 17 slew/cap pins
+    6 cells added, 0 resized, 34965 nets rerouted, 0 router violations
+
+Final, GDS and views followed through make (``make views-mvpbs_lane
+gds-mvpbs_lane``), and the lane's whole sign-off run with its own checks
+(``make signoff-mvpbs_lane``, run 112):
+
+.. code-block:: none
+
+    FAIL  ir           1 of 3 items passed, 1529 s
+            fail drop/VSS: 0.67127 % (at most 0.5), 4.23 mV at clkbuf_leaf_regs_22 (29.106, 104.22)
+    FAIL  electrical   7 of 14 items passed, 344 s
+            fail slew/func/FF: 17 pins over; worst _28420_/D 0.3499 ns (at most 0.32), ...
+    FAIL  record       15 of 16 items passed, 0 s
+            fail core_area_um2: 12737, recorded as 13002 (within 260)
+    SIGNOFF FAIL mvpbs_lane (not signed off): 25 passed; failed: ir, electrical, record
+    check utilization: PASS 46.64% (4630 of 9928 um2, at least 46%)
+
+Every other check passes, among them slack in both modes at SS, TT and FF
+(+8.7 ps setup at SS, +3.6 ps hold at FF), DRC, LVS, equivalence, the
+bench on the final netlist and the scan shift. The scan outputs now have
+their port buffers, VDD's drop passes, and utilization passes at 46.64%,
+so those three pending rows are gone. ``record`` failed only on the new
+outline's core area; runs/signoff.csv now holds run 112's figures. A run
+of electrical and ir alone with the new pending rows reads both OPEN.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Run 053 (old outline)
+     - Run 112 (outline at freeze)
+   * - Die
+     - 127.56 x 105.84 um
+     - 125.01 x 105.84 um
+   * - Utilization (checks/final.tcl)
+     - 45.4%
+     - 46.64%
+   * - Setup at SS, hold at FF
+     - +14.0 ps, +4.1 ps
+     - +8.7 ps, +3.6 ps
+   * - IR drop VDD, VSS
+     - 0.51%, 0.72%
+     - below 0.5%, 0.671%
+   * - Slew pins over 0.32 ns
+     - 0
+     - 17 at FF on one net
+
+The slew pins are all loads of one select net, ``net4455``, which the
+repair's ``wire4456`` (BUFx24) drives from y = 62 um to 47 loads down to
+y = 6 um. The repair read it within the limit on its estimates. A second
+round in a session of its own on run 098's database found the violation on
+either parasitics source and inserted nothing (two scratch runs, 113 and
+114). Splitting the net's far loads behind a buffer midway is being tried
+(run 115).
+
+The VSS drop sits at a leaf clock buffer in the top row beside the SRAMs,
+whose rows are fed along the M1 and M2 rails from the straps beyond the
+macros' halo. The lane's grid has to change for it, and that rebuilds the
+lane from its floorplan.

@@ -104,3 +104,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 097,mvpbs_hub,ECO,-37.0,,-4.6,,93,,96,run 077's database as run 096: 96 added and 21 resized; DRT-1231 at a term register's SI; every signal net routed again in the session stayed at 93 markers from the fifth pass to the 64th; not kept; see 023-eco-route-apart
 098,mvpbs_lane,ECO,8.7,,3.6,0,0,,,run 067's database: 5 slew buffers and 1 hold buffer; DRT-1231 at times3_e4[396]_reg/D; routed again whole in sessions of their own (pin access and global route 4 minutes; detailed route 0 violations in 37 minutes); SS +8.7 ps and FF hold +3.6 ps; 8 slew pins at SS and 17 at FF (one net up to 349.9 ps); see 023-eco-route-apart
 099,mvpbs_hub,ECO,6.5,,7.9,0,0,,,run 077's database: the first route as in run 078; database equal to run 078's byte for byte (sha256 4fd982bd); hub final and views unchanged; see 023-eco-route-apart
+112,mvpbs_lane,sign-off,8.7,,3.6,,0,4630,34136,run 098 through final and views by make; sign-off FAIL on ir (VSS 0.671% at a top-row leaf buffer; VDD passes) and electrical (17 pins at FF on net4455) and record (new core area); every own check passes; utilization 46.64%; scan outputs buffered; see 023-eco-route-apart
+113,mvpbs_lane,ECO round 2,,,,,,,,scratch: a second round on run 098's database with the placement source: repair_design found the slew violation and inserted nothing; 2 hold buffers; stopped in its route
+114,mvpbs_lane,ECO round 2,,,,,,,,scratch: the same with no estimator source: the same result; stopped

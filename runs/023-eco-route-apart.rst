@@ -96,9 +96,9 @@ of electrical and ir alone with the new pending rows reads both OPEN.
    * - Lane
      - Run 053 (old outline)
      - Run 112 (outline at freeze)
-   * - Die
-     - 127.56 x 105.84 um
-     - 125.01 x 105.84 um
+   * - Die area
+     - 13,501 um2
+     - 13,231 um2 (125.01 x 105.84 um)
    * - Utilization (checks/final.tcl)
      - 45.4%
      - 46.64%

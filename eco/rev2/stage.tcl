@@ -39,15 +39,22 @@ remove_fillers
 # the level's change
 source eco/rev2/$level.tcl
 
-# dead nets
+# Dead nets go. A net left with its driver alone keeps no wire: the router stopped on DRT-0222 at such a net
+# of the E6 gate's tree (clkbuf_4_1_0_clk_e6/Y, run 116), whose old wire had no guide.
 set dead 0
+set bare 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-  if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+  set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+  if {!$pins} {
     odb::dbNet_destroy $net
     incr dead
+  } elseif {$pins == 1 && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr bare
   }
 }
+utl::info FLW 224 "$dead dead nets removed, $bare nets with a driver alone unrouted"
 
 # new cells near their nets, legalized with every other cell locked
 place_new_cells $eco_cells

@@ -54,7 +54,7 @@ foreach net [$block getNets] {
     incr bare
   }
 }
-utl::info FLW 224 "$dead dead nets removed, $bare nets with a driver alone unrouted"
+utl::info FLW 225 "$dead dead nets removed, $bare nets with a driver alone unrouted"
 
 # new cells near their nets, legalized with every other cell locked
 place_new_cells $eco_cells

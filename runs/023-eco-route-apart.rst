@@ -124,3 +124,54 @@ The VSS drop sits at a leaf clock buffer in the top row beside the SRAMs,
 whose rows are fed along the M1 and M2 rails from the straps beyond the
 macros' halo. The lane's grid has to change for it, and that rebuilds the
 lane from its floorplan.
+
+The top through make on the lane's new views
+--------------------------------------------
+
+The top was rebuilt by make on run 112's lane views and the hub of run 084
+(``make views-mvpbs gds-mvpbs``, run 111, 8 threads). It is the first make
+build of the top on the outline at freeze, with ingress held through
+placement, leaf splitting and partition alignment in ``flow/mvpbs.tcl``.
+
+.. code-block:: none
+
+    setup at SS, by path group (ps)
+      clk          WNS    -58.6  TNS       -135.5
+    [INFO FLW-0075] 56 copies of leaf clock buffers for registers more than 20 um apart
+    [INFO FLW-0073] u_hub/clk: 4 delay buffers for 85.1 ps, arrival 388.8 to 478.7 ps at SS, 261.4 to 315.9 ps at FF
+    [INFO FLW-0073] u_lane3/clk: 6 delay buffers for 137.3 ps, arrival 432.2 to 567.2 ps at SS, 290.5 to 372.2 ps at FF
+    [INFO FLW-0061] 923 hold buffers
+    clock-pin slew at most 37.2 ps (SS), at u_factor_store.g_stage[4].stage_word[26]_reg/CLK
+
+The tree stage took ten minutes and left -74.2 ps of setup at SS and -7.0 ps
+of hold at FF on its placement estimates. Global route reached no overflow
+after 27 extra iterations, and its setup repair left -1.4 ps at
+``u_hub/in_data[5]``. Its hold repair then found 514 endpoints at FF, the
+worst -40.9 ps, all ingress bits into the hub, and inserted one buffer
+about every two minutes (-32.9 ps after 60). The run was stopped there,
+since it would not have finished in hours.
+
+The worst of them, timed in a scratch session on the tree's database with
+placement estimates (run 118), shows the cause: the hub's view asks
+166.3 ps of hold at ``in_data`` at FF, behind the hub's own tree, while the
+port budget launches the word from the top's mean arrival::
+
+    541.9 ^ u_core_regs.ack_data[21]_reg/CLK (reference pin of the port budget)
+    582.2 ^ u_hub/in_data[193] (mvpbs_hub)          data arrival
+    468.2 ^ u_hub/clk (mvpbs_hub)                   after 4 pin delay buffers
+    642.6   library hold time 166.3                 data required
+    -60.4   slack (VIOLATED)
+
+The tree stage reported -7.0 ps at FF and listed no ingress bit among the
+endpoints of its hold repair, although the same database in a new session
+reads -60.4 ps on this path. Reading the constraints after the placement
+estimates, so that the budgets' reference register is chosen on the same
+parasitics, moved the reference to another register and gave -71.8 ps and
+539 endpoints at FF, so the reference alone is not the cause. Why the tree
+stage's own session does not see these endpoints is open. Until it is
+found, the hold buffers that the ingress needs are inserted by the global
+route's repair, whose incremental route makes each one slow.
+
+Not done: the top's detailed route, ECO stage, final database, views and
+sign-off run on the new views, and so its supply grid's IR drop and DRC,
+and flat timing.

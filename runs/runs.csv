@@ -107,3 +107,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 112,mvpbs_lane,sign-off,8.7,,3.6,,0,4630,34136,run 098 through final and views by make; sign-off FAIL on ir (VSS 0.671% at a top-row leaf buffer; VDD passes) and electrical (17 pins at FF on net4455) and record (new core area); every own check passes; utilization 46.64%; scan outputs buffered; see 023-eco-route-apart
 113,mvpbs_lane,ECO round 2,,,,,,,,scratch: a second round on run 098's database with the placement source: repair_design found the slew violation and inserted nothing; 2 hold buffers; stopped in its route
 114,mvpbs_lane,ECO round 2,,,,,,,,scratch: the same with no estimator source: the same result; stopped
+111,mvpbs,global route,-1.4,,-40.9,0,,,,make on run 112's lane views and run 084's hub: placement clk -58.6 ps; tree 923 hold buffers, clock-pin slew 37.2 ps at SS, hub 4 and lanes 2 to 6 alignment buffers; global route 0 overflow after 27 extra iterations; setup repair to -1.4 ps; hold repair on 514 ingress endpoints (-40.9 ps at FF) at one buffer in two minutes, stopped; see 023-eco-route-apart
+118,mvpbs,clock tree,,,-60.4,,,,,scratch on run 111's tree database with placement estimates: u_hub/in_data[193] -60.4 ps at FF (hub view hold 166.3 ps); constraints read after the estimates -71.8 ps and 539 endpoints; see 023-eco-route-apart

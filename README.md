@@ -23,34 +23,36 @@ hand, so `make picture` on a make build draws the same from that build.
 
 Figures from the runs named (runs/runs.csv has every run). Every level has
 been routed, streamed to GDS and run whole through sign-off in both modes:
-the lane again with signoff 1.6d on its routed views (run 053), the hub on
-its own clock tree (runs 078, 081 and 084), the top on its repaired routed database
-(runs 059 and 060), still on the hub of run 049. Paths
-that touch an SRAM rest on its typical-only timing view and are estimates.
+the lane on its outline at freeze through make (run 112, commit f23e15a's
+flow), the hub on its own clock tree (runs 078, 081 and 084), the top on its
+repaired routed database (runs 059 and 060), still on the hub of run 049 and
+the lane's old outline. The top on the current partitions has been built by
+make up to global route (run 111). Paths that touch an SRAM rest on its
+typical-only timing view and are estimates.
 
 | Target | Bar | Measured | Run |
 |---|---|---|---|
 | Flat timing | no violation across the hierarchy | functional setup -60.4 ps at SS (the hub's broadcast into lane 0), hold -24.4 ps at FF and -25.8 ps in shift mode (credit inputs into the hub); shift setup and hold at SS pass (listed). The views now agree with it within 2 ps on the broadcast | `make flat-timing`, 061, 064 |
-| Core clock, lane | 1.0 GHz at SS, 0.63 V, 100 C | sign-off `slack` passes in both modes at SS, TT and FF: setup +14.0 ps at SS, hold +4.1 ps at FF | 053 |
+| Core clock, lane | 1.0 GHz at SS, 0.63 V, 100 C | sign-off `slack` passes in both modes at SS, TT and FF: setup +8.7 ps at SS, hold +3.6 ps at FF | 112 |
 | Core clock, hub | 1.0 GHz at SS | sign-off `slack` passes in both modes at SS, TT and FF: setup +4.6 ps at SS, hold +6.0 ps at FF | 081 |
 | Core clock, top | 1.0 GHz at SS | sign-off `slack` passes in both modes at SS, TT and FF on the partitions' views: setup +31.7 ps at SS, hold +1.1 ps at FF; the flow's own extraction reads -7.1 ps on `in_valid` | 057, 060 |
-| Cells | about 122,000 | 144,561 at first synthesis; after routing lane 34,159 (x4), hub 19,730, top 7,719: 164,085 | 001, 053, 081, 060 |
+| Cells | about 122,000 | 144,561 at first synthesis; after routing lane 34,136 (x4), hub 19,730, top 7,719 (run 060): 163,993 | 001, 112, 081, 060 |
 | SRAMs | 17 | 16 fakeram_256x64 and 1 fakeram7_128x64 | design |
 | Throughput | at most 1,024 cycles per accumulator | 1,024 (`bench_cycles_per_acc`) | testbench workload run |
 | Latency | lane SRAM read to result port, at most 8 cycles | 8 registers on every path, counted on the final netlists (`checks/latency.py`) | `make checks-mvpbs`, 060 |
-| Utilization | 46% lanes, 50% hub, on the routed database | lane 45.4%, hub 38.43% at 21.6 um (both listed); top 55.3% with the partitions. The lane on its outline at freeze routes at 46.6% before its ECO stage, which has not finished | 053, 078, 060, 067 |
+| Utilization | 46% lanes, 50% hub, on the routed database | lane 46.64% (passes); hub 38.43% at 21.6 um (listed); top 55.3% with the partitions | 112, 078, 060 |
 | Outline | bounding box at most 115,000 um2 (goal) | 117,939 um2 routed (listed); 414.72 x 276.48 um (114,663 um2) at freeze, routed to global route only | 060, 066 |
 | Channels | at most 12 um | 8.64 to 9.77 um between lanes, 10.8 um above the hub, 9.2 um beside the factor SRAM | `make checks-mvpbs`, 060 |
 | Routing layers | partitions M6, top M7 | lane and hub on M2 to M6, top on M2 to M7 (sign-off `routing`) | 053, 081, 060 |
 | Vt mix | SLVT at most 32% of cells | 0%: every cell is LVT | checks |
-| Static IR drop | 3% per rail (2.5% top, 0.5% a partition) | lane 0.51% VDD, 0.72% VSS; top 7.57% VDD, 18.67% VSS (all listed); hub passes (0.31%). The new top grid is not yet measured | 053, 081, 060 |
-| Hold at FF | no violation | lane +4.1 ps; hub +6.0 ps; top +1.1 ps | 053, 081, 060 |
-| Testbench | every run passes | 9 of 9 runs pass, on RTL and on each level's final netlist (`gatesim`); the lane's own bench passes its 2 runs on RTL with the enable checker | `make bench`, 053, 081, 060; `make enables` |
+| Static IR drop | 3% per rail (2.5% top, 0.5% a partition) | lane VDD passes, VSS 0.671% (listed); top 7.57% VDD, 18.67% VSS (both listed); hub passes (0.31%). The new top grid is not yet measured | 112, 081, 060 |
+| Hold at FF | no violation | lane +3.6 ps; hub +6.0 ps; top +1.1 ps | 112, 081, 060 |
+| Testbench | every run passes | 9 of 9 runs pass, on RTL and on each level's final netlist (`gatesim`); the lane's own bench passes its 2 runs on RTL with the enable checker | `make bench`, 112, 081, 060; `make enables` |
 | Coverage | 90% of lines and branches | 100% lines at every level; branches 100% lane and hub, 99.4% top; in CI | `make coverage` |
 | Mutants | 85% of 30, 70% of 20 in control logic | top 30 of 30 and 20 of 20; hub passes both; lane 28 of 30 and control 16 of 20 with its own bench, 27 and 13 by the unit's bench alone | `make mutants`, 063 |
-| Scan | every chain shifts | on the final netlists: lane 1,734 and 1,735 flops, hub 1,255, 1,256 and 1,256, top 13 chains with 18,497 flops | tests/gatesim, 078, 060 |
-| DRC | clean | lane and hub clean; top 24,569 markers, all in the supply grid's via arrays (listed). The new top grid has no marker in a judged rule on the floorplan (the kit's deck on M5 to M9, not sign-off) | 053, 081, 060, 065 |
-| Sign-off | SIGNOFF PASS at every level | lane, hub and top OPEN: every miss listed in signoff/pending | 053, 081, 060 |
+| Scan | every chain shifts | on the final netlists: lane 1,734 and 1,735 flops, hub 1,255, 1,256 and 1,256, top 13 chains with 18,497 flops | tests/gatesim, 112, 078, 060 |
+| DRC | clean | lane and hub clean (sign-off `drc` and `lvs` pass); top 24,569 markers, all in the supply grid's via arrays (listed). The new top grid has no marker in a judged rule on the floorplan (the kit's deck on M5 to M9, not sign-off) | 112, 081, 060, 065 |
+| Sign-off | SIGNOFF PASS at every level | hub and top OPEN: every miss listed in signoff/pending. The lane's run failed `record` on its new core area, which runs/signoff.csv now holds, and is otherwise OPEN on its listed VSS drop and one net's slew | 112, 081, 060 |
 
 ## Status
 
@@ -78,17 +80,22 @@ and has a bench of its own and an enable checker for its control mutants
 and signed off whole twice, OPEN only on 11 slew pins at FF and its listed
 utilization (runs/021-hub-route-and-signoff.rst, run 084). The top's ingress,
 gated clock leaves and partition clock alignment were reworked and judged
-up to global route on provisional lane views, and the lane's ECO stage still
-does not finish (runs/022-eco-reroute-and-top-clock.rst). The figures in the
-table are those of the first pass where no newer run is named.
+up to global route on provisional lane views (runs/022-eco-reroute-and-top-clock.rst).
+The ECO stage now routes a repaired placement again whole, in sessions of
+its own, when its incremental route stops on DRT-1231. With it the lane on
+its outline at freeze went through final, views and a whole sign-off run
+(run 112), and the top was built by make on those views up to global
+route, where the hold repair of its ingress was too slow to finish (run 111,
+runs/023-eco-route-apart.rst). The figures in the table are those of the
+first pass where no newer run is named.
 
 Open, and listed in signoff/pending with their figures: the top's supply
 grid (24,569 DRC markers in its via arrays, IR drop 7.57% on VDD and 18.67%
 on VSS against 2.5%, both on run 060's grid), the outline goal, flat timing,
 the top's gated clock slew at TT, two slew pins on a hub broadcast net at
-the top, 11 slew pins at FF on the hub's clock gate test inputs, the lane's
-and the hub's utilization, and the lane's IR drop and scan port buffers. The
-design is not signed off.
+the top, 11 slew pins at FF on the hub's clock gate test inputs, the hub's
+utilization, the lane's VSS drop (0.671%) and one lane net over the slew
+limit (17 pins at FF). The design is not signed off.
 
 Revision 2, the two ECOs of the specification (rounding in the lanes and the
 overrun flag at the top), exists as patches in eco/rev2/ on a copy of the

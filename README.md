@@ -166,17 +166,23 @@ changed specification (doc/design_review.rst):
 - The hub's ECO stage runs one round: a second stopped on EST-0104 in
   `repair_design` (run 078), and 11 test inputs of clock gate clones stay
   over the slew limit at FF (runs 078 and 084).
-- The ECO stage's repair reads placement estimates, not the extracted
-  parasitics, for timing: on the lane it reports no setup violation where
-  the extraction misses setup by 14.1 ps on 6 endpoints (run 085), so the
-  stage does not close setup there.
-- On the lane, the ECO stage's detailed route stops on DRT-1231 at pins far
-  from any change, and rerouting the failing cell's nets moves the stop to
-  another pin. The stage then routes every net again, but that route kept
-  93 M1 and M2 spacing markers between the rails and the clock's root nets,
-  and the round stopped in its extraction with EST-0104 (run 088). The lane
-  therefore has no final database on its outline at freeze, and the
-  lane's figures in the table are still those of run 053.
+- The ECO stage's first round repairs on placement estimates for the nets
+  it changes, which also replace the extraction on the nets it leaves. On
+  the lane its five buffers took setup from -14.1 to +8.7 ps, but left one
+  select net (47 loads over 56 um behind its own `wire4456`) at 349.9 ps of
+  slew at FF against 320. A second round, on either parasitics source,
+  found the net and inserted nothing (runs 113 and 114).
+- On the lane the ECO stage's incremental detailed route stops on DRT-1231
+  at pins far from any change, and on the hub it did so after the repair
+  of run 097. The stage then routes the repaired placement again whole, in
+  sessions of its own, which cost the lane 45 minutes and ends the rounds
+  (run 098). Why the incremental route loses those access points is not
+  known.
+- The top's global-route hold repair inserts the ingress's hold buffers one
+  at a time, with an incremental route each: 514 endpoints at FF took about
+  two minutes a buffer (run 111). The tree stage, whose repair is fast,
+  reports -7.0 ps at FF and never lists those endpoints, although a new
+  session on its database reads -60.4 ps on them (run 118).
 - The scan outputs get a port buffer on a net of their own after the
   chains are stitched (`flow/global_place.tcl`). A first version put the
   buffer on the chain's shared net and took two of the lane's functional

@@ -39,8 +39,8 @@ remove_fillers
 # the level's change
 source eco/rev2/$level.tcl
 
-# Dead nets go. A net left with its driver alone keeps no wire: the router stopped on DRT-0222 at such a net
-# of the E6 gate's tree (clkbuf_4_1_0_clk_e6/Y, run 116), whose old wire had no guide.
+# Dead nets go, and so does a net left with its driver alone: the router stopped on DRT-0222 at such a net of
+# the E6 gate's tree (clkbuf_4_1_0_clk_e6/Y, runs 116 and 117), which no guide reaches. Its buffer stays.
 set dead 0
 set bare 0
 foreach net [$block getNets] {
@@ -49,12 +49,12 @@ foreach net [$block getNets] {
   if {!$pins} {
     odb::dbNet_destroy $net
     incr dead
-  } elseif {$pins == 1 && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  } elseif {$pins == 1 && ![llength [$net getBTerms]]} {
+    odb::dbNet_destroy $net
     incr bare
   }
 }
-utl::info FLW 225 "$dead dead nets removed, $bare nets with a driver alone unrouted"
+utl::info FLW 225 "$dead dead nets and $bare nets with a driver alone removed"
 
 # new cells near their nets, legalized with every other cell locked
 place_new_cells $eco_cells

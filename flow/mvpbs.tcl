@@ -409,6 +409,12 @@ proc after_clock_tree {} {
     incr moved $placed
   }
   utl::info FLW 68 "$moved leaf clock buffers moved over their registers"
+
+  # The tree is built on M5's wire RC, which makes the top's long clock wires fast: on run 111's tree the hub's
+  # clock pin arrived at 337 ps at FF on M5's RC, 380 ps on the global route and 411 ps on M3's, and hold into
+  # the hub's ingress read +7.5, -40.9 and -30.8 ps (run 120). Alignment and the repair after the tree
+  # therefore time the top's clock wires on M3's RC.
+  set_wire_rc -clock -layer M3
   estimate_parasitics -placement
   align_partitions
 }

@@ -172,6 +172,53 @@ stage's own session does not see these endpoints is open. Until it is
 found, the hold buffers that the ingress needs are inserted by the global
 route's repair, whose incremental route makes each one slow.
 
+The tree stage's own session sees another clock. A copy of the stage with
+reports around its hold repair (run 118b, scratch) read the same path at
++15.5 ps, with the hub's clock pin at 335.3 ps at FF, where a new session
+on its database reads 468.2 ps. The stage sets ``set_wire_rc -clock -layer
+M5`` for the tree, and the repair after it keeps that RC, while global
+route and the later stages time the clock on its routes. The same path in
+one session on run 111's tree database, with the clock's wire RC taken from
+each layer in turn and then from the global route (run 120):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock wires timed as
+     - Hub clock pin at FF
+     - Budget reference at FF
+     - Hold at ``u_hub/in_data[193]``, FF
+   * - M7
+     - 285.5 ps
+     - 446.9 ps
+     - +32.5 ps
+   * - M5 (the tree's)
+     - 337.1 ps
+     - 478.7 ps
+     - +7.5 ps
+   * - M4
+     - 355.9 ps
+     - 488.9 ps
+     - -1.0 ps
+   * - M3
+     - 411.3 ps
+     - 514.6 ps
+     - -30.8 ps
+   * - the platform's clock RC
+     - 471.1 ps
+     - 546.2 ps
+     - -59.0 ps
+   * - global route
+     - 379.9 ps
+     - 501.9 ps
+     - -40.9 ps
+
+M3's RC comes within 10 ps of the global route on the hold, where M5's
+reads it 48 ps better. The top's ``after_clock_tree`` now sets M3's clock
+RC before it aligns the partitions, so that the alignment and the repair
+after the tree see the hold misses that global route would find, and the
+make build of the top was started again on it (run 121).
+
 Not done: the top's detailed route, ECO stage, final database, views and
 sign-off run on the new views, and so its supply grid's IR drop and DRC,
 and flat timing.

@@ -173,7 +173,7 @@ found, the hold buffers that the ingress needs are inserted by the global
 route's repair, whose incremental route makes each one slow.
 
 The tree stage's own session sees another clock. A copy of the stage with
-reports around its hold repair (run 118b, scratch) read the same path at
+reports around its hold repair (run 122, scratch) read the same path at
 +15.5 ps, with the hub's clock pin at 335.3 ps at FF, where a new session
 on its database reads 468.2 ps. The stage sets ``set_wire_rc -clock -layer
 M5`` for the tree, and the repair after it keeps that RC, while global

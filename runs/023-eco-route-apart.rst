@@ -219,6 +219,43 @@ RC before it aligns the partitions, so that the alignment and the repair
 after the tree see the hold misses that global route would find, and the
 make build of the top was started again on it (run 121).
 
-Not done: the top's detailed route, ECO stage, final database, views and
-sign-off run on the new views, and so its supply grid's IR drop and DRC,
-and flat timing.
+With M3's clock RC (run 121) the tree stage put 1,088 hold buffers in
+(923 before) and the hub's pin 2 alignment buffers (4 before), and global
+route's hold repair needed about 100 buffers. Setup at SS paid for it:
+
+.. code-block:: none
+
+    [INFO FLW-0073] u_hub/clk: 2 delay buffers for 50.4 ps, arrival 451.2 to 497.1 ps at SS, 322.9 to 350.8 ps at FF
+    before repair
+    SS: setup WNS -49.2 ps, hold WNS -16.8 ps
+    FF: setup WNS 180.5 ps, hold WNS -15.5 ps
+    after repair
+    SS: setup WNS -45.3 ps, hold WNS 16.2 ps
+    FF: setup WNS 180.5 ps, hold WNS 10.1 ps
+
+The setup misses are ingress words into the hub again (18 endpoints), on
+paths without hold buffers. The budget launches the word at the reference
+register's arrival, 897.9 ps at SS, while the hub's clock pin is reached at
+451.4 ps, and the drop from the notch to the hub takes 233 ps in two
+BUFx3 stages::
+
+    897.9  clock network delay (propagated)      reference register
+    400.0 1297.9 v input external delay
+    113.9 1472.5 v place8305/Y (BUFx3_ASAP7_75t_L)
+     58.2 1530.7 v u_hub/in_data[104] (mvpbs_hub)
+    451.4 1451.4   clock network delay (propagated) at u_hub/clk
+     64.0 1485.4   library setup time
+    -45.3   slack (VIOLATED)
+
+Between runs 111 and 121 only the partitions' alignment moved: the hub's
+clock 35 ps earlier gave ingress setup -45.3 ps where it was -1.4 ps, and
+took ingress hold from -40.9 ps to a miss that the repair closed. The sum
+of the two is negative in both runs, so at the top's present budgets
+(ingress at 0 to 400 ps after the mean arrival) the window into the hub's
+input registers is too short for the drop from the notch. The budget, the
+ingress registers' place in the hub's tree and the drop's buffering are
+the causes to work on.
+
+Run 121 was in detailed route at the end of this record. Not done: the
+top's ECO stage, final database, views and sign-off run on the new views,
+and so its supply grid's IR drop and DRC, and flat timing.

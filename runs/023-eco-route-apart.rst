@@ -250,9 +250,11 @@ BUFx3 stages::
 Between runs 111 and 121 only the partitions' alignment moved: the hub's
 clock 35 ps earlier gave ingress setup -45.3 ps where it was -1.4 ps, and
 took ingress hold from -40.9 ps to a miss that the repair closed. The sum
-of the two is negative in both runs, so at the top's present budgets
-(ingress at 0 to 400 ps after the mean arrival) the window into the hub's
-input registers is too short for the drop from the notch. The budget, the
+of the two is negative in both runs, which suggests that at the top's
+present budgets (ingress at 0 to 400 ps after the mean arrival) the window
+into the hub's input registers is too short for the drop from the notch.
+The two slacks come from different corners, so this is an indication, not
+a measured window. The budget, the
 ingress registers' place in the hub's tree and the drop's buffering are
 the causes to work on.
 

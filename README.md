@@ -84,9 +84,9 @@ up to global route on provisional lane views (runs/022-eco-reroute-and-top-clock
 The ECO stage now routes a repaired placement again whole, in sessions of
 its own, when its incremental route stops on DRT-1231. With it the lane on
 its outline at freeze went through final, views and a whole sign-off run
-(run 112), and the top was built by make on those views up to global
-route, where the hold repair of its ingress was too slow to finish (run 111,
-runs/023-eco-route-apart.rst). The figures in the table are those of the
+(run 112), and the top was built by make on those views through global
+route (runs 111 and 121, runs/023-eco-route-apart.rst). There the ingress
+into the hub misses setup at SS by 45.3 ps once its hold is repaired. The figures in the table are those of the
 first pass where no newer run is named.
 
 Open, and listed in signoff/pending with their figures: the top's supply
@@ -178,11 +178,13 @@ changed specification (doc/design_review.rst):
   sessions of its own, which cost the lane 45 minutes and ends the rounds
   (run 098). Why the incremental route loses those access points is not
   known.
-- The top's global-route hold repair inserts the ingress's hold buffers one
-  at a time, with an incremental route each: 514 endpoints at FF took about
-  two minutes a buffer (run 111). The tree stage, whose repair is fast,
-  reports -7.0 ps at FF and never lists those endpoints, although a new
-  session on its database reads -60.4 ps on them (run 118).
+- The top's tree stage timed its clock wires on M5's RC, which read the
+  hub's ingress hold 48 ps better than global route, and global route's
+  repair of the 514 misses was too slow to finish (runs 111 and 120). On
+  M3's RC after the tree the hold closes, but the ingress words into the
+  hub then miss setup at SS by 45.3 ps on 18 endpoints (run 121): at the
+  present port budgets the window into the hub's input registers looks too
+  short for the drop from the notch.
 - The scan outputs get a port buffer on a net of their own after the
   chains are stitched (`flow/global_place.tcl`). A first version put the
   buffer on the chain's shared net and took two of the lane's functional

@@ -266,7 +266,10 @@ their timing views, but the top's own registers end up later, since their
 leaves gain a stage after the build. Port budgets at the top count from the
 mean arrival of the top's registers, so after the tree each partition's
 clock pin gets a chain of delay buffers that brings the middle of its
-view's shortest and longest clock path to that mean at SS. Leaf buffers of
+view's shortest and longest clock path to that mean at SS. The tree is
+built on M5's wire RC, but the alignment and the repair after it time the
+top's clock wires on M3's, which comes closer to the global route on the
+long wires to the partitions (run 120). Leaf buffers of
 the factor store's gated stage clocks are split so that no leaf drives
 registers more than 20 um apart, and each leaf buffer is placed over its
 registers.

@@ -115,3 +115,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 120,mvpbs,clock tree,,,-40.9,,,,,scratch on run 111's tree database: hold at u_hub/in_data[193] at FF with the clock wires timed as M7 +32.5 ps; M5 +7.5 ps; M4 -1.0 ps; M3 -30.8 ps; platform RC -59.0 ps; global route -40.9 ps; see 023-eco-route-apart
 122,mvpbs,clock tree,,,15.5,,,,,scratch copy of the tree stage on run 111's placement with reports around its hold repair: u_hub/in_data[193] +15.5 ps at FF in the stage's session (hub clock pin 335.3 ps) against -60.4 ps in a new session; see 023-eco-route-apart
 121,mvpbs,global route,-45.3,,10.1,0,,,,make with the top's post-tree clock RC on M3: tree 1088 hold buffers, hub 2 and lanes 3 to 4 alignment buffers, clock-pin slew 39.1 ps at SS; global route 0 overflow; about 100 hold buffers; SS setup -45.3 ps on 18 ingress endpoints into the hub (reference register at 897.9 ps, hub pin at 451.4 ps); detailed route started; see 023-eco-route-apart
+119,mvpbs_lane,revision 2 ECO stage,,,,,,,,on run 112's base with single-driver nets removed: 166 added; the detailed route stopped on DRT-1231 at times3_e4[396]_reg/D, and the retry after that cell's nets lost their wires was stopped at the end of the session

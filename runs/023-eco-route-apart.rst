@@ -117,8 +117,11 @@ repair's ``wire4456`` (BUFx24) drives from y = 62 um to 47 loads down to
 y = 6 um. The repair read it within the limit on its estimates. A second
 round in a session of its own on run 098's database found the violation on
 either parasitics source and inserted nothing (two scratch runs, 113 and
-114). Splitting the net's far loads behind a buffer midway is being tried
-(run 115).
+114). A second round that puts the net's far loads behind a buffer midway
+(42 of 47 loads, run 115, not in the flow) stopped on DRT-1231 at
+``times3_e4[396]_reg/D`` in its incremental route, on a database that had
+itself been routed whole, and its own whole reroute was cut off by the
+run's two-hour time-out, so the split is not judged.
 
 The VSS drop sits at a leaf clock buffer in the top row beside the SRAMs,
 whose rows are fed along the M1 and M2 rails from the straps beyond the

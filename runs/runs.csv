@@ -109,7 +109,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 114,mvpbs_lane,ECO round 2,,,,,,,,scratch: the same with no estimator source: the same result; stopped
 111,mvpbs,global route,-1.4,,-40.9,0,,,,make on run 112's lane views and run 084's hub: placement clk -58.6 ps; tree 923 hold buffers, clock-pin slew 37.2 ps at SS, hub 4 and lanes 2 to 6 alignment buffers; global route 0 overflow after 27 extra iterations; setup repair to -1.4 ps; hold repair on 514 ingress endpoints (-40.9 ps at FF) at one buffer in two minutes, stopped; see 023-eco-route-apart
 118,mvpbs,clock tree,,,-60.4,,,,,scratch on run 111's tree database with placement estimates: u_hub/in_data[193] -60.4 ps at FF (hub view hold 166.3 ps); constraints read after the estimates -71.8 ps and 539 endpoints; see 023-eco-route-apart
-115,mvpbs_lane,ECO round 2,,,,,,,,scratch on run 098's database with the far loads of net4455 behind a buffer midway (42 of 47 loads beyond 30.2 um): the incremental route stopped on DRT-1231 at times3_e4[396]_reg/D again, on a database routed apart; see 023-eco-route-apart
+115,mvpbs_lane,ECO round 2,,,,,,,,scratch on run 098's database with the far loads of net4455 behind a buffer midway (42 of 47 loads beyond 30.2 um): the incremental route stopped on DRT-1231 at times3_e4[396]_reg/D again, on a database routed apart; the whole reroute was cut off by the run's 2-hour time-out; see 023-eco-route-apart
 116,mvpbs_lane,revision 2 ECO stage,,,,,,,,on run 112's base: 166 added and 192 removed; the detailed route stopped on DRT-0222 at clkbuf_4_1_0_clk_e6/Y, a net left with its driver alone
 117,mvpbs_lane,revision 2 ECO stage,,,,,,,,the same with that net's wire removed: DRT-0222 again; the net is now removed
 120,mvpbs,clock tree,,,-40.9,,,,,scratch on run 111's tree database: hold at u_hub/in_data[193] at FF with the clock wires timed as M7 +32.5 ps; M5 +7.5 ps; M4 -1.0 ps; M3 -30.8 ps; platform RC -59.0 ps; global route -40.9 ps; see 023-eco-route-apart

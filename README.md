@@ -23,8 +23,8 @@ hand, so `make picture` on a make build draws the same from that build.
 
 Figures from the runs named (runs/runs.csv has every run). Every level has
 been routed, streamed to GDS and run whole through sign-off in both modes:
-the lane on its outline at freeze through make (run 112, commit f23e15a's
-flow), the hub on its own clock tree (runs 078, 081 and 084), the top on its
+the lane on its outline at freeze through make (run 112, on the flow of
+commit fde18dd, which the lane's stages have not changed since), the hub on its own clock tree (runs 078, 081 and 084), the top on its
 repaired routed database (runs 059 and 060), still on the hub of run 049 and
 the lane's old outline. The top on the current partitions has been built by
 make up to global route (run 111). Paths that touch an SRAM rest on its

@@ -261,6 +261,8 @@ a measured window. The budget, the
 ingress registers' place in the hub's tree and the drop's buffering are
 the causes to work on.
 
-Run 121 was in detailed route at the end of this record. Not done: the
+Run 121's detailed route fell from 3,744 violations after the first pass
+to 13 after the 27th, about 85 minutes in at 8 threads, and was still
+running at the end of this record. Not done: the
 top's ECO stage, final database, views and sign-off run on the new views,
 and so its supply grid's IR drop and DRC, and flat timing.

@@ -33,8 +33,13 @@ mvpbs_hub_UPSTREAM := $(FLOW_BUILD)/mvpbs_lane/2_floorplan.odb
 content_hash = { sha256sum $(2); echo '$(3)'; } | sha256sum > $(1).new; \
 	if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 
+# Placement and routing repeat exactly only at the thread count that they ran at, so each level's is fixed.
+mvpbs_lane_THREADS := 5
+mvpbs_hub_THREADS := 8
+mvpbs_THREADS := 6
+
 # LEVEL, its directory and log for one tool run
-stage_env = LEVEL=$(1) RESULTS_DIR=$(FLOW_BUILD)/$(1) THREADS=$(THREADS) \
+stage_env = LEVEL=$(1) RESULTS_DIR=$(FLOW_BUILD)/$(1) THREADS=$(or $($(1)_THREADS),$(THREADS)) \
 	SDC_FILE=constraints/$(1).func.sdc CLOCK_PERIOD=$(CLOCK_PERIOD)
 run_logged = $(2) > $(1) 2>&1 || { tail -30 $(1); exit 1; }
 

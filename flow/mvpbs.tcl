@@ -18,6 +18,7 @@ set routing_adjustment 0.10
 set capacity_layer_above M8
 # the ingress drops from the notch run 120 to 245 um, on M3 in the gaps unless their layers follow slack
 set critical_nets 10
+set groute_hold_estimate 1
 # The router halves M7 over the partitions' M6 obstruction (a transition layer, flow/transition.tcl), which
 # left 4 of 9 tracks a cell over lane 1 for lane 0's bus and overflowed there (runs 046 and 047). For the
 # global route the partitions' M6 is blocked by routing obstructions instead.

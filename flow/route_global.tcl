@@ -113,6 +113,12 @@ if {$groute_repair} {
   # so timing is repaired again and the moved cells are rerouted.
   global_route -start_incremental
   repair_timing -setup -setup_margin 5 -verbose
+  # Each hold buffer reroutes its nets before the next timing update. In the top's crowded channels that
+  # took 40 s a buffer (run 126), so where a level says so, the nets that hold repair changes are timed on
+  # Steiner estimates, the rest keep their global routes, and all are rerouted once at the end.
+  if {[info exists groute_hold_estimate] && $groute_hold_estimate} {
+    est::set_parasitics_src placement
+  }
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
   repair_timing -hold -hold_margin 10 -verbose
   detailed_placement {*}$legalizer_options

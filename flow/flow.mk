@@ -35,7 +35,7 @@ content_hash = { sha256sum $(2); echo '$(3)'; } | sha256sum > $(1).new; \
 
 # Placement and routing repeat exactly only at the thread count that they ran at, so each level's is fixed.
 mvpbs_lane_THREADS := 5
-mvpbs_hub_THREADS := 8
+mvpbs_hub_THREADS := 5
 mvpbs_THREADS := 6
 
 # LEVEL, its directory and log for one tool run

@@ -10,6 +10,29 @@ remove_buffers
 buffer_ports -inputs -outputs
 
 global_placement -timing_driven -routability_driven -density $place_density
+
+# The hub's global placement left 131 output port buffers more than 50 um from their ports, up to 340 um
+# along the strip, and the wire back to the port then missed setup and slew (run 127). Where a level says
+# so, each port buffer is put back at its port, and placement legalizes it there.
+if {[info exists port_buffers_at_ports] && $port_buffers_at_ports} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} continue
+    set inst [[lindex $iterms 0] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]] || [$inst isFixed]} continue
+    set box [$bterm getBBox]
+    set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+    set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+    $inst setLocation $x $y
+    incr moved
+  }
+  utl::info FLW 89 "$moved port buffers put back at their ports"
+}
 estimate_parasitics -placement
 
 stitch_scan

@@ -12,6 +12,7 @@ set lane_floorplan build/mvpbs_lane/2_floorplan.odb
 
 # placement
 set place_density 0.60
+set port_buffers_at_ports 1
 set max_routing_layer M6
 # The strip's long horizontal nets fill M2, M4 and M6 to about 70%. With the usual 25% of each layer held
 # back, its global route overflowed on 17,302 resources at a height of 19.4 um; with 10% it came to 560 in

@@ -211,9 +211,15 @@ changed specification (doc/design_review.rst):
   126). The ECO stage's whole reroute (`flow/eco_route.tcl`) has no timing
   loaded and cannot do the same, so a top whose ECO route stops on DRT-1231
   gets the default layers again.
-- The global route's hold repair reroutes after each buffer and is most
-  of the top's global route stage: in run 126 it had put in 84 buffers in
-  about an hour and was still running, against 5 minutes for the route.
+- The global route's hold repair rerouted after each buffer, which at the
+  top took over an hour for 84 buffers (run 126). The top now times the
+  nets that hold repair changes on Steiner estimates and reroutes them
+  once at the end, in about a minute (run 162). Those estimates read short:
+  run 160 kept `in_valid` into the hub 9.6 ps short of hold at FF after the
+  repair, which the ECO stage must take.
+- The hub's routed setup at SS reads 60 to 110 ps worse than its global
+  route after repair (runs 127, 161 and 163), and its one ECO round takes
+  most of it back. The cause is not known.
 - The ECO stage's repair crashed with signal 11 in
   `grt::GlobalRouter::getPinGridPositions` on the first setup move, on a
   database routed whole by the stage's own reroute (revision 2's lane,

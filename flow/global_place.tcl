@@ -9,7 +9,11 @@ set_dont_use $place_dont_use
 remove_buffers
 buffer_ports -inputs -outputs
 
-global_placement -timing_driven -routability_driven -density $place_density
+set placement_options {}
+if {[info exists keep_resize_below_overflow]} {
+  lappend placement_options -keep_resize_below_overflow $keep_resize_below_overflow
+}
+global_placement -timing_driven -routability_driven -density $place_density {*}$placement_options
 
 # The hub's global placement left 131 output port buffers more than 50 um from their ports, up to 340 um
 # along the strip, and the wire back to the port then missed setup and slew (run 127). Where a level says

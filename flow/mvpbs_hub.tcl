@@ -13,6 +13,11 @@ set lane_floorplan build/mvpbs_lane/2_floorplan.odb
 # placement
 set place_density 0.60
 set port_buffers_at_ports 1
+# Timing-driven placement keeps the buffers of its first repair, made at an overflow of 0.63 while the
+# cells are still far from their places. Their trees took broadcast bits from the gather registers out to
+# the strip's right end and back to ports at its left (run 161). Keeping none of them left placement 275 ps
+# short and the routed hub worse (run 163), so only the second repair, at an overflow of 0.19, is kept.
+set keep_resize_below_overflow 0.3
 set max_routing_layer M6
 # The strip's long horizontal nets fill M2, M4 and M6 to about 70%. With the usual 25% of each layer held
 # back, its global route overflowed on 17,302 resources at a height of 19.4 um; with 10% it came to 560 in

@@ -2,17 +2,18 @@ Hub port buffers and the top's hold repair at global route
 ===========================================================
 
 The lane's rebuild on its own grid moved its signal pins, so the hub and the
-top were built again on it. Three causes showed on the way: the hub's
-placement leaves port buffers and its own repair buffers far from the pins
-they serve, and the top's global-route hold repair reroutes after every
-buffer. Runs 161, 163 and 165 are make builds of the hub in a separate
-build folder, run 160 is the top by make on the hub of run 127, and run 162
-is a set of scratch sessions of the top's global-route stage on run 126's
-tree. Each level now runs at a fixed thread count (`flow/flow.mk`: lane 5,
+top were built again on it. Four causes showed on the way. The hub's
+placement left port buffers and its own repair buffers far from the pins
+they serve, and its clock gate clones' enables went unbuffered until the
+ECO stage. The top's global-route hold repair rerouted after every buffer.
+Runs 161, 163, 165 and 167 are make builds of the hub in a separate build
+folder, run 160 is the top by make on the hub of run 127, and runs 162 and
+166 are scratch sessions of single stages. Each level now runs at a fixed thread count (`flow/flow.mk`: lane 5,
 hub 5, top 6), since placement and routing repeat exactly only at the count
 they ran at. The lane's global placement and global route, run again by
 make at 5 threads on the changed scripts, gave byte-identical databases, so
-no later lane stage ran (run 160).
+no later lane stage ran, and the hub's global route of run 127, run again at
+8 threads, did the same (run 160).
 
 The top's hold repair at global route
 -------------------------------------
@@ -101,38 +102,44 @@ terms' high-fanout weights, and after the ECO stage 48 endpoints and 81
 slew pins at SS missed. Keeping only the second repair, at an overflow of
 0.19 (run 165, threshold 0.3), gave the best placement of the three.
 
-.. list-table::
+.. list-table:: Hub setup at SS (ps) by stage
    :header-rows: 1
 
-   * - Hub (SS setup, ps)
-     - Run 127 (as before)
-     - Run 161 (port buffers)
-     - Run 163 (no placer repair kept)
-     - Run 165 (second repair kept)
-   * - Placement: clk / input / output
+   * - Run
+     - Placement (clk / input / output)
+     - Tree (clk / input / output)
+     - Global route, before and after repair
+     - Routed
+     - After the ECO stage
+   * - 127, as before
      - 59.7 / -4.6 / -79.6
-     - 59.7 / -5.2 / -4.3
-     - -275.0 / 62.7 / 25.4
-     - 120.0 / 41.6 / 8.0
-   * - Tree: clk / input / output
      -
-     - 24.2 / -12.3 / 13.1
-     - -3.2 / 13.9 / 10.3
-     -
-   * - Global route, before and after repair
-     -
-     - -111.0, +5.4
-     - -206.2, -0.8
-     -
-   * - Routed, before the ECO stage
+     - -134.9, -1.8
      - -78.2 (115 endpoints), 1,237 slew/cap pins
-     - -56.1 (81), 1,162
-     - -113.2 (127), 1,162
-     -
-   * - After the ECO stage
      - -28.2 (12), 7 slew/cap pins at SS, 7 at FF
+   * - 161, port buffers at their ports
+     - 59.7 / -5.2 / -4.3
+     - 24.2 / -12.3 / 13.1
+     - -111.0, +5.4
+     - -56.1 (81), 1,162
      - -28.4 (4), 2 at SS, 1 at FF
+   * - 163, no placer repair kept
+     - -275.0 / 62.7 / 25.4
+     - -3.2 / 13.9 / 10.3
+     - -206.2, -0.8
+     - -113.2 (127), 1,162
      - -22.5 (48), 81 at SS, 106 at FF
+   * - 165, second placer repair kept
+     - 120.0 / 41.6 / 8.0
+     - 78.7 / 16.2 / 18.3
+     - -29.1, +5.2
+     - -64.2 (79), 1,045
+     - -18.9 (1), 3 at SS, 2 at FF
+   * - 166, clone enables buffered (scratch)
+     - as 165
+     - 92.6 / 9.1 / 36.5
+     - +17.2, +17.2
+     -
      -
 
 Run 161 routed clean in 21.8 minutes on 5 threads (7,340 violations after
@@ -143,8 +150,40 @@ again whole, 41.7 minutes in all. Both slew pins left at SS are port buffer
 inputs (``output3093/A`` at 329.9 ps, ``output3100/A`` at 325.3 ps, against
 320 ps).
 
-Run 163's database was not kept; its views were stopped. Run 165 is the
-hub's build as committed.
+Run 165's ECO stage added 185 cells and resized 22, and its incremental
+route finished with no violation in 21.1 minutes, without DRT-1231. The one
+endpoint left at SS is 18.9 ps short. Runs 163 and 165 were stopped before
+their views, since a later change replaced them.
+
+The clock gate clones' enables
+------------------------------
+
+In every build the routed hub read 60 to 110 ps worse at SS than its global
+route after repair, with about a thousand slew or capacitance pins. Run
+165's worst routed path is the enable of a clock gate clone, driven through
+single-drive cells::
+
+      Cap   Slew  Delay   Time   Description
+     27.7  273.6  157.6  572.6 v u_body_taps.write_set_reg/QN (SDFHx1_ASAP7_75t_L)
+     29.5  421.2  225.2  797.8 ^ _16555_/Y (INVx1_ASAP7_75t_L)
+     57.3  604.7  420.7 1218.5 v _16575_/Y (NOR2x1_ASAP7_75t_L)
+                             -64.2   slack (VIOLATED)
+
+The hub's own tree (``build_clock_tree`` in `flow/mvpbs_hub.tcl`) clones
+each clock gate at its leaves and connects every clone to the gate's
+enable and test-enable nets, which then run along the strip. Nothing
+repaired those nets before the ECO stage. After the tree, run 165 had 981
+slew or capacitance pins, the test enables of the ingress gate's clones at
+4.1 ns::
+
+    u_ingress.u_data_gate.u_icg_37/SE     320.00 4097.37 -3777.37 (VIOLATED)
+
+The tree now ends with a design repair on placement estimates, as
+placement runs it. On run 165's placement (scratch run 166, 3 threads) it
+buffered 27 nets with 76 buffers and resized 5 cells. The pins over their
+limit fell from 981 to 10 after the tree and from 996 to 39 at global
+route, where setup at SS read +17.2 ps before repair against -29.1 ps. Run
+167 builds the hub on this flow by make.
 
 The top on run 127's hub
 ------------------------
@@ -163,7 +202,11 @@ Its detailed route fell from 2,922 violations after the first pass to 653,
 Not done
 --------
 
-- The hub's sign-off on runs 161 and 165 and the top on either hub.
-- Why the hub's routed setup reads 60 to 110 ps worse than its global
-  route after repair is not known; its ECO stage's one round takes most of
-  it back.
+- Run 167 was still building when this record was written. The hub has
+  no sign-off run on any of these builds, and the top has not been built
+  on them.
+- Whether the clones' enables account for all of the hub's difference
+  between global and detailed route is not shown until run 167 is routed.
+- Run 160's detailed route was still in its last passes on M7. Its
+  violations were not yet located, and its ECO stage, final database and
+  sign-off are not done.

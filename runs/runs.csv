@@ -142,4 +142,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 162,mvpbs,global route,-0.4,,10.2,0,,,,"scratch sessions (4 threads) of the global-route stage on run 126's tree: as committed the hold repair stalled after 30 buffers (gdb: updateDirtyRoutes in mazeRouteMSMD); without resistance-aware layers 72 setup endpoints at -53.4 ps; all repair on estimates in_valid -22.8 ps; hold repair alone on estimates 1 min, SS setup -0.4 ps, FF hold +10.2 ps (committed as groute_hold_estimate)"
 163,mvpbs_hub,ECO stage,-22.5,,15.5,,0,,,"as run 161 with keep_resize_below_overflow 0 (no repair of the placer kept): placement clk -275.0 ps; tree clk -3.2 ps; global route -206.2 before and -0.8 after repair; routed SS -113.2 ps (127 endpoints); ECO 197 added, 51 resized: SS -22.5 ps (48 endpoints), 81 slew/cap pins at SS and 106 at FF; rejected, views stopped"
 164,mvpbs_hub,global placement,,,,,,,,run 161's flow again to keep its databases (run 163 had overwritten them); stopped during global placement for run 165
-165,mvpbs_hub,global route,5.2,,8.8,0,,,,"as run 161 with keep_resize_below_overflow 0.3 (only the placer's second repair, at overflow 0.194, kept): placement clk +120.0, input +41.6, output +8.0 ps; tree clk +78.7, input +16.2, output +18.3 ps; global route SS -29.1 ps before and +5.2 ps after repair, FF hold +8.8 ps"
+165,mvpbs_hub,ECO stage,-18.9,,5.0,0,0,,,"as run 161 with keep_resize_below_overflow 0.3 (only the placer's second repair, at overflow 0.194, kept): placement clk +120.0, input +41.6, output +8.0 ps; tree clk +78.7, input +16.2, output +18.3 ps; global route SS -29.1 ps before and +5.2 ps after repair, FF hold +8.8 ps; routed SS -64.2 ps (79 endpoints), 1045 slew/cap pins, FF hold -2.4 ps; ECO 185 added, 22 resized, incremental route clean in 21.1 min: SS -18.9 ps (1 endpoint), 3 slew/cap pins at SS and 2 at FF, FF hold +5.0 ps; views stopped for run 167"
+166,mvpbs_hub,global route,17.2,,5.1,0,,,,"scratch (3 threads) on run 165's placement: tree and global route with the clones' enable and test-enable nets repaired after the tree (76 buffers in 27 nets, 5 resized); slew/cap pins after the tree 981 to 10; global route SS +17.2 ps before and after repair, 345 hold buffers, FF hold +5.1 ps; 39 slew pins at global route against 996"
+167,mvpbs_hub,,,,,,,,,"make views-mvpbs_hub gds-mvpbs_hub (5 threads) on the committed flow (port buffers at ports, second placer repair kept, clone enables buffered after the tree); still building when the session's results were committed"

@@ -91,9 +91,17 @@ into the hub misses setup at SS by 45.3 ps once its hold is repaired. The
 lane was then rebuilt on a supply grid of its own, with its M5 straps every
 2.7 um, which took its VSS drop from 0.671% to 0.294%, and it passes
 sign-off whole (runs 133 to 135, runs/024-lane-channel-supply.rst). Its
-signal pins moved by up to 0.672 um, so the hub and the top are still to be
-built on it (the hub's make build, run 127, was rerouting whole after its
-ECO stage's route stopped on DRT-1231 at the end of this session). Run 121's top, routed whole by make (run 123), kept six router
+signal pins moved by up to 0.672 um, so the hub and the top are built on it
+again. The hub's make build on it (run 127) ended 28.2 ps short of setup at
+SS after its ECO stage, on broadcast outputs whose port buffers global
+placement had left up to 340 um from their ports. The hub now puts its port
+buffers back at their ports, keeps only the placer's second repair, whose
+buffer trees follow the final positions, and buffers its clock gate
+clones' enables after the tree (runs 161 to 167,
+runs/028-hub-port-buffers-and-top-hold-repair.rst). On the first two
+changes it ended 18.9 ps short at one endpoint after its ECO stage (run
+165). The hub on the committed flow (run 167) has not been routed or
+signed off yet, and the top has not been built on it. Run 121's top, routed whole by make (run 123), kept six router
 violations in the gap left of the hub, where the result ports' buffers had
 been legalized, and missed setup at SS on ingress drops routed on M3. The
 top now drives its result ports from the hub's own buffers, assigns its
@@ -217,9 +225,14 @@ changed specification (doc/design_review.rst):
   once at the end, in about a minute (run 162). Those estimates read short:
   run 160 kept `in_valid` into the hub 9.6 ps short of hold at FF after the
   repair, which the ECO stage must take.
-- The hub's routed setup at SS reads 60 to 110 ps worse than its global
-  route after repair (runs 127, 161 and 163), and its one ECO round takes
-  most of it back. The cause is not known.
+- The hub's routed setup at SS read 60 to 110 ps worse than its global
+  route after repair (runs 127, 161, 163 and 165), and its one ECO round
+  took most of it back. The worst paths were enables of clock gate clones,
+  whose nets the hub's own tree left unbuffered along the strip (981 slew
+  pins after the tree in run 165). The tree now ends with a design repair
+  (scratch run 166: 10 pins after the tree, setup +17.2 ps at global route
+  before repair); whether that closes the gap is open until run 167 is
+  routed.
 - The ECO stage's repair crashed with signal 11 in
   `grt::GlobalRouter::getPinGridPositions` on the first setup move, on a
   database routed whole by the stage's own reroute (revision 2's lane,

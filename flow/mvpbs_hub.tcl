@@ -375,6 +375,12 @@ proc build_clock_tree {} {
     $driver setLocation $middle_x $middle_y
   }
 
+  # Each clone shares its gate's enable and test enable, whose nets now run along the strip: the test
+  # enable read 4 ns of slew after the tree, and setup at SS fell 60 to 110 ps from global to detailed
+  # route on enables driven by single cells (runs 161 and 165). They are buffered before the tree's timing.
+  estimate_parasitics -placement
+  repair_design -verbose -max_wire_length 150
+
   # The root is a pair of clock inverters: flow/cts.tcl regroups the registers that it reaches from the
   # port through buffers alone, which suits the stock tree only.
   set x [expr {max([[$port getBBox] xMax], $left)}]

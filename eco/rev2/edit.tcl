@@ -72,12 +72,53 @@ proc gate {master name inputs {output ""}} {
   return $net
 }
 
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# a net that reaches a port directly or through a buffer
+proc drives_port {net} {
+  if {[llength [$net getBTerms]]} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+    foreach pin [$inst getITerms] {
+      if {[$pin isOutputSignal] && [$pin getNet] ne "NULL" && [llength [[$pin getNet] getBTerms]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 # A scan flip-flop leaves its chain: whatever its QN drove besides the given functional loads now
 # hangs on its SI net, so that the chain closes over the gap.
+# Where the flip-flop ends its chain, the scan output takes the net ahead of the hold buffers that served its
+# SI pin alone, and those buffers go with it. Otherwise the output's path in functional mode carries their
+# delay: hold4061 (135.8 ps) put scan_out[1] 34.4 ps over at SS in run 140. The port's own output delay
+# sets its hold.
 proc remove_flop {name} {
   set flop [find_inst $name]
   set input [pin_net $flop SI]
   set output [pin_net $flop QN]
+  set hold_buffers {}
+  if {[drives_port $output]} {
+    while 1 {
+      set driver [net_driver $input]
+      if {$driver eq "" || ![string match HB* [[$driver getMaster] getName]] ||
+          [llength [$input getITerms]] != 2 || [llength [$input getBTerms]]} break
+      lappend hold_buffers $driver
+      set input [pin_net $driver A]
+    }
+  }
+
   foreach iterm [$output getITerms] {
     if {$iterm eq [$flop findITerm QN]} continue
     $iterm disconnect
@@ -89,6 +130,13 @@ proc remove_flop {name} {
   }
   remove_cell $flop
   odb::dbNet_destroy $output
+
+  foreach buffer $hold_buffers {
+    set net [pin_net $buffer Y]
+    utl::info FLW 210 "[$buffer getName] leaves with $name, which ends its scan chain"
+    remove_cell $buffer
+    odb::dbNet_destroy $net
+  }
 }
 
 proc remove_cell {inst} {

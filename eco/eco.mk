@@ -71,8 +71,9 @@ rev2-unchanged: $(REV2_STAMP)
 	@$(PYTHON) checks/unchanged.py eco/rev2/mvpbs_lane.json --expect-change
 
 # Revision-2 databases: the ECO stage on the level's routed base (eco/rev2/stage.tcl with the level's edit),
-# then the flow's own repair, final and view stages. The flow's scripts read partitions from build/NAME, so
-# they run in a folder whose build/ holds the revised lane, the base's hub and the revised top.
+# then the flow's own repair (started by eco/rev2/repair.tcl), final and view stages. The flow's scripts read
+# partitions from build/NAME, so they run in a folder whose build/ holds the revised lane, the base's hub and
+# the revised top.
 REV2_RUN := $(REV2)/run
 REV2_ECO_SCRIPTS := eco/rev2/stage.tcl eco/rev2/edit.tcl $(ROUTE_SCRIPTS) flow/transition.tcl flow/eco_route.tcl \
 	flow/extract.tcl flow/eco_figures.tcl flow/eco_load.tcl
@@ -109,10 +110,10 @@ $(REV2)/$(1)/5_2_route.odb: build/$(1)/6_final.odb eco/rev2/$(1).tcl $(REV2_ECO_
 		BASE_DATABASE=$(CURDIR)/build/$(1)/6_final.odb $(OPENROAD) eco/rev2/stage.tcl)
 	@cat $(REV2)/$(1)/5_2_route.eco.rpt
 
-$(REV2)/$(1)/5_3_eco.odb: $(REV2)/$(1)/5_2_route.odb flow/eco.tcl flow/eco_load.tcl flow/eco_route.tcl \
-		flow/eco_figures.tcl flow/extract.tcl | $(REV2_RUN)/links.stamp
+$(REV2)/$(1)/5_3_eco.odb: $(REV2)/$(1)/5_2_route.odb eco/rev2/repair.tcl flow/eco.tcl flow/eco_load.tcl \
+		flow/eco_route.tcl flow/eco_figures.tcl flow/extract.tcl flow/transition.tcl | $(REV2_RUN)/links.stamp
 	@echo "repair $(1) revision 2"
-	@$$(call run_logged,$(CURDIR)/$(REV2)/$(1)/5_3_eco.log,$(call rev2_env,$(1)) $(OPENROAD) flow/eco.tcl)
+	@$$(call run_logged,$(CURDIR)/$(REV2)/$(1)/5_3_eco.log,$(call rev2_env,$(1)) $(OPENROAD) eco/rev2/repair.tcl)
 
 $(REV2)/$(1)/6_final.odb: $(REV2)/$(1)/5_3_eco.odb flow/final.tcl | $(REV2_RUN)/links.stamp
 	@echo "final $(1) revision 2"

@@ -149,7 +149,15 @@ for {set first 0} {$first < [llength $buffers]} {incr first 8} {
 # a'[0] mark: a read at offset 0 in lane 0, registered beside the read request and carried to E5. The
 # flip-flops hold true values as synthesis maps them (D in, QN out), so an inverter follows each one.
 set block [ord::get_db_block]
-set address [lmap bit {0 1 2 3 4 5 6 7} {[$block findBTerm "rd_addr\[$bit\]"] getNet}]
+
+# A buffer of its own at each rd_addr port, since every port must meet a buffer ahead of its logic (the
+# electrical check's port_buffers, run 154).
+set address {}
+foreach bit {0 1 2 3 4 5 6 7} {
+  set port [[$block findBTerm "rd_addr\[$bit\]"] getNet]
+  lappend address [gate BUFx2_ASAP7_75t_L eco_rev2_origin_address_buffer_$bit [list $port]]
+}
+
 set lane_low [pin_net [find_inst {lane_number\[0\]_reg}] QN]
 set lane_high [pin_net [find_inst {lane_number\[1\]_reg}] QN]
 set lane_zero [gate AND2x2_ASAP7_75t_L eco_rev2_origin_lane_zero [list $lane_low $lane_high]]

@@ -93,9 +93,9 @@ hold repair added 2 hold buffers::
     [INFO RSZ-0051] Resized 7 instances: 7 up, 0 up match, 0 down, 0 VT
     [INFO RSZ-0032] Inserted 2 hold buffers.
 
-The make build itself did not reach the trace: run 152's stage output has
-no violation at either corner, so ``flow/eco.tcl`` passed the database on
-unchanged. The crash inside the installed OpenROAD was not traced further
+The make builds did not reach the trace: the stage outputs of runs 152 and
+156 have no violation at either corner, so ``flow/eco.tcl`` passed each
+database on unchanged. The crash inside the installed OpenROAD was not traced further
 than its stack. ``flow/eco.tcl`` still carries the same hazard for every
 base level: a repair whose ``repair_design`` leaves every net routed and
 that meets a setup violation stops in the same way.
@@ -256,27 +256,61 @@ base). At SS the origin path had 72.4 ps to spend.
 Rebuild with the port buffers
 -----------------------------
 
-The same make build was started again with the new edit (run 156), to be
-followed by ``make eco-cells-mvpbs_lane``, ``make
-eco-rev2-timing-mvpbs_lane`` (run 157) and the sign-off with ``--record``
-(run 158), which writes the revision's figures into ``runs/signoff.csv``.
-The first lines of its log again name only the revision's stage. Its stage
-had added 174 cells and removed 192 when this record was written, and it
-was still routing.
+The same make build ran again with the new edit (run 156), and again no
+base stage ran. The stage added 174 cells and removed 192, and routed
+4,478 nets (4,099 beside a new cell) in five passes (4,320, 362, 210, 3
+and 0 violations) in 68.3 minutes, without DRT-1231. The repair stage
+again found nothing to repair and passed the database on::
+
+    SS: setup WNS 18.1 ps (0 endpoints), hold WNS 18.8 ps (0 endpoints), 0 slew/cap pins
+    FF: setup WNS 145.5 ps (0 endpoints), hold WNS 4.1 ps (0 endpoints), 0 slew/cap pins
+
+Run 157 took the count and the endpoints on the final database::
+
+    check eco_cells mvpbs_lane: PASS 174 cells added, moved or resized against 300 (174 added, 0 moved, 0 resized); 192 removed; 34232 cells in the base, fill, decap and taps aside
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints
+     - Run 153, SS setup
+     - Run 153, FF hold
+     - Run 157, SS setup
+     - Run 157, FF hold
+   * - ``res_data*_reg/D``
+     - 49.5 ps
+     - 52.2 ps
+     - 47.0 ps (``res_data[61]``)
+     - 53.6 ps (``res_data[127]``)
+   * - ``origin_*_reg/D``
+     - 72.4 ps
+     - 23.1 ps
+     - 52.6 ps (``origin_request_reg``)
+     - 23.2 ps (``origin_delay[0]``)
+   * - whole lane
+     - 17.8 ps
+     - 3.6 ps
+     - 18.1 ps
+     - 4.1 ps
+
+The port buffers cost the origin path 19.8 ps at SS. The final stage read
+18.1 ps and 18.8 ps at SS and 146.2 ps and 4.6 ps at FF. The sign-off
+with ``--record`` (run 158), which writes the revision's figures into
+``runs/signoff.csv``, was running when this record was written.
 
 Not run and open
 ----------------
 
-- Runs 156 to 158 had not finished when this record was written, so the
-  port buffers' timing, the cell count of 174 and the revision's recorded
-  figures are open. ``signoff/pending`` holds no row for the revision:
-  the port_buffers miss of run 154 is fixed in the edit, and the record
-  check waits for run 158.
+- Run 158, the revision's sign-off on run 157's databases with
+  ``--record``, had not finished when this record was written, so the
+  port_buffers check on the new edit and the record check are open.
+  ``signoff/pending`` holds no row for the revision, since the edit fixes
+  the port_buffers miss of run 154 and the record check waits for run 158.
 - The repair trace was exercised in scratch sessions only (runs 151 and
-  155). The make build's repair found nothing to repair.
+  155). Neither make build's repair found anything to repair.
 - The hold-buffer step of ``remove_flop`` did not act on run 133's base,
   and on run 112's base it was run through the edit alone.
 - The scan shift simulation (``tests/gatesim/gatesim.py scan``) was not
-  run on the revised netlist of run 153.
+  run on either revised netlist.
 - ``flow/eco.tcl`` keeps the crash for any level whose repair meets a
   setup violation on a database whose nets all have wires.

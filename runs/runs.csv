@@ -138,7 +138,8 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 153,mvpbs_lane,revision 2 final,17.8,0.0,4.6,,0,,,repair through eco/rev2/repair.tcl found no violation and passed the database on; final stage and GDS and views; eco_cells PASS 166 added 0 moved 0 resized (192 removed); res_data +49.5 ps at SS and +52.2 ps at FF; origin +72.4 ps and +23.1 ps; scan_out[1] +108.9 ps; see 027-revision-2-lane-base-133
 154,mvpbs_lane,revision 2 sign-off,17.0,,3.6,,0,4547,34202,signoff/rev2/mvpbs_lane.toml on run 153: FAIL on electrical (port_buffers: 8 rd_addr ports meet the mark's decode with no buffer) and record (no row for mvpbs_lane-rev2); 28 checks pass; ir VSS 0.294% and VDD 0.246%; mutants 28 of 30 and 16 of 20; eco_cells 166; see 027-revision-2-lane-base-133
 155,mvpbs_lane,revision 2 repair,32.2,,,,,,,scratch on run 152's database with a setup margin of 30 ps (10 endpoints): the repair stage's commands crash in the first move; with eco/rev2/repair.tcl's global route ahead the setup repair upsizes 7 cells (+32.2 ps on estimates) and the hold repair adds 2 hold buffers; see 027-revision-2-lane-base-133
-156,mvpbs_lane,revision 2 ECO stage,,,,,,,,make on run 133's base with a buffer at each rd_addr port ahead of the mark's decode: 174 added and 192 removed; still routing when run record 027 was written; see 027-revision-2-lane-base-133
+156,mvpbs_lane,revision 2 ECO stage,18.1,,4.1,0,0,,,make on run 133's base with a BUFx2 at each rd_addr port ahead of the mark's decode (no base stage ran): 174 added and 192 removed; 4478 nets routed incrementally in five passes (4320 to 0 violations) without DRT-1231; 68.3 minutes on 4 threads; repair found no violation and passed the database on; see 027-revision-2-lane-base-133
+157,mvpbs_lane,revision 2 final,18.1,0.0,4.6,,0,,,run 156's final database: eco_cells PASS 174 added 0 moved 0 resized (192 removed); res_data +47.0 ps at SS and +53.6 ps at FF; origin +52.6 ps and +23.2 ps; whole lane 18.1 ps and 4.1 ps; sign-off (run 158) running; see 027-revision-2-lane-base-133
 123,mvpbs,detailed route,-117.3,,-0.8,,6,,,make from run 121's global route (8 threads): 64 passes in 110 min left 6 violations (2 shorts with u_hub at its left end on net345 and net6270; 4 M7 spacing between res0_data[5] and a VSS strap) around the result ports' buffers in the gap left of the hub; the ECO stage read SS setup -117.3 ps (38 endpoints) and 157 slew/cap pins; its repair left -44.6 ps at u_hub/in_data[73] (25 endpoints) with 173 cells added; its route stopped on DRT-1231 at u_sequencer.fac_data[115]_reg/SE and the whole reroute was stopped in its first detailed pass; see 026-top-ingress-and-result-ports
 124,mvpbs,global route,-34.7,-34.7,8.5,0,,,7763,by hand (4 threads) on run 112's lane views and run 084's hub: result ports held from port buffering; global route with -resistance_aware -critical_nets_percentage 10; placement clk +42.3 ps (run 121 -58.6); tree 1094 hold buffers; global route 4:32 and 419216 um; 268 hold buffers; one setup endpoint left (in_valid; the hub's clock pin at 376.9 ps at SS on the route against 497.1 ps on M3's RC); see 026-top-ingress-and-result-ports
 125,mvpbs,global route,,,-21.9,0,,,,run 124 from the tree on with the alignment on M5's clock RC: hub clock pin 4 delay buffers; tree 979 hold buffers and setup -5.0 ps; global route 0 overflow and 418413 um with no setup violation; its hold repair (224 endpoints) was stopped at 122 buffers with -5.8 ps left

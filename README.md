@@ -137,9 +137,18 @@ It left setup at -34.4 ps at SS (`scan_out[1]`, whose port buffer now sits
 behind a scan hold buffer after the edit removed the chain's last
 flip-flop) and hold at -0.2 ps at FF, and the revised registers meet timing
 (E6 +86.3 ps at SS, +36.8 ps at FF). Its repair crashed (run 141, see
-below), so the revision has no final lane database, and the lane's new base
-of run 133 replaces run 112's. The revised top, the repair and the
-revision's whole sign-off run are open (runs/025-revision-2-lane.rst).
+below), and the lane's new base of run 133 replaced run 112's
+(runs/025-revision-2-lane.rst). On run 133's base the revision's lane was
+built by make through views and GDS (runs 152 to 157,
+runs/027-revision-2-lane-base-133.rst): 174 cells added and 192 removed
+(`make eco-cells-mvpbs_lane` passes), its incremental route clean in 68
+minutes without DRT-1231, setup +18.1 ps at SS and hold +4.1 ps at FF with
+no slew pin, the rounded result registers +47.0 ps and +53.6 ps. Its first
+sign-off run (run 154, on the build before the `rd_addr` port buffers)
+failed only on `port_buffers` at the eight `rd_addr` ports, which the edit
+now buffers, and on the missing record row. The sign-off of the rebuilt
+lane (run 158) had not finished when these figures were committed. The
+revised top and the revision's whole sign-off run are open.
 
 Known weaknesses, found by reasoning, by the runs or by the review of the
 changed specification (doc/design_review.rst):
@@ -233,12 +242,16 @@ changed specification (doc/design_review.rst):
   (scratch run 166: 10 pins after the tree, setup +17.2 ps at global route
   before repair); whether that closes the gap is open until run 167 is
   routed.
-- The ECO stage's repair crashed with signal 11 in
-  `grt::GlobalRouter::getPinGridPositions` on the first setup move, on a
-  database routed whole by the stage's own reroute (revision 2's lane,
-  run 141, and run 112's lane with a raised setup margin, run 148). A
-  global route in the same session ahead of the repair let it run
-  (run 149); the flow does not do that yet.
+- The ECO stage's repair crashes with signal 11 in
+  `grt::GlobalRouter::getPinGridPositions` on its first setup move when
+  `repair_design` leaves every net with its wires. `repair_timing` then
+  switches itself to detailed-route parasitics and asks the global router,
+  which has not run in that session, for the net's routes (runs 141, 148
+  and 150, runs/027-revision-2-lane-base-133.rst). Revision 2 routes every
+  net globally ahead of the repair (`eco/rev2/repair.tcl`, tried in
+  scratch sessions only, run 155). `flow/eco.tcl` still can crash this way
+  on a base level; the base builds so far had new nets from
+  `repair_design` and did not.
 - The scan outputs get a port buffer on a net of their own after the
   chains are stitched (`flow/global_place.tcl`). A first version put the
   buffer on the chain's shared net and took two of the lane's functional

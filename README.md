@@ -27,8 +27,8 @@ been routed, streamed to GDS and run whole through sign-off in both modes:
 the lane on its own supply grid through make (runs 133 to 135, on the flow
 of commit 64f075d), the hub on its own clock tree (runs 078, 081 and 084), the top on its
 repaired routed database (runs 059 and 060), still on the hub of run 049 and
-the lane's old outline. The top on the current partitions has been built by
-make up to global route (run 111). Paths that touch an SRAM rest on its
+the lane's old outline. The top on the lane of run 133 and the hub of run 127 has been built by
+make into detailed route (run 160). Paths that touch an SRAM rest on its
 typical-only timing view and are estimates.
 
 | Target | Bar | Measured | Run |

@@ -322,6 +322,10 @@ runs only the model, the bench and `make enables`, and `make test-rev2` the
 model and both revision-2 targets. Revision 2's mutants and coverage (`make
 mutants-rev2 coverage-rev2`) run outside CI.
 
+Each level's stages run at a fixed thread count (`flow/flow.mk`: lane 5,
+hub 5, top 6), since placement and routing repeat exactly only at the count
+they ran at; `THREADS` sets the sign-off runs' jobs.
+
 `make signoff` builds every level from the RTL to GDS and its hand-off views
 (`make views-LEVEL`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and
 SDC under build/LEVEL/views/), runs `signoff run` whole on each, and then the

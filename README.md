@@ -324,7 +324,8 @@ mutants-rev2 coverage-rev2`) run outside CI.
 
 Each level's stages run at a fixed thread count (`flow/flow.mk`: lane 5,
 hub 5, top 6), since placement and routing repeat exactly only at the count
-they ran at; `THREADS` sets the sign-off runs' jobs.
+they ran at. `THREADS` still sets the jobs of the sign-off runs and the
+threads of revision 2's stages.
 
 `make signoff` builds every level from the RTL to GDS and its hand-off views
 (`make views-LEVEL`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and

@@ -7,8 +7,8 @@ placement left port buffers and its own repair buffers far from the pins
 they serve, and its clock gate clones' enables went unbuffered until the
 ECO stage. The top's global-route hold repair rerouted after every buffer.
 Runs 161, 163, 165 and 167 are make builds of the hub in a separate build
-folder, run 160 is the top by make on the hub of run 127, and runs 162 and
-166 are scratch sessions of single stages. Each level now runs at a fixed thread count (`flow/flow.mk`: lane 5,
+folder, run 160 is the top by make on the hub of run 127, and runs 162, 166
+and 168 are scratch sessions of single stages. Each level now runs at a fixed thread count (`flow/flow.mk`: lane 5,
 hub 5, top 6), since placement and routing repeat exactly only at the count
 they ran at. The lane's global placement and global route, run again by
 make at 5 threads on the changed scripts, gave byte-identical databases, so
@@ -141,6 +141,18 @@ slew pins at SS missed. Keeping only the second repair, at an overflow of
      - +17.2, +17.2
      -
      -
+   * - 167, as committed (make)
+     - 120.0 / 41.6 / 8.0
+     - 92.6 / 9.1 / 36.5
+     - +17.2, +17.2
+     - +0.9 (0), 80
+     - -40.3 (1), 8 at SS, 4 at FF
+   * - 168, run 167's ECO stage without buffer removal (scratch)
+     -
+     -
+     -
+     -
+     - +7.2 (0), 5 at SS, 2 at FF
 
 Run 161 routed clean in 21.8 minutes on 5 threads (7,340 violations after
 the first pass, then 968, 542, 9, 6, 6 and 0). Its ECO stage added 116
@@ -182,8 +194,24 @@ The tree now ends with a design repair on placement estimates, as
 placement runs it. On run 165's placement (scratch run 166, 3 threads) it
 buffered 27 nets with 76 buffers and resized 5 cells. The pins over their
 limit fell from 981 to 10 after the tree and from 996 to 39 at global
-route, where setup at SS read +17.2 ps before repair against -29.1 ps. Run
-167 builds the hub on this flow by make.
+route, where setup at SS read +17.2 ps before repair against -29.1 ps.
+
+Run 167 built the hub on this flow by make and gave the same figures at
+the tree and at global route. Routed, it met setup at SS (+0.9 ps) with 80
+slew or capacitance pins, and missed hold at FF by 0.8 ps at one endpoint.
+Its ECO stage then made setup worse. At a 5 ps margin the setup repair
+removed a buffer ahead of ``output3084`` (``lane_bc_low[916]``), which read
++8.4 ps on Steiner estimates and -40.3 ps on the extraction, with 604.6 ps
+of slew at the port buffer's input::
+
+     2   47.2  116.7   75.6  632.7 v place7826/Y (BUFx3_ASAP7_75t_L)
+     1   10.3   65.5  309.5  942.2 v output3084/Y (BUFx2_ASAP7_75t_L)
+                               -40.3   slack (VIOLATED)
+
+Run 168 repeated the stage in a scratch copy with ``-skip_buffer_removal``
+on the setup repair: setup +7.2 ps at SS, hold +8.8 ps at SS and +7.2 ps at
+FF, and 5 slew or capacitance pins at SS and 2 at FF. That option is not
+yet in `flow/eco.tcl`, which every level's ECO stage runs.
 
 The top on run 127's hub
 ------------------------
@@ -202,11 +230,9 @@ Its detailed route fell from 2,922 violations after the first pass to 653,
 Not done
 --------
 
-- Run 167 was still building when this record was written. The hub has
-  no sign-off run on any of these builds, and the top has not been built
-  on them.
-- Whether the clones' enables account for all of the hub's difference
-  between global and detailed route is not shown until run 167 is routed.
+- The hub has no sign-off run on any of these builds, and the top has not
+  been built on them. Run 167's ECO stage needs the setup repair without
+  buffer removal (run 168), and 5 slew pins at SS remain there.
 - Run 160's detailed route was still in its last passes on M7. Its
   violations were not yet located, and its ECO stage, final database and
   sign-off are not done.

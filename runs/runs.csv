@@ -152,4 +152,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 164,mvpbs_hub,global placement,,,,,,,,run 161's flow again to keep its databases (run 163 had overwritten them); stopped during global placement for run 165
 165,mvpbs_hub,ECO stage,-18.9,,5.0,0,0,,,"as run 161 with keep_resize_below_overflow 0.3 (only the placer's second repair, at overflow 0.194, kept): placement clk +120.0, input +41.6, output +8.0 ps; tree clk +78.7, input +16.2, output +18.3 ps; global route SS -29.1 ps before and +5.2 ps after repair, FF hold +8.8 ps; routed SS -64.2 ps (79 endpoints), 1045 slew/cap pins, FF hold -2.4 ps; ECO 185 added, 22 resized, incremental route clean in 21.1 min: SS -18.9 ps (1 endpoint), 3 slew/cap pins at SS and 2 at FF, FF hold +5.0 ps; views stopped for run 167"
 166,mvpbs_hub,global route,17.2,,5.1,0,,,,"scratch (3 threads) on run 165's placement: tree and global route with the clones' enable and test-enable nets repaired after the tree (76 buffers in 27 nets, 5 resized); slew/cap pins after the tree 981 to 10; global route SS +17.2 ps before and after repair, 345 hold buffers, FF hold +5.1 ps; 39 slew pins at global route against 996"
-167,mvpbs_hub,,,,,,,,,"make views-mvpbs_hub gds-mvpbs_hub (5 threads) on the committed flow (port buffers at ports, second placer repair kept, clone enables buffered after the tree); still building when the session's results were committed"
+167,mvpbs_hub,final,-40.3,,6.5,,0,,,"make views-mvpbs_hub gds-mvpbs_hub (5 threads) on the committed flow (port buffers at ports, second placer repair kept, clone enables buffered after the tree): placement clk +120.0 ps; detailed route 7688 violations after the first pass, then 1157, 814, 14, 2, 2, 0; routed SS setup +0.9 ps (0 endpoints), 80 slew/cap pins, FF hold -0.8 ps (1 endpoint); the ECO stage's setup repair at a 5 ps margin removed a buffer ahead of output3084 (lane_bc_low[916]), which extracted at 604.6 ps of slew: SS -40.3 ps (1 endpoint), 8 slew/cap pins at SS and 4 at FF after it (76 added, 17 resized, incremental route clean in 13.5 min); views and GDS written, not signed off"
+168,mvpbs_hub,ECO stage,7.2,,7.2,,0,,,"scratch (5 threads): run 167's ECO stage again with repair_timing -skip_buffer_removal: 76 added, 18 resized, incremental route clean in 15.2 min; SS setup +7.2 ps (0 endpoints), hold +8.8 ps at SS and +7.2 ps at FF, 5 slew/cap pins at SS and 2 at FF; not committed to the flow"
+158,mvpbs_lane,sign-off rev2,17.0,,4.4,,0,,,"signoff run signoff/rev2/mvpbs_lane.toml --record on revision 2's lane of runs 156 and 157 (rd_addr port buffers): SIGNOFF PASS mvpbs_lane-rev2, 29 passed; not applicable: antenna, rebuilt, levels, faults, record; eco_cells 174"

@@ -41,3 +41,18 @@ mvpbs_lane,setup_slack_ns,0.01347
 mvpbs_lane,synth_cells,31675
 mvpbs_lane,timed_endpoints,14998
 mvpbs_lane,wire_length_um,203056
+mvpbs_lane-rev2,bench_cycles,6995
+mvpbs_lane-rev2,bench_cycles_per_acc,1024
+mvpbs_lane-rev2,cell_area_um2,4547.24
+mvpbs_lane-rev2,core_area_um2,12737.1
+mvpbs_lane-rev2,die_area_um2,13231.1
+mvpbs_lane-rev2,eco_cells,174
+mvpbs_lane-rev2,excepted_endpoints,0
+mvpbs_lane-rev2,exceptions,4
+mvpbs_lane-rev2,hold_slack_ns,0.004394
+mvpbs_lane-rev2,period_ns,1
+mvpbs_lane-rev2,power_mw,40.8734
+mvpbs_lane-rev2,setup_slack_ns,0.017001
+mvpbs_lane-rev2,synth_cells,31762
+mvpbs_lane-rev2,timed_endpoints,14450
+mvpbs_lane-rev2,wire_length_um,200528

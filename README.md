@@ -100,8 +100,12 @@ buffer trees follow the final positions, and buffers its clock gate
 clones' enables after the tree (runs 161 to 167,
 runs/028-hub-port-buffers-and-top-hold-repair.rst). On the first two
 changes it ended 18.9 ps short at one endpoint after its ECO stage (run
-165). The hub on the committed flow (run 167) has not been routed or
-signed off yet, and the top has not been built on it. Run 121's top, routed whole by make (run 123), kept six router
+165). On the committed flow (run 167) the routed hub met setup at SS
+(+0.9 ps) before its ECO stage, whose setup repair then removed a buffer
+on a broadcast output and left it 40.3 ps short on extraction; the same
+stage without buffer removal met setup (+7.2 ps) and hold and left 5 slew
+pins at SS (scratch run 168). The hub is not signed off on it, and the
+top has not been built on it. Run 121's top, routed whole by make (run 123), kept six router
 violations in the gap left of the hub, where the result ports' buffers had
 been legalized, and missed setup at SS on ingress drops routed on M3. The
 top now drives its result ports from the hub's own buffers, assigns its
@@ -146,8 +150,9 @@ minutes without DRT-1231, setup +18.1 ps at SS and hold +4.1 ps at FF with
 no slew pin, the rounded result registers +47.0 ps and +53.6 ps. Its first
 sign-off run (run 154, on the build before the `rd_addr` port buffers)
 failed only on `port_buffers` at the eight `rd_addr` ports, which the edit
-now buffers, and on the missing record row. The sign-off of the rebuilt
-lane (run 158) had not finished when these figures were committed. The
+now buffers, and on the missing record row. The rebuilt lane passes its
+revision's sign-off whole: SIGNOFF PASS mvpbs_lane-rev2 (run 158, 29 checks
+passed, setup +17.0 ps at SS, hold +4.4 ps at FF, 174 ECO cells). The
 revised top and the revision's whole sign-off run are open.
 
 Known weaknesses, found by reasoning, by the runs or by the review of the
@@ -238,10 +243,9 @@ changed specification (doc/design_review.rst):
   route after repair (runs 127, 161, 163 and 165), and its one ECO round
   took most of it back. The worst paths were enables of clock gate clones,
   whose nets the hub's own tree left unbuffered along the strip (981 slew
-  pins after the tree in run 165). The tree now ends with a design repair
-  (scratch run 166: 10 pins after the tree, setup +17.2 ps at global route
-  before repair); whether that closes the gap is open until run 167 is
-  routed.
+  pins after the tree in run 165). The tree now ends with a design repair,
+  and the routed hub reads +0.9 ps against +17.2 ps at global route (run
+  167).
 - The ECO stage's repair crashes with signal 11 in
   `grt::GlobalRouter::getPinGridPositions` on its first setup move when
   `repair_design` leaves every net with its wires. `repair_timing` then

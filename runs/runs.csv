@@ -34,11 +34,11 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 033,mvpbs_hub,global route,,,,560,,,,high half under lanes 2 and 3; 10% of each layer held back; 560 after five iterations (17302 at 25%); not cleared in fifty and stopped
 034,mvpbs_hub,clock tree,-5.9,,-22.7,,,3201,21926,hub 21.6 um high and channel 8.64 um; 4583 hold buffers; 132 ps skew at SS
 035,mvpbs_lane,detailed route,14.0,0.0,2.7,0,0,,,tree of run 031; no router violation after the stubborn-tile passes; extracted with the platform's rules; no ECO needed
-036,mvpbs_hub,global route,6.2,0.0,9.2,0,,3201,21803,no overflow after three iterations (M4 66%, M2 57%, M6 57%); tree without its non-default rule; -57.5 ps setup before repair; 41.4% utilization
-037,mvpbs_lane,sign-off,14.0,0.0,4.1,0,0,4554,,whole run; routing, drc and lvs clean once the patches are kept; misses: scan_out port buffers, IR 0.51%/0.72%, control mutants; see 011-lane-route-and-signoff
+036,mvpbs_hub,global route,6.2,0.0,9.2,0,,3201,21803,"no overflow after three iterations (M4 66%, M2 57%, M6 57%); tree without its non-default rule; -57.5 ps setup before repair; 41.4% utilization"
+037,mvpbs_lane,sign-off,14.0,0.0,4.1,0,0,4554,,"whole run; routing, drc and lvs clean once the patches are kept; misses: scan_out port buffers, IR 0.51%/0.72%, control mutants; see 011-lane-route-and-signoff"
 038,mvpbs_hub,detailed route,-77.2,,-10.9,0,0,3247,,router passes 9042 1430 944 38 2 2 0; extracted slack not repaired (the ECO stage passes the database on)
-039,mvpbs_hub,sign-off,-70.4,,-10.6,0,0,3247,,whole run; DRC, LVS, routing, IR and gate-level benches pass; misses: 11 broadcast outputs, enable and test_mode slew, clock slew 82 ps at TT, scan_out buffer; 14.3 mW
-040,mvpbs,placement,-442.5,,,,,1219,7725,partitions' routed views; top clock tree: 700 ps from partition clock pins to the latest top register, 1743 hold buffers; input paths -442.5 ps at SS
+039,mvpbs_hub,sign-off,-70.4,,-10.6,0,0,3247,,"whole run; DRC, LVS, routing, IR and gate-level benches pass; misses: 11 broadcast outputs, enable and test_mode slew, clock slew 82 ps at TT, scan_out buffer; 14.3 mW"
+040,mvpbs,placement,-442.5,,,,,1219,7725,"partitions' routed views; top clock tree: 700 ps from partition clock pins to the latest top register, 1743 hold buffers; input paths -442.5 ps at SS"
 041,mvpbs,global route,,,,,,,,tree of run 040; five congestion iterations and a second round with the clock rule dropped did not finish in 15 minutes and were stopped; see 012-hub-route-and-top-tree
 042,mvpbs,clock tree,-411.4,,0.3,,,,,words 0 and 1 above lane 0; two-column supply stacks; axi_clk root chain of 34 buffers (951.5 against 960.3 ps at SS); 963 hold buffers; the misses are functional-mode scan paths; see 013-top-route
 043,mvpbs,global route,,,,,,,,M8 at zero capacity above M7; stopped after 16 extra iterations; diagnostic routes of three iterations in 013-top-route
@@ -107,15 +107,15 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 112,mvpbs_lane,sign-off,8.7,,3.6,,0,4630,34136,run 098 through final and views by make; sign-off FAIL on ir (VSS 0.671% at a top-row leaf buffer; VDD passes) and electrical (17 pins at FF on net4455) and record (new core area); every own check passes; utilization 46.64%; scan outputs buffered; see 023-eco-route-apart
 113,mvpbs_lane,ECO round 2,,,,,,,,scratch: a second round on run 098's database with the placement source: repair_design found the slew violation and inserted nothing; 2 hold buffers; stopped in its route
 114,mvpbs_lane,ECO round 2,,,,,,,,scratch: the same with no estimator source: the same result; stopped
-111,mvpbs,global route,-1.4,,-40.9,0,,,,make on run 112's lane views and run 084's hub: placement clk -58.6 ps; tree 923 hold buffers, clock-pin slew 37.2 ps at SS, hub 4 and lanes 2 to 6 alignment buffers; global route 0 overflow after 27 extra iterations; setup repair to -1.4 ps; hold repair on 514 ingress endpoints (-40.9 ps at FF) at one buffer in two minutes, stopped; see 023-eco-route-apart
+111,mvpbs,global route,-1.4,,-40.9,0,,,,"make on run 112's lane views and run 084's hub: placement clk -58.6 ps; tree 923 hold buffers, clock-pin slew 37.2 ps at SS, hub 4 and lanes 2 to 6 alignment buffers; global route 0 overflow after 27 extra iterations; setup repair to -1.4 ps; hold repair on 514 ingress endpoints (-40.9 ps at FF) at one buffer in two minutes, stopped; see 023-eco-route-apart"
 118,mvpbs,clock tree,,,-60.4,,,,,scratch on run 111's tree database with placement estimates: u_hub/in_data[193] -60.4 ps at FF (hub view hold 166.3 ps); constraints read after the estimates -71.8 ps and 539 endpoints; see 023-eco-route-apart
-115,mvpbs_lane,ECO round 2,,,,,,,,scratch on run 098's database with the far loads of net4455 behind a buffer midway (42 of 47 loads beyond 30.2 um): the incremental route stopped on DRT-1231 at times3_e4[396]_reg/D again, on a database routed apart; the whole reroute was cut off by the run's 2-hour time-out; see 023-eco-route-apart
-116,mvpbs_lane,revision 2 ECO stage,,,,,,,,on run 112's base: 166 added and 192 removed; the detailed route stopped on DRT-0222 at clkbuf_4_1_0_clk_e6/Y, a net left with its driver alone
+115,mvpbs_lane,ECO round 2,,,,,,,,"scratch on run 098's database with the far loads of net4455 behind a buffer midway (42 of 47 loads beyond 30.2 um): the incremental route stopped on DRT-1231 at times3_e4[396]_reg/D again, on a database routed apart; the whole reroute was cut off by the run's 2-hour time-out; see 023-eco-route-apart"
+116,mvpbs_lane,revision 2 ECO stage,,,,,,,,"on run 112's base: 166 added and 192 removed; the detailed route stopped on DRT-0222 at clkbuf_4_1_0_clk_e6/Y, a net left with its driver alone"
 117,mvpbs_lane,revision 2 ECO stage,,,,,,,,the same with that net's wire removed: DRT-0222 again; the net is now removed
 120,mvpbs,clock tree,,,-40.9,,,,,scratch on run 111's tree database: hold at u_hub/in_data[193] at FF with the clock wires timed as M7 +32.5 ps; M5 +7.5 ps; M4 -1.0 ps; M3 -30.8 ps; platform RC -59.0 ps; global route -40.9 ps; see 023-eco-route-apart
 122,mvpbs,clock tree,,,15.5,,,,,scratch copy of the tree stage on run 111's placement with reports around its hold repair: u_hub/in_data[193] +15.5 ps at FF in the stage's session (hub clock pin 335.3 ps) against -60.4 ps in a new session; see 023-eco-route-apart
-121,mvpbs,global route,-45.3,,10.1,0,,,,make with the top's post-tree clock RC on M3: tree 1088 hold buffers, hub 2 and lanes 3 to 4 alignment buffers, clock-pin slew 39.1 ps at SS; global route 0 overflow; about 100 hold buffers; SS setup -45.3 ps on 18 ingress endpoints into the hub (reference register at 897.9 ps, hub pin at 451.4 ps); detailed route started; see 023-eco-route-apart
-119,mvpbs_lane,revision 2 ECO stage,,,,,,,,on run 112's base with single-driver nets removed: 166 added; the detailed route stopped on DRT-1231 at times3_e4[396]_reg/D, and the retry after that cell's nets lost their wires was stopped at the end of the session
+121,mvpbs,global route,-45.3,,10.1,0,,,,"make with the top's post-tree clock RC on M3: tree 1088 hold buffers, hub 2 and lanes 3 to 4 alignment buffers, clock-pin slew 39.1 ps at SS; global route 0 overflow; about 100 hold buffers; SS setup -45.3 ps on 18 ingress endpoints into the hub (reference register at 897.9 ps, hub pin at 451.4 ps); detailed route started; see 023-eco-route-apart"
+119,mvpbs_lane,revision 2 ECO stage,,,,,,,,"on run 112's base with single-driver nets removed: 166 added; the detailed route stopped on DRT-1231 at times3_e4[396]_reg/D, and the retry after that cell's nets lost their wires was stopped at the end of the session"
 130,mvpbs_lane,grid estimate,,,,,,,,flow/grid_drop.tcl on run 112's final database and sign-off instance power at 0.63 V with the partition grid: VSS 4.23 mV (0.671%) at clkbuf_leaf_regs_22 and VDD 3.08 mV (0.490%) at the clk_e1 tree buffers; as sign-off; see 024-lane-channel-supply
 131,mvpbs_lane,grid estimate,,,,,,,,the same with flow/pdn_lane.tcl (M5 pairs every 2.7 um): VSS 1.84 mV (0.293%) at clkbuf_leaf_regs_22 and VDD 1.73 mV (0.274%); channel-end straps alone gave VSS 3.04 mV (0.482%); see 024-lane-channel-supply
 132,mvpbs_lane,global route,,,,0,,,,scratch global route and pin access on run 112's tree database with each grid: no overflow; M3 38.4% and M5 12.3% on the partition grid against 38.9% and 14.9% on the half pitch; no pin without access point; see 024-lane-channel-supply

@@ -225,7 +225,24 @@ hub at -9.6 ps, against the view's 199 ps hold arc on that pin.
 
 Its detailed route fell from 2,922 violations after the first pass to 653,
 536 and 159, then crept from 148 to 121 over the next 35 passes, all on M7
-(100 shorts and 40 spacing violations after the eighteenth pass).
+(100 shorts and 40 spacing violations after the eighteenth pass). It ended
+after 64 passes and 3 hours 40 minutes at 81 violations, 50 spacing and 31
+shorts. Every one lies on seven nets that run upright on M7 over the lanes
+(``fac_data[59]``, ``[65]``, ``[94]`` and ``[100]``, and three buffered
+nets), beside the top grid's stacks onto the partitions' M6 straps::
+
+    violation type: Metal Spacing
+        srcs: net:VSS net:net6957
+        bbox = (115.7440, 84.2550) - (115.7890, 84.4830) on Layer M7
+
+The VSS stack there stands at x = 116.08 um every 5.4 um, and its M7 pad
+(``via7_8``, 0.348 x 0.228 um, at y = 84.369 um) is the other shape of that
+marker. The shorts on M6 are the same nets dropping into a lane's
+obstruction beside such a pad. The global route counts M7 over the lanes as
+free apart from the straps, so these columns of pads need a routing
+blockage, or pads on the M7 tracks, before the top routes clean. The ECO
+stage of run 160 started on this database when the session's results were
+committed.
 
 Not done
 --------
@@ -233,6 +250,5 @@ Not done
 - The hub has no sign-off run on any of these builds, and the top has not
   been built on them. Run 167's ECO stage needs the setup repair without
   buffer removal (run 168), and 5 slew pins at SS remain there.
-- Run 160's detailed route was still in its last passes on M7. Its
-  violations were not yet located, and its ECO stage, final database and
-  sign-off are not done.
+- Run 160's 81 M7 violations are located but not fixed, and its ECO
+  stage, final database and sign-off are not done.

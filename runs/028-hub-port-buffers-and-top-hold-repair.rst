@@ -226,7 +226,7 @@ hub at -9.6 ps, against the view's 199 ps hold arc on that pin.
 Its detailed route fell from 2,922 violations after the first pass to 653,
 536 and 159, then crept from 148 to 121 over the next 35 passes, all on M7
 (100 shorts and 40 spacing violations after the eighteenth pass). It ended
-after 64 passes and 3 hours 40 minutes at 81 violations, 50 spacing and 31
+after 64 passes and 5 hours 16 minutes (6 threads) at 81 violations, 50 spacing and 31
 shorts. Every one lies on seven nets that run upright on M7 over the lanes
 (``fac_data[59]``, ``[65]``, ``[94]`` and ``[100]``, and three buffered
 nets), beside the top grid's stacks onto the partitions' M6 straps::

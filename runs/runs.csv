@@ -145,7 +145,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 125,mvpbs,global route,,,-21.9,0,,,,run 124 from the tree on with the alignment on M5's clock RC: hub clock pin 4 delay buffers; tree 979 hold buffers and setup -5.0 ps; global route 0 overflow and 418413 um with no setup violation; its hold repair (224 endpoints) was stopped at 122 buffers with -5.8 ps left
 126,mvpbs,global route,-0.4,-0.4,,0,,,,"by hand (7 threads) from the floorplan on the lane of run 133 and run 084's hub, flow of 473ca47: placement clk +42.1 ps; tree 1591 hold buffers; global route 0 overflow and 423216 um; after setup repair -0.36 ps at in_valid (1 endpoint); hold repair (179 endpoints) still running at the end of the session; run 084's hub has its pins where run 112's lane had them"
 127,mvpbs_hub,final,-28.2,,5.0,,0,,,"make views-mvpbs_hub gds-mvpbs_hub on the lane of run 133 (8 threads), since the hub places its pins from the lane's floorplan: floorplan to detailed route in 30 minutes with 0 router violations; routed SS setup -78.2 ps (115 endpoints) and 1237 slew/cap pins, FF hold +8.2 ps; the ECO repair added 112 cells and resized 16; its route stopped on DRT-1231 at u_gather.bc_data[247]_reg/SE and the stage ran again by make the next session, rerouted whole (31.3 min) with 0 router violations: SS setup -28.2 ps (12 endpoints, lane_bc_low[245] behind its port buffer output2339 at x = 394 um against its port at 81.7 um), 7 slew/cap pins at SS and 7 at FF, FF hold +5.0 ps at final; views and GDS written, not signed off"
-160,mvpbs,detailed route,12.8,,-9.6,0,,,,"make views-mvpbs gds-mvpbs (6 threads) on the lane of run 133 and the hub of run 127; the lane's global placement and global route ran again at 5 threads on the changed scripts and gave identical databases; placement clk +55.6 ps, input +55.2 ps; global route 4.5 min, 0 overflow, SS setup +12.8 ps, FF hold -17.4 ps before and -9.6 ps after the repair on estimates (194 hold buffers; in_valid into u_hub); detailed route 2922 violations after the first pass, then 653, 536, 159 and 148 down to 119 after 41 passes, all on M7 (100 shorts, 40 spacing)"
+160,mvpbs,detailed route,12.8,,-9.6,0,81,,,"make views-mvpbs gds-mvpbs (6 threads) on the lane of run 133 and the hub of run 127; the lane's global placement and global route ran again at 5 threads on the changed scripts and gave identical databases; placement clk +55.6 ps, input +55.2 ps; global route 4.5 min, 0 overflow, SS setup +12.8 ps, FF hold -17.4 ps before and -9.6 ps after the repair on estimates (194 hold buffers; in_valid into u_hub); detailed route 2922 violations after the first pass, then 653, 536, 159 and 148 down to 81 after 64 passes in 5 h 16 min (50 spacing, 31 shorts), all on seven nets upright on M7 beside the M7 pads of the grid's stacks onto the partitions; its ECO stage was started"
 161,mvpbs_hub,final,-28.4,-61.7,4.6,0,0,,,"make views-mvpbs_hub gds-mvpbs_hub (5 threads), port buffers put back at their ports after global placement (3593 moved): placement output -4.3 ps against -79.6 (run 127); tree clk +24.2, input -12.3, output +13.1; global route -111.0 before and +5.4 after repair; detailed route 21.8 min, 0 violations; routed SS -56.1 ps (81 endpoints), 1162 slew/cap pins; ECO 116 added, 24 resized, DRT-1231 at u_ingress.lane_wr_data[78]_reg/SI, rerouted whole (41.7 min): SS -28.4 ps (4 endpoints, bc_data[244] to lane_bc_low[500] through placer buffer place7357 at x = 341.8 um), 2 slew pins at SS, 1 at FF; not signed off"
 162,mvpbs,global route,-0.4,,10.2,0,,,,"scratch sessions (4 threads) of the global-route stage on run 126's tree: as committed the hold repair stalled after 30 buffers (gdb: updateDirtyRoutes in mazeRouteMSMD); without resistance-aware layers 72 setup endpoints at -53.4 ps; all repair on estimates in_valid -22.8 ps; hold repair alone on estimates 1 min, SS setup -0.4 ps, FF hold +10.2 ps (committed as groute_hold_estimate)"
 163,mvpbs_hub,ECO stage,-22.5,,15.5,,0,,,"as run 161 with keep_resize_below_overflow 0 (no repair of the placer kept): placement clk -275.0 ps; tree clk -3.2 ps; global route -206.2 before and -0.8 after repair; routed SS -113.2 ps (127 endpoints); ECO 197 added, 51 resized: SS -22.5 ps (48 endpoints), 81 slew/cap pins at SS and 106 at FF; rejected, views stopped"

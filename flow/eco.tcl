@@ -95,7 +95,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   # than it extracts, and a larger setup margin only made it worse.
   est::set_parasitics_src placement
   repair_design -slew_margin 10 -cap_margin 10 -verbose
-  repair_timing -setup -setup_margin 5 -verbose
+  # No buffer is removed: on the routed hub (run 167) the removal of one before output3084 left a 600 ps slew
+  # and -40.3 ps once extracted, against +7.2 ps with buffers kept (run 168).
+  repair_timing -setup -setup_margin 5 -skip_buffer_removal -verbose
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
   repair_timing -hold -hold_margin 5 -verbose
 

@@ -378,8 +378,12 @@ proc build_clock_tree {} {
   # Each clone shares its gate's enable and test enable, whose nets now run along the strip: the test
   # enable read 4 ns of slew after the tree, and setup at SS fell 60 to 110 ps from global to detailed
   # route on enables driven by single cells (runs 161 and 165). They are buffered before the tree's timing.
+  # Wires are split at 120 um: after the ECO stage of run 168 five broadcast nets still had a BUFx16f drive
+  # 148 um along the strip to a port buffer, at 320.7 to 330.8 ps of slew at SS against 320 once extracted.
+  # The ECO's repair_design, run again on that database, found 14 slew violations, inserted one buffer and
+  # left all five.
   estimate_parasitics -placement
-  repair_design -verbose -max_wire_length 150
+  repair_design -verbose -max_wire_length 120
 
   # The root is a pair of clock inverters: flow/cts.tcl regroups the registers that it reaches from the
   # port through buffers alone, which suits the stock tree only.

@@ -64,3 +64,66 @@ foreach name {VDD VSS} {
     }
   }
 }
+
+# Over the partitions the stacks' M7 pads (0.582 x 0.228 um, one every 5.4 um up each column under an M9
+# strap) leave no through track within M7's wide-metal spacing of 0.072 um. The global router counts vertical
+# capacity at gcell edges, which the short pads rarely cross, so it sent nets along the columns, and the
+# detailed router left 81 violations on seven of them after 64 passes (run 160). A routing obstruction over each
+# column, from its lowest pad to its highest and wider on each side by the wide-metal spacing less the minimum,
+# shows the column to both routers as the wall that it is. The router does not stream obstructions.
+set m7 [[ord::get_db_tech] findLayer M7]
+set widening [dbu [expr {0.072 - 0.032}]]
+set blocks {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] in $partitions} {
+    lappend blocks $inst
+  }
+}
+set columns {}
+foreach name {VDD VSS} {
+  foreach swire [[[ord::get_db_block] findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} continue
+      set via [$box getBlockVia]
+      if {$via eq "NULL" || ![string match {via[67]_[78]_*} [$via getName]]} continue
+      lassign [$box getViaXY] x y
+      set owner ""
+      foreach inst $blocks {
+        set outline [$inst getBBox]
+        if {$x > [$outline xMin] && $x < [$outline xMax] && $y > [$outline yMin] && $y < [$outline yMax]} {
+          set owner [$inst getName]
+        }
+      }
+      if {$owner eq ""} continue
+      foreach shape [$via getBoxes] {
+        if {[$shape getTechLayer] ne $m7} continue
+        set key [list $owner [expr {$x + [$shape xMin]}] [expr {$x + [$shape xMax]}]]
+        set y0 [expr {$y + [$shape yMin]}]
+        set y1 [expr {$y + [$shape yMax]}]
+        if {[dict exists $columns $key]} {
+          lassign [dict get $columns $key] low high
+          dict set columns $key [list [expr {min($low, $y0)}] [expr {max($high, $y1)}]]
+        } else {
+          dict set columns $key [list $y0 $y1]
+        }
+      }
+    }
+  }
+}
+# the pads of one stack that overlap in x make one column, within one partition
+set merged {}
+foreach key [lsort -index 0 [lsort -integer -index 1 [dict keys $columns]]] {
+  lassign $key owner x0 x1
+  lassign [dict get $columns $key] y0 y1
+  if {[llength $merged] && [lindex $merged end 0] eq $owner && $x0 <= [lindex $merged end 2]} {
+    lassign [lindex $merged end] - mx0 mx1 my0 my1
+    lset merged end [list $owner $mx0 [expr {max($mx1, $x1)}] [expr {min($my0, $y0)}] [expr {max($my1, $y1)}]]
+  } else {
+    lappend merged [list $owner $x0 $x1 $y0 $y1]
+  }
+}
+foreach column $merged {
+  lassign $column - x0 x1 y0 y1
+  odb::dbObstruction_create [ord::get_db_block] $m7 [expr {$x0 - $widening}] $y0 [expr {$x1 + $widening}] $y1
+}
+utl::info FLW 130 "[llength $merged] M7 routing obstructions over the columns of the partitions' stacks"

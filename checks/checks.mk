@@ -15,17 +15,19 @@ check_env = LEVEL=$(1) RESULTS_DIR=build/$(1) THREADS=$(CHECK_THREADS) SDC_FILE=
 
 checks: $(addprefix checks-,$(CHECK_LEVELS))
 
+# $(1) level, $(2) target, $(3) netlists, $(4) folder whose build/ holds the level and its partitions
 define check_level
-.PHONY: checks-$(1)
-checks-$(1):
+.PHONY: $(2)
+$(2):
 	@mkdir -p build/checks
-	@$(call check_env,$(1)) $(CHECK_OPENROAD) checks/final.tcl > build/checks/$(1).log 2>&1; layout=$$$$?; \
-	grep "^check " build/checks/$(1).log || echo "check layout: FAIL no result, see build/checks/$(1).log"; \
-	$(PYTHON) checks/latency.py $(1) $($(1)_CHECK_NETLISTS); netlist=$$$$?; \
+	@(cd $(4) && $(call check_env,$(1)) $(CHECK_OPENROAD) checks/final.tcl) > build/checks/$(2:checks-%=%).log 2>&1; \
+	layout=$$$$?; \
+	grep "^check " build/checks/$(2:checks-%=%).log || echo "check layout: FAIL no result, see build/checks/$(2:checks-%=%).log"; \
+	$(PYTHON) checks/latency.py $(1) $(3); netlist=$$$$?; \
 	test $$$$layout -eq 0 -a $$$$netlist -eq 0
 endef
 
-$(foreach level,$(CHECK_LEVELS),$(eval $(call check_level,$(level))))
+$(foreach level,$(CHECK_LEVELS),$(eval $(call check_level,$(level),checks-$(level),$($(level)_CHECK_NETLISTS),.)))
 
 # each check against a bad input: the lane's and the top's databases edited in memory, small netlists
 checks-cases:

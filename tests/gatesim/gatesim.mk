@@ -8,8 +8,13 @@ GATESIM_SIMULATOR ?= icarus
 # The checks read the hand-off netlists where flow/final.tcl writes them and never start the flow.
 # A missing netlist fails the check.
 gatesim_netlist = build/$(1)/views/$(1).v
-mvpbs_GATESIM_PARTITIONS := --partition $(call gatesim_netlist,mvpbs_lane) \
-	--partition $(call gatesim_netlist,mvpbs_hub)
+mvpbs_GATESIM_PARTITIONS := $(call gatesim_netlist,mvpbs_lane) $(call gatesim_netlist,mvpbs_hub)
+
+# one check: $(1) level, $(2) name and work folder, $(3) netlist, $(4) partitions' netlists
+gatesim_scan = $(GATESIM) scan --level $(1) --netlist $(3) $(foreach netlist,$(4),--partition $(netlist)) \
+	--cells $(GATESIM_CELLS) --simulator $(GATESIM_SIMULATOR) --work $(GATESIM_BUILD)/$(2) --name $(2)
+gatesim_xprop = $(GATESIM) xprop --level $(1) --netlist $(3) $(foreach netlist,$(4),--partition $(netlist)) \
+	--cells $(GATESIM_CELLS) --work $(GATESIM_BUILD)/$(2) --name $(2)
 
 .PHONY: gatesim gatesim-cases $(addprefix scan-,$(GATESIM_LEVELS)) $(addprefix xprop-,$(GATESIM_LEVELS))
 
@@ -21,13 +26,11 @@ $(GATESIM_CELLS): tests/gatesim/gatesim.py
 
 # shift through every chain in scan mode
 $(addprefix scan-,$(GATESIM_LEVELS)): scan-%: $(GATESIM_CELLS)
-	@$(GATESIM) scan --level $* --netlist $(call gatesim_netlist,$*) $($*_GATESIM_PARTITIONS) \
-		--cells $(GATESIM_CELLS) --simulator $(GATESIM_SIMULATOR) --work $(GATESIM_BUILD)/scan-$*
+	@$(call gatesim_scan,$*,scan-$*,$(call gatesim_netlist,$*),$($*_GATESIM_PARTITIONS))
 
 # control outputs after the minimum reset, four-state
 $(addprefix xprop-,$(GATESIM_LEVELS)): xprop-%: $(GATESIM_CELLS)
-	@$(GATESIM) xprop --level $* --netlist $(call gatesim_netlist,$*) $($*_GATESIM_PARTITIONS) \
-		--cells $(GATESIM_CELLS) --work $(GATESIM_BUILD)/xprop-$*
+	@$(call gatesim_xprop,$*,xprop-$*,$(call gatesim_netlist,$*),$($*_GATESIM_PARTITIONS))
 
 # each check once on a spoiled copy of a netlist, which it must fail
 gatesim-cases: $(GATESIM_CELLS)

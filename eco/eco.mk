@@ -47,12 +47,20 @@ $(addprefix coverage-rev2-,$(REV2_LEVELS)): coverage-rev2-%: $(REV2_STAMP)
 # module alone gives the cells of one value, since a whole lane is mapped again around it.
 synth-rev2: $(addprefix synth-rev2-,$(REV2_LEVELS) mvpbs_round)
 
-$(addprefix synth-rev2-,$(REV2_LEVELS) mvpbs_round): synth-rev2-%: $(REV2_STAMP)
-	@mkdir -p $(REV2)/$*
+REV2_SYNTH := $(foreach level,$(REV2_LEVELS) mvpbs_round,$(REV2)/$(level)/1_synth.v)
+
+$(addprefix synth-rev2-,$(REV2_LEVELS) mvpbs_round): synth-rev2-%: $(REV2)/%/1_synth.v
+	@grep -E "cells$$|Chip area" $(REV2)/$*/synth_stat.txt
+
+# The patched copy is written again whenever rtl/ or tb/ is touched, so synthesis follows its content.
+$(REV2_SYNTH:1_synth.v=synth.hash): $(REV2)/%/synth.hash: $(REV2_STAMP) FORCE
+	@mkdir -p $(@D)
+	@$(call content_hash,$@,$(REV2_FILES) flow/synth.tcl flow/platform.tcl,$($*_BLACKBOXES) $(CLOCK_PERIOD))
+
+$(REV2_SYNTH): $(REV2)/%/1_synth.v: $(REV2)/%/synth.hash
 	@echo "synthesis $* revision 2"
 	@$(call run_logged,$(REV2)/$*/1_synth.log,$(call stage_env,$*) RESULTS_DIR=$(REV2)/$* \
 		RTL_FILES="$(REV2_FILES)" BLACKBOXES="$($*_BLACKBOXES)" $(YOSYS) -c flow/synth.tcl)
-	@grep -E "cells$$|Chip area" $(REV2)/$*/synth_stat.txt
 
 # cells added, moved and resized by a revision, against the specification's 300 a level
 eco-cells-cases:
@@ -73,15 +81,19 @@ rev2-unchanged: $(REV2_STAMP)
 # Revision-2 databases: the ECO stage on the level's routed base (eco/rev2/stage.tcl with the level's edit),
 # then the flow's own repair (started by eco/rev2/repair.tcl), final and view stages. The flow's scripts read
 # partitions from build/NAME, so they run in a folder whose build/ holds the revised lane, the base's hub and
-# the revised top.
+# the revised top. Each stage runs again when the content of its inputs changes, as the base's stages do, and
+# at the level's fixed thread count.
 REV2_RUN := $(REV2)/run
 REV2_ECO_SCRIPTS := eco/rev2/stage.tcl eco/rev2/edit.tcl $(ROUTE_SCRIPTS) flow/transition.tcl flow/eco_route.tcl \
 	flow/extract.tcl flow/eco_figures.tcl flow/eco_load.tcl
-rev2_env = cd $(REV2_RUN) && env LEVEL=$(1) RESULTS_DIR=build/$(1) THREADS=$(THREADS) \
+REV2_REPAIR_SCRIPTS := eco/rev2/repair.tcl flow/eco.tcl flow/eco_load.tcl flow/eco_route.tcl flow/eco_figures.tcl \
+	flow/extract.tcl flow/transition.tcl
+rev2_env = cd $(REV2_RUN) && env LEVEL=$(1) RESULTS_DIR=build/$(1) THREADS=$(or $($(1)_THREADS),$(THREADS)) \
 	SDC_FILE=constraints/$(1).func.sdc CLOCK_PERIOD=$(CLOCK_PERIOD)
+rev2_views = $(REV2)/$(1)/views/$(1).lef $(REV2)/$(1)/views/$(1).constants \
+	$(foreach c,$(CORNERS),$(REV2)/$(1)/views/$(1)_$(c).lib)
 mvpbs_lane_REV2_UPSTREAM :=
-mvpbs_REV2_UPSTREAM := $(foreach c,$(CORNERS),$(REV2)/mvpbs_lane/views/mvpbs_lane_$(c).lib) \
-	$(call partition_views,mvpbs_hub)
+mvpbs_REV2_UPSTREAM := $(call rev2_views,mvpbs_lane) $(call partition_views,mvpbs_hub)
 mvpbs_lane_REV2_STREAM_LEFS := $(mvpbs_lane_STREAM_LEFS)
 mvpbs_REV2_STREAM_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef \
 	$(REV2)/mvpbs_lane/views/mvpbs_lane.lef build/mvpbs_hub/views/mvpbs_hub.lef
@@ -103,23 +115,43 @@ $(REV2_RUN)/links.stamp:
 	touch $@
 
 define rev2_level
-$(REV2)/$(1)/5_2_route.odb: build/$(1)/6_final.odb eco/rev2/$(1).tcl $(REV2_ECO_SCRIPTS) $($(1)_REV2_UPSTREAM) \
-		$(REV2_RUN)/links.stamp
+$(REV2)/$(1)/edit.hash: build/$(1)/6_final.odb eco/rev2/$(1).tcl $(REV2_ECO_SCRIPTS) $($(1)_REV2_UPSTREAM) FORCE \
+		| $(REV2_RUN)/links.stamp
+	@$$(call content_hash,$$@,$$(filter-out FORCE,$$^))
+
+$(REV2)/$(1)/5_2_route.odb: $(REV2)/$(1)/edit.hash | $(REV2_RUN)/links.stamp
 	@echo "ECO $(1) revision 2"
 	@$$(call run_logged,$(CURDIR)/$(REV2)/$(1)/5_2_route.log,$(call rev2_env,$(1)) \
 		BASE_DATABASE=$(CURDIR)/build/$(1)/6_final.odb $(OPENROAD) eco/rev2/stage.tcl)
 	@cat $(REV2)/$(1)/5_2_route.eco.rpt
 
-$(REV2)/$(1)/5_3_eco.odb: $(REV2)/$(1)/5_2_route.odb eco/rev2/repair.tcl flow/eco.tcl flow/eco_load.tcl \
-		flow/eco_route.tcl flow/eco_figures.tcl flow/extract.tcl flow/transition.tcl | $(REV2_RUN)/links.stamp
+$(REV2)/$(1)/repair.hash: $(REV2)/$(1)/5_2_route.odb $(REV2_REPAIR_SCRIPTS) FORCE | $(REV2_RUN)/links.stamp
+	@$$(call content_hash,$$@,$$(filter-out FORCE,$$^))
+
+$(REV2)/$(1)/5_3_eco.odb: $(REV2)/$(1)/repair.hash | $(REV2_RUN)/links.stamp
 	@echo "repair $(1) revision 2"
 	@$$(call run_logged,$(CURDIR)/$(REV2)/$(1)/5_3_eco.log,$(call rev2_env,$(1)) $(OPENROAD) eco/rev2/repair.tcl)
 
-$(REV2)/$(1)/6_final.odb: $(REV2)/$(1)/5_3_eco.odb flow/final.tcl | $(REV2_RUN)/links.stamp
+$(REV2)/$(1)/final.hash: $(REV2)/$(1)/5_3_eco.odb flow/final.tcl FORCE | $(REV2_RUN)/links.stamp
+	@$$(call content_hash,$$@,$$(filter-out FORCE,$$^))
+
+$(REV2)/$(1)/6_final.odb: $(REV2)/$(1)/final.hash | $(REV2_RUN)/links.stamp
 	@echo "final $(1) revision 2"
 	@$$(call run_logged,$(CURDIR)/$(REV2)/$(1)/6_final.log,$(call rev2_env,$(1)) $(OPENROAD) flow/final.tcl)
 
-$(REV2)/$(1)/6_final.def $(REV2)/$(1)/views/$(1).v $(REV2)/$(1)/views/$(1).spef: $(REV2)/$(1)/6_final.odb
+$(REV2)/$(1)/6_final.def $(REV2)/$(1)/views/$(1).v $(REV2)/$(1)/views/$(1).spef $(REV2)/$(1)/views/$(1).sdc: \
+	$(REV2)/$(1)/6_final.odb
+
+# abstract and timing views, one corner a session, for the top and for hand-off
+$(REV2)/$(1)/abstract.hash: $(REV2)/$(1)/6_final.odb flow/abstract.tcl FORCE | $(REV2_RUN)/links.stamp
+	@$$(call content_hash,$$@,$$(filter-out FORCE,$$^))
+
+$(REV2)/$(1)/views/$(1)_%.lib: $(REV2)/$(1)/abstract.hash | $(REV2_RUN)/links.stamp
+	@echo "abstract $(1) $$* revision 2"
+	@$$(call run_logged,$(CURDIR)/$(REV2)/$(1)/abstract_$$*.log,$(call rev2_env,$(1)) CORNER=$$* \
+		$(OPENROAD) flow/abstract.tcl)
+
+$(REV2)/$(1)/views/$(1).lef $(REV2)/$(1)/views/$(1).constants: $(REV2)/$(1)/views/$(1)_SS.lib
 
 $(REV2)/$(1)/6_final.gds: $(REV2)/$(1)/6_final.odb $($(1)_REV2_STREAM_GDS)
 	@echo "stream $(1) revision 2"
@@ -140,21 +172,11 @@ eco-rev2-timing-$(1): $(REV2)/$(1)/6_final.odb | $(REV2_RUN)/links.stamp
 
 eco-rev2-$(1): $(REV2)/$(1)/6_final.odb
 gds-rev2-$(1): $(REV2)/$(1)/6_final.gds
-views-rev2-$(1): $(REV2)/$(1)/6_final.gds $(REV2)/$(1)/views/$(1).v $(REV2)/$(1)/views/$(1).spef
+views-rev2-$(1): $(REV2)/$(1)/6_final.gds $(call rev2_views,$(1)) $(REV2)/$(1)/views/$(1).v \
+	$(REV2)/$(1)/views/$(1).spef $(REV2)/$(1)/views/$(1).sdc
 endef
 
 $(foreach level,$(REV2_ECO_LEVELS),$(eval $(call rev2_level,$(level))))
-
-# the revised lane's abstract and timing views, one corner a session, for the top and for hand-off
-$(REV2)/mvpbs_lane/views/mvpbs_lane_%.lib: $(REV2)/mvpbs_lane/6_final.odb flow/abstract.tcl | $(REV2_RUN)/links.stamp
-	@echo "abstract mvpbs_lane $* revision 2"
-	@$(call run_logged,$(CURDIR)/$(REV2)/mvpbs_lane/abstract_$*.log,$(call rev2_env,mvpbs_lane) CORNER=$* \
-		$(OPENROAD) flow/abstract.tcl)
-
-$(REV2)/mvpbs_lane/views/mvpbs_lane.lef $(REV2)/mvpbs_lane/views/mvpbs_lane.constants: \
-	$(REV2)/mvpbs_lane/views/mvpbs_lane_SS.lib
-
-views-rev2-mvpbs_lane: $(foreach c,$(CORNERS),$(REV2)/mvpbs_lane/views/mvpbs_lane_$(c).lib)
 
 eco-rev2: $(addprefix eco-rev2-,$(REV2_ECO_LEVELS))
 views-rev2: $(addprefix views-rev2-,$(REV2_ECO_LEVELS))

@@ -114,6 +114,10 @@ $(REV2_RUN)/links.stamp:
 	ln -sfn $(CURDIR)/$(REV2)/mvpbs $(REV2_RUN)/build/mvpbs
 	touch $@
 
+# the layout checks in the same folder; a folder made before they ran there lacks these two links
+$(REV2_RUN)/checks $(REV2_RUN)/tests: | $(REV2_RUN)/links.stamp
+	ln -sfn $(CURDIR)/$(@F) $@
+
 define rev2_level
 $(REV2)/$(1)/edit.hash: build/$(1)/6_final.odb eco/rev2/$(1).tcl $(REV2_ECO_SCRIPTS) $($(1)_REV2_UPSTREAM) FORCE \
 		| $(REV2_RUN)/links.stamp
@@ -180,3 +184,27 @@ $(foreach level,$(REV2_ECO_LEVELS),$(eval $(call rev2_level,$(level))))
 
 eco-rev2: $(addprefix eco-rev2-,$(REV2_ECO_LEVELS))
 views-rev2: $(addprefix views-rev2-,$(REV2_ECO_LEVELS))
+
+# Revision 2's own checks: the scan shift and four-state simulations, the layout checks and latency. The
+# lane and the top are revised and the hub is the base's, so the top's partitions are the revised lane and
+# the base's hub. The layout checks run in the stages' folder, whose build/ holds the same.
+rev2_netlist = $(if $(filter $(1),$(REV2_ECO_LEVELS)),$(REV2),build)/$(1)/views/$(1).v
+mvpbs_REV2_PARTITIONS = $(call rev2_netlist,mvpbs_lane) $(call rev2_netlist,mvpbs_hub)
+REV2_SCAN := $(addprefix scan-rev2-,$(REV2_LEVELS))
+REV2_XPROP := $(addprefix xprop-rev2-,$(REV2_LEVELS))
+REV2_CHECKS := $(addprefix checks-rev2-,$(REV2_LEVELS))
+
+.PHONY: $(REV2_SCAN) $(REV2_XPROP) checks-rev2
+
+$(REV2_SCAN): scan-rev2-%: $(GATESIM_CELLS)
+	@$(call gatesim_scan,$*,scan-rev2-$*,$(call rev2_netlist,$*),$($*_REV2_PARTITIONS))
+
+$(REV2_XPROP): xprop-rev2-%: $(GATESIM_CELLS)
+	@$(call gatesim_xprop,$*,xprop-rev2-$*,$(call rev2_netlist,$*),$($*_REV2_PARTITIONS))
+
+$(foreach level,$(REV2_LEVELS),$(eval $(call check_level,$(level),checks-rev2-$(level),\
+	$(call rev2_netlist,$(level)) $($(level)_REV2_PARTITIONS),$(REV2_RUN))))
+
+$(REV2_CHECKS): | $(REV2_RUN)/checks $(REV2_RUN)/tests
+
+checks-rev2: $(REV2_CHECKS)

@@ -47,17 +47,30 @@ test: model-test bench enables
 
 ci: model-test bench enables mutants coverage flowcheck-lane early bench-rev2 eco-cells-cases pin-order-cases
 
-# every level to GDS and its hand-off views, the whole sign-off run, then the project's own checks
-signoff: signoff-mvpbs_lane signoff-mvpbs_hub signoff-mvpbs
-	@status=0; $(MAKE) --no-print-directory -k flat-timing flat-timing-case gatesim-cases checks-cases bench-cases pin-order-cases || status=1; \
+# Both revisions, the base first, every level to GDS and its hand-off views, the whole sign-off run and the
+# level's own checks, then the own checks across levels. Each level runs in a make of its own, so that a
+# partition whose own checks fail does not hold back the top, whose run needs only the partitions' reports.
+SIGNOFF_ORDER := $(addprefix signoff-,$(LEVELS)) $(addprefix signoff-rev2-,$(LEVELS))
+
+signoff:
+	@status=0; \
+	for target in $(SIGNOFF_ORDER); do \
+		$(MAKE) --no-print-directory $$target mvpbs_SIGNOFF_PARTITIONS= mvpbs_REV2_SIGNOFF_PARTITIONS= || status=1; \
+	done; \
+	$(MAKE) --no-print-directory -k flat-timing flat-timing-rev2 flat-timing-case gatesim-cases checks-cases bench-cases \
+		pin-order-cases || status=1; \
 	exit $$status
 
-signoff-mvpbs: signoff-mvpbs_lane signoff-mvpbs_hub signoff/mvpbs.bumps.toml
+mvpbs_SIGNOFF_PARTITIONS ?= signoff-mvpbs_lane signoff-mvpbs_hub
+signoff-mvpbs: $(mvpbs_SIGNOFF_PARTITIONS) signoff/mvpbs.bumps.toml
 
-# a level's own checks run even where the command fails, and fail the target with it
+# A level's own checks run even where the command fails, and fail the target with it. The failure is kept
+# in a marker file because a recipe line that starts make runs under make -n too, and the command must not.
 signoff-%: gds-% views-%
-	@status=0; signoff run signoff/$*.toml -j $(THREADS) || status=1; \
-	$(MAKE) --no-print-directory -k scan-$* xprop-$* checks-$* || status=1; exit $$status
+	@mkdir -p build/signoff; rm -f build/signoff/$*.failed
+	@signoff run signoff/$*.toml -j $(THREADS) || touch build/signoff/$*.failed
+	@$(MAKE) --no-print-directory -k scan-$* xprop-$* checks-$* || touch build/signoff/$*.failed
+	@test ! -e build/signoff/$*.failed
 
 # the top flat, with every partition's final netlist and parasitics from its sign-off run
 FLAT_TIMING := $(foreach mode,func shift,$(foreach corner,SS FF,flat-timing-$(mode)-$(corner)))

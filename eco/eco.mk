@@ -208,3 +208,45 @@ $(foreach level,$(REV2_LEVELS),$(eval $(call check_level,$(level),checks-rev2-$(
 $(REV2_CHECKS): | $(REV2_RUN)/checks $(REV2_RUN)/tests
 
 checks-rev2: $(REV2_CHECKS)
+
+# Revision 2 at every level: GDS and views, the whole sign-off run, then the level's own checks, as signoff-%
+# does for the base. The hub's run reads the base's database, and the top's reads the sign-off reports of the
+# revised lane and of the base's hub.
+REV2_SIGNOFF := $(addprefix signoff-rev2-,$(REV2_LEVELS))
+
+.PHONY: signoff-rev2 $(REV2_SIGNOFF)
+
+signoff-rev2: $(REV2_SIGNOFF)
+
+signoff-rev2-mvpbs_lane: views-rev2-mvpbs_lane $(REV2)/mvpbs_lane/1_synth.v
+signoff-rev2-mvpbs_hub: views-mvpbs_hub
+mvpbs_REV2_SIGNOFF_PARTITIONS ?= signoff-rev2-mvpbs_lane signoff-mvpbs_hub
+signoff-rev2-mvpbs: $(mvpbs_REV2_SIGNOFF_PARTITIONS) views-rev2-mvpbs $(REV2)/mvpbs/1_synth.v signoff/mvpbs.bumps.toml
+
+$(REV2_SIGNOFF): signoff-rev2-%: $(REV2_STAMP)
+	@mkdir -p build/signoff; rm -f build/signoff/$*-rev2.failed
+	@signoff run signoff/rev2/$*.toml -j $(THREADS) || touch build/signoff/$*-rev2.failed
+	@$(MAKE) --no-print-directory -k scan-rev2-$* xprop-rev2-$* checks-rev2-$* || touch build/signoff/$*-rev2.failed
+	@test ! -e build/signoff/$*-rev2.failed
+
+# the revised top flat, on the revision's sign-off runs, which this folder names as the base's are named
+REV2_FLAT_RUNS := build/flat/rev2
+FLAT_TIMING_REV2 := $(foreach mode,func shift,$(foreach corner,SS FF,flat-timing-rev2-$(mode)-$(corner)))
+
+.PHONY: flat-timing-rev2 $(FLAT_TIMING_REV2)
+
+flat-timing-rev2: $(FLAT_TIMING_REV2)
+
+$(REV2_FLAT_RUNS)/runs.stamp:
+	mkdir -p $(@D)
+	ln -sfn $(CURDIR)/build/signoff/mvpbs_lane-rev2 $(@D)/mvpbs_lane
+	ln -sfn $(CURDIR)/build/signoff/mvpbs_hub-rev2 $(@D)/mvpbs_hub
+	ln -sfn $(CURDIR)/build/signoff/mvpbs-rev2 $(@D)/mvpbs
+	touch $@
+
+$(FLAT_TIMING_REV2): flat-timing-rev2-%: | $(REV2_FLAT_RUNS)/runs.stamp
+	@MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) SIGNOFF_RUNS=$(REV2_FLAT_RUNS) \
+		REPORT=$(REV2_FLAT_RUNS)/$*.rpt sta -no_init -exit checks/flat_timing.tcl > $(REV2_FLAT_RUNS)/$*.log 2>&1; \
+		status=$$?; sed -n "s/^check flat_timing/check rev2_flat_timing/p" $(REV2_FLAT_RUNS)/$*.log; \
+		grep -q "^check" $(REV2_FLAT_RUNS)/$*.log || { echo "check rev2_flat_timing_$*: FAIL no verdict"; status=1; }; \
+		exit $$status

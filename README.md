@@ -328,8 +328,8 @@ mutants-rev2 coverage-rev2`) run outside CI.
 
 Each level's stages run at a fixed thread count (`flow/flow.mk`: lane 5,
 hub 5, top 6), since placement and routing repeat exactly only at the count
-they ran at. `THREADS` still sets the jobs of the sign-off runs and the
-threads of revision 2's stages.
+they ran at. Revision 2's stages run at the same counts. `THREADS` still
+sets the jobs of the sign-off runs.
 
 `make signoff` builds every level from the RTL to GDS and its hand-off views
 (`make views-LEVEL`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and
@@ -337,9 +337,23 @@ SDC under build/LEVEL/views/), runs `signoff run` whole on each, and then the
 project's own checks: the scan shift and four-state simulations
 (tests/gatesim/), utilization, channels, Vt mix, pin sides and the empty
 notch, skew and insertion delay, and latency (checks/), and flat timing of
-the top in both modes at SS and FF. Each own check has a bad-input case
-(`make gatesim-cases checks-cases flat-timing-case bench-cases`). It takes hours and
-runs outside CI.
+the top in both modes at SS and FF. It then does the same for revision 2
+(`make signoff-rev2`), whose lane and top are built by the ECO stages on the
+base's final databases and whose hub is the base's. Each level runs in a
+make of its own, so the top's sign-off runs even where a partition's own
+checks fail, and the target fails if any part fails. Each own check has a
+bad-input case (`make gatesim-cases checks-cases flat-timing-case
+bench-cases`). It takes hours and runs outside CI.
+
+Revision 2's targets by level:
+
+| Target | Runs |
+|---|---|
+| `signoff-rev2-LEVEL` | the revised GDS and views, `signoff run signoff/rev2/LEVEL.toml`, then the three targets below |
+| `scan-rev2-LEVEL`, `xprop-rev2-LEVEL` | the scan shift and four-state simulations on the revised netlist, the top with the revised lane and the base's hub |
+| `checks-rev2-LEVEL` | `checks/final.tcl` and `checks/latency.py` on the revised database and netlists |
+| `flat-timing-rev2` | the revised top flat, on the revision's sign-off runs |
+
 The integrator's notes, with each level's pin order file, are in [doc/integration.rst](doc/integration.rst).
 
 ## Layout of the repository
@@ -356,4 +370,4 @@ The integrator's notes, with each level's pin order file, are in [doc/integratio
 | runs/ | the table of runs and a record of each run that decided something |
 | tests/ | the placed-design check, the gate-level simulations, the lane's enable checker and the bad inputs of the own checks |
 | checks/ | the own checks on the final layouts and netlists, flat timing, the ECO cell count and the revision's unchanged sources |
-| eco/ | revision 2: patches to the RTL and testbench, its design descriptions, the ECO stage scripts and `eco.mk` |
+| eco/ | revision 2: patches to the RTL and testbench, its design descriptions, the ECO stage scripts, and `eco.mk` with the revision's stages, own checks and sign-off targets |

@@ -229,8 +229,8 @@ Build targets
      - the ECO stage and the flow's repair and final stages, into
        ``build/rev2/LEVEL/6_final.odb``, for the lane and the top
    * - ``views-rev2``, ``views-rev2-LEVEL``, ``gds-rev2-LEVEL``
-     - the revised GDS, netlist and SPEF, and the lane's LEF, Liberty and
-       constants, as the base's views
+     - the revised GDS, netlist, SPEF and SDC, and the LEF, Liberty and
+       constants of the lane and the top, as the base's views
    * - ``eco-rev2-timing-LEVEL``
      - ``eco/rev2/report.tcl``: setup at SS and hold at FF into the
        registers that the revision feeds, on the base and on the revision
@@ -245,6 +245,18 @@ Build targets
    * - ``test-rev2``
      - the model's tests, ``bench-rev2``, ``eco-cells-cases`` and
        ``rev2-unchanged``
+   * - ``scan-rev2-LEVEL``, ``xprop-rev2-LEVEL``
+     - the scan shift and four-state simulations of the revised netlists (the
+       hub's is the base's), with the revised lane and the base's hub under
+       the top
+   * - ``checks-rev2-LEVEL``
+     - ``checks/final.tcl`` and ``checks/latency.py`` on the revised database
+       and netlists
+   * - ``signoff-rev2``, ``signoff-rev2-LEVEL``
+     - the revised GDS and views, ``signoff run signoff/rev2/LEVEL.toml``,
+       then the level's scan, four-state and layout checks
+   * - ``flat-timing-rev2``
+     - ``checks/flat_timing.tcl`` on the revision's sign-off runs
 
 Sign-off configurations
 -----------------------

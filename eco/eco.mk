@@ -121,6 +121,7 @@ $(REV2_RUN)/checks $(REV2_RUN)/tests: | $(REV2_RUN)/links.stamp
 define rev2_level
 $(REV2)/$(1)/edit.hash: build/$(1)/6_final.odb eco/rev2/$(1).tcl $(REV2_ECO_SCRIPTS) $($(1)_REV2_UPSTREAM) FORCE \
 		| $(REV2_RUN)/links.stamp
+	@mkdir -p $$(@D)
 	@$$(call content_hash,$$@,$$(filter-out FORCE,$$^))
 
 $(REV2)/$(1)/5_2_route.odb: $(REV2)/$(1)/edit.hash | $(REV2_RUN)/links.stamp

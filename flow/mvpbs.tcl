@@ -9,6 +9,10 @@ set utilization_target {}
 # placement
 set place_density 0.50
 set max_routing_layer M7
+# Global placement left the control inputs' buffers beside their hub pins, 114 um below their ports at the
+# notch, so each port drove the whole M7 drop: in_valid and in_last missed setup at SS by 17.3 and 8.1 ps at
+# global route (run 172). Port buffers go back to their ports after global placement.
+set port_buffers_at_ports 1
 # Repair buffers that land over a partition are legalized into the channels, up to half a lane away.
 set legalizer_options {-max_displacement {1500 250}}
 

@@ -155,3 +155,9 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 167,mvpbs_hub,final,-40.3,,6.5,,0,,,"make views-mvpbs_hub gds-mvpbs_hub (5 threads) on the committed flow (port buffers at ports, second placer repair kept, clone enables buffered after the tree): placement clk +120.0 ps; detailed route 7688 violations after the first pass, then 1157, 814, 14, 2, 2, 0; routed SS setup +0.9 ps (0 endpoints), 80 slew/cap pins, FF hold -0.8 ps (1 endpoint); the ECO stage's setup repair at a 5 ps margin removed a buffer ahead of output3084 (lane_bc_low[916]), which extracted at 604.6 ps of slew: SS -40.3 ps (1 endpoint), 8 slew/cap pins at SS and 4 at FF after it (76 added, 17 resized, incremental route clean in 13.5 min); views and GDS written, not signed off"
 168,mvpbs_hub,ECO stage,7.2,,7.2,,0,,,"scratch (5 threads): run 167's ECO stage again with repair_timing -skip_buffer_removal: 76 added, 18 resized, incremental route clean in 15.2 min; SS setup +7.2 ps (0 endpoints), hold +8.8 ps at SS and +7.2 ps at FF, 5 slew/cap pins at SS and 2 at FF; not committed to the flow"
 158,mvpbs_lane,sign-off rev2,17.0,,4.4,,0,,,"signoff run signoff/rev2/mvpbs_lane.toml --record on revision 2's lane of runs 156 and 157 (rd_addr port buffers): SIGNOFF PASS mvpbs_lane-rev2, 29 passed; not applicable: antenna, rebuilt, levels, faults, record; eco_cells 174"
+169,mvpbs_hub,final,11.6,,7.6,0,0,3010,,"make views-mvpbs_hub (5 threads): tree stage splits wires at 120 um (248 long wires, 322 buffers in 262 nets), ECO setup repair without buffer removal; placement clk +120.0, input +41.6, output +8.0 ps; tree clk +94.7, input +8.9, output +36.5 ps; global route SS +18.8 ps before and after repair, FF hold +4.2 ps; detailed route 7904, 1046, 753, 44, 1, 1, 0; routed SS -27.4 ps (1 endpoint), 30 slew/cap pins, FF hold +7.8 ps; ECO 12 added, 6 resized, incremental route stopped on DRT-1231 at u_body_taps.g_set[1].low_taps[30]_reg/SI and the placement was routed again whole with no violation (50.7 min): SS +11.6 ps, hold +15.0 ps at SS and +7.6 ps at FF, 0 slew/cap pins at either corner"
+170,mvpbs_lane,ECO stage,13.5,,2.0,,0,,,"make eco-mvpbs_lane (5 threads) on the changed flow/eco.tcl: 3 cells added, 6 nets rerouted, 5_3_eco.odb byte for byte equal to run 133's, so no later stage ran; global placement ran again on the changed placement script and gave a byte-identical database"
+171,mvpbs,global route,-7.0,,-9.2,0,,,,"scratch (6 threads) with M7 routing obstructions over the 241 columns of the partitions' stacks, on the hub views of run 127 to global placement and run 167 after: M7 capacity 1918977 to 1651645, no overflow; SS -7.0 ps (in_last into the hub), FF hold -9.2 ps after repair"
+172,mvpbs,global route,-17.3,-25.5,10.1,0,,,,"make views-mvpbs gds-mvpbs (6 threads) on the lane of run 133 and the hub of run 169 with the M7 column obstructions: placement clk +32.3, input +47.0 ps; global route SS -20.8 ps before and -17.3 ps after repair (in_valid, and in_last -8.1 ps, whose port buffers stood 114 um below their ports beside the hub pins), FF hold -7.4 ps before and +10.1 ps after; detailed route stopped in its first pass"
+174,mvpbs_hub,sign-off,7.4,,7.6,,0,3010,,"make signoff-mvpbs_hub THREADS=4 on run 169: SIGNOFF FAIL, 24 passed; failed: ir (VDD 0.761%, VSS 0.805% against 0.5%, in the top rows above the last M6 strap pair, where the port buffers now stand), electrical (the two pending slew rows had nothing left to fail), record (power 12.743 against 12.312 mW); own checks: scan and xprop pass, utilization 39.18% fails (listed)"
+176,mvpbs_hub,sign-off,7.4,,7.6,,0,3010,,"signoff run signoff/mvpbs_hub.toml -j 4 --record on run 169 with the hub's slew rows removed and its IR rows listed: SIGNOFF OPEN, 25 passed; open: ir"

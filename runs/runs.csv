@@ -161,3 +161,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 172,mvpbs,global route,-17.3,-25.5,10.1,0,,,,"make views-mvpbs gds-mvpbs (6 threads) on the lane of run 133 and the hub of run 169 with the M7 column obstructions: placement clk +32.3, input +47.0 ps; global route SS -20.8 ps before and -17.3 ps after repair (in_valid, and in_last -8.1 ps, whose port buffers stood 114 um below their ports beside the hub pins), FF hold -7.4 ps before and +10.1 ps after; detailed route stopped in its first pass"
 174,mvpbs_hub,sign-off,7.4,,7.6,,0,3010,,"make signoff-mvpbs_hub THREADS=4 on run 169: SIGNOFF FAIL, 24 passed; failed: ir (VDD 0.761%, VSS 0.805% against 0.5%, in the top rows above the last M6 strap pair, where the port buffers now stand), electrical (the two pending slew rows had nothing left to fail), record (power 12.743 against 12.312 mW); own checks: scan and xprop pass, utilization 39.18% fails (listed)"
 176,mvpbs_hub,sign-off,7.4,,7.6,,0,3010,,"signoff run signoff/mvpbs_hub.toml -j 4 --record on run 169 with the hub's slew rows removed and its IR rows listed: SIGNOFF OPEN, 25 passed; open: ir"
+173,mvpbs_lane,final rev2,18.1,,4.1,,0,,,"make views-rev2-mvpbs_lane (5 threads) on the revision's content-hashed stages, base lane of run 133: ECO stage 174 cells added, 192 removed, 4478 nets routed with no violation (48.8 min); the repair stage found no violation (SS setup +18.1 ps, FF hold +4.1 ps, no slew pin) and passed the database on unchanged; final, GDS and the three views written"
+177,mvpbs_lane,sign-off rev2,17.0,,4.4,,0,,,"make signoff-rev2-mvpbs_lane THREADS=4 on run 173: SIGNOFF PASS mvpbs_lane-rev2, 30 passed, setup +17.0 ps at SS, hold +4.4 ps at FF; scan-rev2 (chains 1737 and 1643, 3380 flops), xprop-rev2, vt_mix, utilization 46.54%, pin_sides, clock and latency checks pass"

@@ -14,11 +14,9 @@ holds the AXI4-Lite register port, the sequencer and the 128x64 factor SRAM.
 ![Placed top level: lanes blue, hub orange, factor SRAM grey, top-level cells green, the engine's notch light grey](doc/layout.png)
 
 The picture is drawn by `flow/picture.py` (`make picture` on the placed
-top) from the placed top of run 126: the outline at RTL freeze (414.72 x
-276.48 um) with the lane of run 133 on its own supply grid and the hub of
-run 084, and the result ports without port buffers of the top's. Run 126
-was built by hand with the stage scripts, so `make picture` on a make build
-draws the same from that build.
+top) from the placed top of run 175, built by make: the outline at RTL
+freeze (414.72 x 276.48 um) with the lane of run 133 and the hub of run
+169.
 
 ## Targets and results
 
@@ -35,19 +33,19 @@ typical-only timing view and are estimates.
 |---|---|---|---|
 | Flat timing | no violation across the hierarchy | functional setup -60.4 ps at SS (the hub's broadcast into lane 0), hold -24.4 ps at FF and -25.8 ps in shift mode (credit inputs into the hub); shift setup and hold at SS pass (listed). The views now agree with it within 2 ps on the broadcast | `make flat-timing`, 061, 064 |
 | Core clock, lane | 1.0 GHz at SS, 0.63 V, 100 C | sign-off `slack` passes in both modes at SS, TT and FF: setup +13.5 ps at SS, hold +2.0 ps at FF | 135 |
-| Core clock, hub | 1.0 GHz at SS | sign-off `slack` passes in both modes at SS, TT and FF: setup +4.6 ps at SS, hold +6.0 ps at FF | 081 |
+| Core clock, hub | 1.0 GHz at SS | sign-off `slack` passes in both modes at SS, TT and FF: setup +7.4 ps at SS, hold +7.6 ps at FF | 176 |
 | Core clock, top | 1.0 GHz at SS | sign-off `slack` passes in both modes at SS, TT and FF on the partitions' views: setup +31.7 ps at SS, hold +1.1 ps at FF; the flow's own extraction reads -7.1 ps on `in_valid` | 057, 060 |
 | Cells | about 122,000 | 144,561 at first synthesis; after routing lane 34,228 (x4), hub 19,730, top 7,719 (run 060): 164,361 | 001, 134, 081, 060 |
 | SRAMs | 17 | 16 fakeram_256x64 and 1 fakeram7_128x64 | design |
 | Throughput | at most 1,024 cycles per accumulator | 1,024 (`bench_cycles_per_acc`) | testbench workload run |
 | Latency | lane SRAM read to result port, at most 8 cycles | 8 registers on every path, counted on the final netlists (`checks/latency.py`) | `make checks-mvpbs`, 060 |
-| Utilization | 46% lanes, 50% hub, on the routed database | lane 46.72% (passes); hub 38.43% at 21.6 um (listed); top 55.3% with the partitions | 134, 078, 060 |
+| Utilization | 46% lanes, 50% hub, on the routed database | lane 46.72% (passes); hub 39.18% at 21.6 um (listed); top 55.3% with the partitions | 134, 174, 060 |
 | Outline | bounding box at most 115,000 um2 (goal) | 117,939 um2 routed (listed); 414.72 x 276.48 um (114,663 um2) at freeze, routed to global route only | 060, 066 |
 | Channels | at most 12 um | 8.64 to 9.77 um between lanes, 10.8 um above the hub, 9.2 um beside the factor SRAM | `make checks-mvpbs`, 060 |
 | Routing layers | partitions M6, top M7 | lane and hub on M2 to M6, top on M2 to M7 (sign-off `routing`) | 053, 081, 060 |
 | Vt mix | SLVT at most 32% of cells | 0%: every cell is LVT | checks |
-| Static IR drop | 3% per rail (2.5% top, 0.5% a partition) | lane 0.249% VDD, 0.294% VSS (passes); top 7.57% VDD, 18.67% VSS (both listed); hub passes (0.31%). The new top grid is not yet measured | 135, 081, 060 |
-| Hold at FF | no violation | lane +2.0 ps; hub +6.0 ps; top +1.1 ps | 135, 081, 060 |
+| Static IR drop | 3% per rail (2.5% top, 0.5% a partition) | lane 0.249% VDD, 0.294% VSS (passes); hub 0.761% VDD, 0.805% VSS in its top rows over the port buffers (listed; 0.31% in run 081); top 7.57% VDD, 18.67% VSS (both listed). The new top grid is not yet measured | 135, 176, 060 |
+| Hold at FF | no violation | lane +2.0 ps; hub +7.6 ps; top +1.1 ps | 135, 176, 060 |
 | Testbench | every run passes | 9 of 9 runs pass, on RTL and on each level's final netlist (`gatesim`); the lane's own bench passes its 2 runs on RTL with the enable checker | `make bench`, 135, 081, 060; `make enables` |
 | Coverage | 90% of lines and branches | 100% lines at every level; branches 100% lane and hub, 99.4% top; in CI | `make coverage` |
 | Mutants | 85% of 30, 70% of 20 in control logic | top 30 of 30 and 20 of 20; hub passes both; lane 28 of 30 and control 16 of 20 with its own bench, 27 and 13 by the unit's bench alone | `make mutants`, 063 |

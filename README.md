@@ -102,8 +102,14 @@ changes it ended 18.9 ps short at one endpoint after its ECO stage (run
 (+0.9 ps) before its ECO stage, whose setup repair then removed a buffer
 on a broadcast output and left it 40.3 ps short on extraction; the same
 stage without buffer removal met setup (+7.2 ps) and hold and left 5 slew
-pins at SS (scratch run 168). The hub is not signed off on it, and the
-top has not been built on it. Run 121's top, routed whole by make (run 123), kept six router
+pins at SS (scratch run 168). The ECO stage now keeps every buffer, and
+the hub's tree stage splits wires at 120 um, since the five slew pins were
+port buffer inputs 148 um from a BUFx16f repeater. Built by make on both
+(run 169), the hub met setup at SS (+11.6 ps) and hold at FF (+7.6 ps)
+after its ECO stage with no slew pin, and its sign-off run is OPEN on IR
+drop alone (run 176): 0.761% on VDD and 0.805% on VSS against 0.5%, in
+its top rows, where the port buffers of its top edge now stand above the
+last M6 strap pair (runs/029-hub-wires-and-top-pad-columns.rst). Run 121's top, routed whole by make (run 123), kept six router
 violations in the gap left of the hub, where the result ports' buffers had
 been legalized, and missed setup at SS on ingress drops routed on M3. The
 top now drives its result ports from the hub's own buffers, assigns its
@@ -117,8 +123,8 @@ Open, and listed in signoff/pending with their figures: the top's supply
 grid (24,569 DRC markers in its via arrays, IR drop 7.57% on VDD and 18.67%
 on VSS against 2.5%, both on run 060's grid), the outline goal, flat timing,
 the top's gated clock slew at TT, two slew pins on a hub broadcast net at
-the top, 11 slew pins at FF on the hub's clock gate test inputs and the hub's
-utilization. The design is not signed off.
+the top, the hub's IR drop and the hub's utilization. The design is not
+signed off.
 
 Revision 2, the two ECOs of the specification (rounding in the lanes and the
 overrun flag at the top), exists as patches in eco/rev2/ on a copy of the
@@ -205,8 +211,8 @@ changed specification (doc/design_review.rst):
   registers rests on the top's tree of run 061 (specification, Budgets);
   on sign-off's extraction of the hub the bound is 16 ps.
 - The hub's ECO stage runs one round: a second stopped on EST-0104 in
-  `repair_design` (run 078), and 11 test inputs of clock gate clones stay
-  over the slew limit at FF (runs 078 and 084).
+  `repair_design` (run 078). Run 169's round left no slew pin, but a pin
+  that one round leaves has no second chance.
 - The ECO stage's first round repairs on placement estimates for the nets
   it changes, which also replace the extraction on the nets it leaves. On
   the lane its five buffers took setup from -14.1 to +8.7 ps, but left one
@@ -258,7 +264,7 @@ changed specification (doc/design_review.rst):
   chains are stitched (`flow/global_place.tcl`). A first version put the
   buffer on the chain's shared net and took two of the lane's functional
   paths 95 um out to the die's edge and back.
-- The hub's routed utilization (38.43%) is under the specification's 50%;
+- The hub's routed utilization (39.18%, run 174) is under the specification's 50%;
   its height is set by the broadcast's horizontal tracks. The lane's is
   46.72% against 46% (run 134).
 - The port placer keeps ports clear of every M5 strap, so the lane's

@@ -187,3 +187,39 @@ repair, drives the drop::
 The hub's setup arc for ``in_valid`` is 95.9 to 103.9 ps on the new views,
 depending on the input slew. Detailed route started on run 175 with this
 endpoint open.
+
+Top: detailed route with the pad columns (run 175)
+--------------------------------------------------
+
+The router's passes on run 175 (6 threads) read 3,389, 504, 380, 69 and 37
+violations, and then 37 through ten more passes. A scratch session of the
+same stage on the same global route, stopped after its fifth pass (run
+178), wrote the 37 out:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Violations
+     - Where
+   * - 20 M7 spacing, VSS pads and ``net7111``
+     - a column over lane 0 at x = 146.4 um, every 5.4 um from y = 150.1
+       to 252.9 um: the wire runs 0.021 um outside the column's obstruction,
+       0.061 um from the pads
+   * - 8 M7 spacing, obstruction and a net
+     - wires along eight columns, that of ``net7111`` among them, 0.021 to
+       0.069 um from the obstruction (``in_data[136]``, ``in_data[232]`` and
+       six internal nets)
+   * - 9 shorts on M4, M5 and M6
+     - via stacks of three nets into the hub's pins on its left edge
+       (x = 8.8 to 9.0 um) that overlap the hub
+
+The router applies M7's wide-metal spacing (0.072 um) to a 0.662 um
+obstruction, as to a wide wire, so with the 0.040 um widening a wire must
+stand 0.112 um from a pad, where 0.072 um is the rule. Next to the columns
+it leaves such wires in place rather than move them. Giving each
+obstruction the minimum width as its rule width
+(``dbObstruction setEffectiveWidth``, DEF's DESIGNRULEWIDTH) would let the
+widening alone keep the pads' spacing. That is the next change, and it has
+not been run. The main run went on, and its eighteenth pass read 10
+violations (7 M7 spacing, one M4 spacing, one M6 spacing, one M6
+end-of-line).

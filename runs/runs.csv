@@ -163,3 +163,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 176,mvpbs_hub,sign-off,7.4,,7.6,,0,3010,,"signoff run signoff/mvpbs_hub.toml -j 4 --record on run 169 with the hub's slew rows removed and its IR rows listed: SIGNOFF OPEN, 25 passed; open: ir"
 173,mvpbs_lane,final rev2,18.1,,4.1,,0,,,"make views-rev2-mvpbs_lane (5 threads) on the revision's content-hashed stages, base lane of run 133: ECO stage 174 cells added, 192 removed, 4478 nets routed with no violation (48.8 min); the repair stage found no violation (SS setup +18.1 ps, FF hold +4.1 ps, no slew pin) and passed the database on unchanged; final, GDS and the three views written"
 177,mvpbs_lane,sign-off rev2,17.0,,4.4,,0,,,"make signoff-rev2-mvpbs_lane THREADS=4 on run 173: SIGNOFF PASS mvpbs_lane-rev2, 30 passed, setup +17.0 ps at SS, hold +4.4 ps at FF; scan-rev2 (chains 1737 and 1643, 3380 flops), xprop-rev2, vt_mix, utilization 46.54%, pin_sides, clock and latency checks pass"
+175,mvpbs,detailed route,-3.6,-3.6,10.1,0,10,,,"make views-mvpbs gds-mvpbs (6 threads) with port buffers at their ports: placement clk +32.3, input +35.5 ps; global route SS -15.4 ps before and -3.6 ps after repair (in_valid into the hub, its buffer BUFx12f), FF hold -7.4 ps before and +10.1 ps after, no overflow; detailed route 3389, 504, 380, 69, 37, then 37 for ten passes and 10 at the eighteenth (7 M7 spacing, M4 spacing, M6 spacing, M6 end-of-line); still running at this record"
+178,mvpbs,detailed route,,,,,37,,,"scratch (6 threads) of run 175's detailed route stopped after five passes (-droute_end_iter 4): 37 violations written out: 20 M7 spacing between VSS pads and net7111 at x = 146.4 um over lane 0, 8 M7 spacing between nets and column obstructions (0.021 to 0.069 um), 9 shorts of three nets' via stacks into the hub's left-edge pins"

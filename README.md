@@ -116,7 +116,16 @@ top now drives its result ports from the hub's own buffers, assigns its
 critical nets' layers by resistance in the global route, and aligns the
 partitions' clock pins on M5's clock RC: its global route then has one
 setup endpoint at -0.4 ps at SS, against 18 at -45.3 ps (runs 124 to 126,
-runs/026-top-ingress-and-result-ports.rst). The figures in the table are
+runs/026-top-ingress-and-result-ports.rst). On the hub of run 169 the top
+is now built with M7 routing obstructions over the columns of the stacks
+that join the partitions' M6 pins to M9, whose pads had held run 160's
+detailed route at 81 violations, and with its port buffers back at their
+ports, which took `in_valid` into the hub from -17.3 to -3.6 ps at global
+route with no overflow (runs 172 and 175). Its detailed route reached 37
+violations in five passes and 10 in eighteen (run 175, still running at
+this commit): wires left next to the obstructions, which the router spaces
+as wide metal, and via stacks into the hub's left-edge pins (run 178,
+runs/029-hub-wires-and-top-pad-columns.rst). The figures in the table are
 those of the first pass where no newer run is named.
 
 Open, and listed in signoff/pending with their figures: the top's supply

@@ -9,7 +9,11 @@ define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.129
+# M6 pairs every 5.4 um, the lowest 1.9 um above the core's bottom edge, so that the highest lies over the top
+# rows, which hold the port buffers of the 2,847 pins on the top edge. With the lowest pair at the core's edge,
+# the top rows were 2.6 um from the last pair and gathered the hub's IR drop (0.761% on VDD, 0.805% on VSS,
+# run 176), with no M6 track more or less.
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 2.029
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

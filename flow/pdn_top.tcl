@@ -68,11 +68,19 @@ foreach name {VDD VSS} {
 # Over the partitions the stacks' M7 pads (0.582 x 0.228 um, one every 5.4 um up each column under an M9
 # strap) leave no through track within M7's wide-metal spacing of 0.072 um. The global router counts vertical
 # capacity at gcell edges, which the short pads rarely cross, so it sent nets along the columns, and the
-# detailed router left 81 violations on seven of them after 64 passes (run 160). A routing obstruction over each
-# column, from its lowest pad to its highest and wider on each side by the wide-metal spacing less the minimum,
-# shows the column to both routers as the wall that it is. The router does not stream obstructions.
+# detailed router left 81 violations on seven of them after 64 passes (run 160): it keeps a wire at M7's
+# minimum spacing of 0.032 um from a fixed shape, where its checker wants the wide-metal 0.072 um.
+# One obstruction over each column, widened by the difference, kept wires clear of the pads, but the checker
+# spaces that 0.662 um obstruction as wide metal too, and the router left 28 wires 0.021 to 0.069 um from
+# obstructions (run 178; the same with the obstruction's effective width at the minimum, which the router does
+# not read, run 180). So each M7 track whose wire would come within 0.072 um of a column's pads, or of its
+# ends, is blocked by an obstruction of the wire's own width (0.032 um): the checker spaces such a strip at
+# the minimum, which the router keeps, and the next free track lies at the wide-metal spacing from the pads.
+# The router does not stream obstructions.
 set m7 [[ord::get_db_tech] findLayer M7]
-set widening [dbu [expr {0.072 - 0.032}]]
+set reach [expr {[dbu 0.072] + [$m7 getWidth] / 2}]
+set half [expr {[$m7 getWidth] / 2}]
+set tracks [[[ord::get_db_block] findTrackGrid $m7] getGridX]
 set blocks {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] in $partitions} {
@@ -122,8 +130,20 @@ foreach key [lsort -index 0 [lsort -integer -index 1 [dict keys $columns]]] {
     lappend merged [list $owner $x0 $x1 $y0 $y1]
   }
 }
+set strips 0
 foreach column $merged {
   lassign $column - x0 x1 y0 y1
-  odb::dbObstruction_create [ord::get_db_block] $m7 [expr {$x0 - $widening}] $y0 [expr {$x1 + $widening}] $y1
+  set count 0
+  foreach track $tracks {
+    if {$track + $reach > $x0 && $track - $reach < $x1} {
+      odb::dbObstruction_create [ord::get_db_block] $m7 [expr {$track - $half}] [expr {$y0 - [dbu 0.072]}] \
+        [expr {$track + $half}] [expr {$y1 + [dbu 0.072]}]
+      incr count
+      incr strips
+    }
+  }
+  if {$count == 0} {
+    utl::error FLW 131 "no M7 track under the column of pads at x = [microns $x0] um"
+  }
 }
-utl::info FLW 130 "[llength $merged] M7 routing obstructions over the columns of the partitions' stacks"
+utl::info FLW 130 "$strips M7 routing obstructions on the tracks of [llength $merged] columns of the partitions' stacks"

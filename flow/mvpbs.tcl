@@ -104,6 +104,88 @@ proc place_macros {} {
       odb::dbObstruction_create $block $layer [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
     }
   }
+  edge_pin_strips
+}
+
+# The global router's cells are 0.57 um square from the die's origin on this kit (runs 178 and 181).
+set gcell_size 0.57
+
+# Beside a partition's left or right edge, where its pins lie on a horizontal layer, the global-route cell
+# that the edge crosses is closed to every layer but the pins' own: its outer part by obstructions on the
+# other layers up to M6, and the whole cell on M7, which runs over the partitions. The hub's left edge
+# crosses a cell 0.09 um from its outer side. The global route took three of the hub's 162 M4 pins up to M7
+# in that cell, and the detailed router could place their via stacks only in the hub's M5 and M6
+# obstruction: nine shorts in runs 175 and 178 (the guides of run 178). A net whose route left the pin
+# westwards on M4 first was clean. With the cell closed, each net leaves on its pin's layer into a cell
+# wholly outside the partition before it changes layer.
+proc edge_pin_strips {} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set cell [dbu $::gcell_size]
+  set top_level [[$tech findLayer $::max_routing_layer] getRoutingLevel]
+  set count 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] ni $::partitions} continue
+    if {[$inst getOrient] ne "R0"} {
+      utl::error FLW 132 "[$inst getName]: edge strips need a partition at R0"
+    }
+    set box [$inst getBBox]
+    set width [$master getWidth]
+    # pins' layers and y span on each vertical edge
+    set edges {}
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] in {POWER GROUND}} continue
+      foreach mpin [$mterm getMPins] {
+        foreach shape [$mpin getGeometry] {
+          set layer [$shape getTechLayer]
+          if {[$layer getDirection] ne "HORIZONTAL"} continue
+          if {[$shape xMin] == 0} {
+            set side left
+          } elseif {[$shape xMax] == $width} {
+            set side right
+          } else {
+            continue
+          }
+          set y0 [expr {[$box yMin] + [$shape yMin]}]
+          set y1 [expr {[$box yMin] + [$shape yMax]}]
+          set key [list $side [$layer getName]]
+          if {[dict exists $edges $key]} {
+            lassign [dict get $edges $key] low high
+            dict set edges $key [list [expr {min($low, $y0)}] [expr {max($high, $y1)}]]
+          } else {
+            dict set edges $key [list $y0 $y1]
+          }
+        }
+      }
+    }
+    dict for {key span} $edges {
+      lassign $key side pin_layer
+      lassign $span y0 y1
+      set y0 [expr {$y0 - $cell}]
+      set y1 [expr {$y1 + $cell}]
+      if {$side eq "left"} {
+        set edge [$box xMin]
+        set low [expr {($edge / $cell) * $cell}]
+        set strip [list $low $edge]
+        set crossing [list $low [expr {$low + $cell}]]
+      } else {
+        set edge [$box xMax]
+        set high [expr {(($edge + $cell - 1) / $cell) * $cell}]
+        set strip [list $edge $high]
+        set crossing [list [expr {$high - $cell}] $high]
+      }
+      foreach layer [$tech getLayers] {
+        set level [$layer getRoutingLevel]
+        if {$level < 2 || $level > $top_level || [$layer getName] eq $pin_layer} continue
+        set span_x [expr {$level == $top_level ? $crossing : $strip}]
+        if {[lindex $span_x 0] >= [lindex $span_x 1]} continue
+        odb::dbObstruction_create $block $layer [lindex $span_x 0] $y0 [lindex $span_x 1] $y1
+        incr count
+      }
+    }
+  }
+  utl::info FLW 133 "$count routing obstructions beside partition edges with pins on horizontal layers"
 }
 
 # rows keep only their parts outside the box, so that taps and cells stay out of it

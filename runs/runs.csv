@@ -165,3 +165,9 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 177,mvpbs_lane,sign-off rev2,17.0,,4.4,,0,,,"make signoff-rev2-mvpbs_lane THREADS=4 on run 173: SIGNOFF PASS mvpbs_lane-rev2, 30 passed, setup +17.0 ps at SS, hold +4.4 ps at FF; scan-rev2 (chains 1737 and 1643, 3380 flops), xprop-rev2, vt_mix, utilization 46.54%, pin_sides, clock and latency checks pass"
 175,mvpbs,detailed route,-3.6,-3.6,10.1,0,10,,,"make views-mvpbs gds-mvpbs (6 threads) with port buffers at their ports: placement clk +32.3, input +35.5 ps; global route SS -15.4 ps before and -3.6 ps after repair (in_valid into the hub, its buffer BUFx12f), FF hold -7.4 ps before and +10.1 ps after, no overflow; detailed route 3389, 504, 380, 69, 37, then 37 for ten passes and 10 at the eighteenth (7 M7 spacing, M4 spacing, M6 spacing, M6 end-of-line); still running at this record"
 178,mvpbs,detailed route,,,,,37,,,"scratch (6 threads) of run 175's detailed route stopped after five passes (-droute_end_iter 4): 37 violations written out: 20 M7 spacing between VSS pads and net7111 at x = 146.4 um over lane 0, 8 M7 spacing between nets and column obstructions (0.021 to 0.069 um), 9 shorts of three nets' via stacks into the hub's left-edge pins"
+179,mvpbs_hub,final,-6.7,,3.5,0,0,2999.5,,"make views-mvpbs_hub gds-mvpbs_hub (5 threads) with the M6 strap pairs 1.9 um higher (flow/pdn_partition.tcl): placement clk +132.2, input +58.7, output +21.3 ps; global route SS -20.2 ps before and +2.4 ps after repair, FF hold +3.9 ps at SS and -0.5 ps at FF, no overflow; detailed route 7572, 1243, 830, 41, 6, 4, 3, 3, 0; routed SS -6.4 ps and 160 slew/cap pins; ECO 85 added, 9 resized, route stopped on DRT-1231 and the placement was routed again whole (38.4 min): SS -6.7 ps (2 endpoints), FF hold +3.5 ps, 25 slew/cap pins at SS and 54 at FF (test-enable nets of the body-term clock gates, 85 um from one BUFx24)"
+180,mvpbs,detailed route,,,,,37,,,"scratch (6 threads) of run 175 on the hub views of run 169 with each column obstruction's effective width set to 0.032 um: global route and the first six passes equal run 175 (3389, 504, 380, 69, 37, 37); reports written each pass: 28 M7 spacing beside obstructions and 9 shorts of three fac_data nets into the hub's left-edge obstruction, as in run 178; the router does not read the effective width; stopped in pass 6"
+181,mvpbs,final,-36.8,,-2.0,0,1,,,"make views-mvpbs gds-mvpbs (6 threads) on the hub of run 179 with the M7 columns blocked track by track (2859 strips of 0.032 um on 241 columns) and the hub's left-edge global-route cell closed to all but M4 (5 obstructions): placement clk -137.7 ps (sequencer read_bank) and input -77.1 ps, ideal clocks; tree input -100.1 ps; global route SS -34.0 ps (ingress into the hub), FF hold +7.6 ps after repair, no overflow; detailed route 3139, 543, 414, 12, 1, 1, 0; routed SS -39.4 ps (19 endpoints), 167 slew/cap pins; ECO 164 added, 18 resized (74.0 min), 1 short left at lane 0's left edge (net9040, M6): SS -36.8 ps (in_valid into the hub, whose setup arc is 112.6 ps), 0 slew/cap pins; final FF hold -2.0 ps"
+182,mvpbs_hub,sign-off,,,,,,,,"signoff run --only ir on run 179: VDD 0.528% (3.33 mV at hold11193, y = 19.17 um), VSS 0.551% (3.47 mV at input1006, y = 18.9 um) against 0.5%, from 0.761% and 0.805% (run 176); the top rows still average 0.8 to 1.3 mV against 0.2 to 0.4 in the middle, 0.82 mV under an M5 strap and 1.12 mV midway between straps 5.4 um apart"
+183,mvpbs_hub,sign-off,-15.5,,8.0,,0,2999.5,,"signoff run signoff/mvpbs_hub.toml -j 4 on run 179: SIGNOFF FAIL, 23 passed; failed: slack (func SS -15.5 ps, in_first to u_ingress.acc_ready_reg, 9 endpoints), electrical (25 slew pins at SS, 23 at TT, 54 at FF, worst 0.354 ns at SS on body-term clock gates' SE), record; open: ir"
+184,mvpbs_hub,final,0.1,,3.3,0,0,,,"scratch (5 threads) of run 179 with the hub's M5 straps every 2.7 um, as the lane's: global route SS -3.3 ps before and -11.9 ps after repair, FF hold -0.8 ps; detailed route 11614, 2909, 2015, 71, 20, 20, 0; routed SS -1.1 ps (1 endpoint), 163 slew/cap pins at SS and 21 at FF; after the ECO stage (49 added, 13 resized, 17.1 min) SS +0.1 ps, hold +10.0 ps at SS and +3.9 ps at FF, 0 slew/cap pins; final SS +0.1 ps, FF hold +3.3 ps; its IR, slack and electrical sign-off run had not ended at this record; not committed to the flow"

@@ -64,6 +64,18 @@ modes, with the scan shift, four-state and layout checks on the final
 netlists and databases. The top routes with no violation on M2 to M7 and
 meets setup and hold in sign-off at every corner (runs/014-top-transition-and-skew.rst).
 
+Latest runs (runs/030-hub-straps-and-top-route.rst): the hub's M6 pairs
+now lie over its top rows, and its IR drop fell from 0.761% and 0.805% to
+0.528% and 0.551% (run 182). That build (run 179) misses setup by 15.5 ps
+and has 25 slew pins (run 183), where run 169 met both, so the hub's level
+row is FAIL until the next build. A scratch hub with M5 straps every
+2.7 um (run 184) meets setup and slew at the flow's reports, and its IR is
+not yet measured. The top was built by make on the hub of run 179 with its
+pad columns blocked track by track and the hub's left-edge cell closed to
+all but M4. Its detailed route ended with no violation (run 181), and after
+the ECO stage it has one short and SS setup -36.8 ps into the hub. Its
+sign-off run had not ended at this commit.
+
 RTL freeze is declared at commit 8bb864b, the last commit that changed
 rtl/; this pass ran on that RTL. From here an RTL change needs a reason from
 a report, a review or a failing test.

@@ -544,9 +544,12 @@ in all, 302 mA a rail at 0.63 V).
    * - Partition straps
      - M6, 0.288 um, one pair every 5.4 um (20 a rail in a lane, 4 in the hub)
    * - Partition M5 straps
-     - 0.12 um, one pair every 2.7 um in a lane and every 5.4 um in the hub.
+     - 0.12 um, one pair every 2.7 um in a lane and in the hub.
        At 5.4 um the rails of the lane's first SRAM channel met a single VSS
-       strap, 5.2 um from their end (run 112, 0.671% on VSS)
+       strap, 5.2 um from their end (run 112, 0.671% on VSS), and the hub's
+       top rows read 1.12 mV midway between two straps (run 182, 0.528% on
+       VDD and 0.551% on VSS); at 2.7 um the hub's scratch run 184 read
+       0.269% on VDD and 0.274% on VSS
    * - Partition supply pins
      - each strap as pins of at least 12 um, 0.1 um apart: 200 a rail in a
        lane (0.33 mA each), 132 in the hub (0.17 mA each)

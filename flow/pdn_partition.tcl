@@ -8,7 +8,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# M5 pairs every 2.7 um, as in the lane. At 5.4 um the drop gathered between straps in the top rows: 0.82 mV
+# under an M5 strap and 1.12 mV midway between two (run 182, 0.528% on VDD and 0.551% on VSS against 0.5%).
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 # M6 pairs every 5.4 um, the lowest 1.9 um above the core's bottom edge, so that the highest lies over the top
 # rows, which hold the port buffers of the 2,847 pins on the top edge. With the lowest pair at the core's edge,
 # the top rows were 2.6 um from the last pair and gathered the hub's IR drop (0.761% on VDD, 0.805% on VSS,

@@ -397,10 +397,20 @@ Each ingress group drops on M7 to the hub below the lanes it feeds, so no
 write data runs along the hub. Lane 0 ends 2 um short of the notch, which
 leaves no room beside it for the input buffers or the turn of 128 nets onto
 M7, so words 0 and 1 enter on the stretch of the vertical edge above lane 0.
-The controls enter at the inner corner, straight above their hub pins. Each result stream leaves the hub straight down
+The controls enter at the inner corner, straight above their hub pins. The
+notch's horizontal edge has no rows, so words 2 and 3 drop to the hub with no
+cell on the way until the clock tree stage, which puts a buffer beside each of
+their hub pins in the rows above the hub. The controls' port buffers sit at
+the notch, 119 um above their hub pins, and get a second buffer beside the
+hub pin likewise, so that the hub sees a sharp edge (its view's setup on
+``in_valid`` rises from 85 ps at a sharp edge to 112.6 ps at the 128 ps that
+one buffer gave over the whole drop, run 181). Each result stream leaves the hub straight down
 to its pins, below the lane that feeds it. The top has no rows under the
 hub, so the result ports get no port buffer of the top's: the hub's own
-output buffers drive them over the 2.16 um below the hub (run 124). Every lane has all its pins on its
+output buffers drive them over the 2.16 um below the hub (run 124).
+Sign-off's electrical check counts a partition pin as logic, so it fails
+``port_buffers`` on these 587 ports (run 186); this is listed in
+signoff/pending. Every lane has all its pins on its
 bottom edge, on M5, facing the hub. At TABLES_PER_PASS = 2 a lane has 1,125
 pins, 43% of the 2,604 M5 tracks along that edge. The hub has the result
 streams and their credits on its bottom edge and every other pin on its top

@@ -441,13 +441,74 @@ proc align_partitions {} {
   }
 }
 
+# Inputs that reach a hub pin far from their port get a buffer beside that pin, in the first rows above the
+# hub, where the top has rows across the whole strip.
+# - Ingress words 2 and 3 were held unbuffered through placement, since their ports lie on the notch's
+#   horizontal edge, where the top has no row (a port buffer there was legalized 230 um away, run 066). With no
+#   cell between port and hub pin, sign-off's electrical check failed port_buffers on all 128 (run 186).
+# - in_valid, in_first and in_last have their port buffers at the notch, 119 um above their hub pins: one
+#   BUFx12f drove the whole drop, and in_valid reached its hub pin at 128.4 ps of slew, where the hub's view
+#   sets 112.6 ps of setup against 85 ps at a sharp edge (run 181, -36.8 ps at SS).
+set receiver_distance 40
+proc hub_receivers {} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set hub [$block findInst u_hub]
+  set y [expr {[[$hub getBBox] yMax] + [dbu 2.16]}]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    set name [$bterm getName]
+    set iterms [$net getITerms]
+    set from [[$bterm getBBox] yMin]
+    set master [$db findMaster BUFx2_ASAP7_75t_L]
+    if {[llength $iterms] == 1 && [[lindex $iterms 0] getInst] eq $hub} {
+      # an unbuffered drop
+      set pin [lindex $iterms 0]
+    } elseif {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+      # a port buffer that drives one hub pin alone
+      set buffer [[lindex $iterms 0] getInst]
+      set net [[$buffer findITerm Y] getNet]
+      if {$net eq "NULL" || [llength [$net getITerms]] != 2} continue
+      set pin ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm getInst] eq $hub} { set pin $iterm }
+      }
+      if {$pin eq ""} continue
+      set from [lindex [$buffer getLocation] 1]
+      set master [$db findMaster BUFx4f_ASAP7_75t_L]
+    } else {
+      continue
+    }
+    lassign [$pin getAvgXY] found x pin_y
+    # pins on the hub's upper edge only, and far from their port or port buffer
+    if {$pin_y < [[$hub getBBox] yMax] - [dbu 1] || abs($from - $pin_y) < [dbu $::receiver_distance]} continue
+    $net setDoNotTouch 0
+    set label [string map {[ _ ] {}} $name]
+    set receiver [odb::dbInst_create $block $master receiver_$label]
+    set output [odb::dbNet_create $block receiver_${label}_net]
+    $pin disconnect
+    $pin connect $output
+    [$receiver findITerm A] connect $net
+    [$receiver findITerm Y] connect $output
+    $receiver setLocation [expr {$x - [$master getWidth] / 2}] $y
+    $receiver setPlacementStatus PLACED
+    incr count
+  }
+  global_connect
+  utl::info FLW 77 "$count inputs buffered beside their hub pins"
+}
+
 proc after_clock_tree {} {
   # Ingress words 2 and 3 were held unbuffered through placement. The hub's registers trail the top's at FF,
-  # so they are released for the hold repair.
+  # so they are released for the hold repair, each with a buffer beside its hub pin.
   set block [ord::get_db_block]
   foreach name [bits in_data 128 255] {
     [[$block findBTerm $name] getNet] setDoNotTouch 0
   }
+  hub_receivers
 
   split_spread_leaves
   set block [ord::get_db_block]

@@ -26,33 +26,38 @@ foreach stream {0 1 2 3} {
 }
 set_case_analysis 0 [get_pins $tied_words]
 
-set outside [at_mean_arrival clk]
-set axi_outside [at_mean_arrival axi_clk]
+# maximum and minimum delays each from their own reference register (constraints/reference.tcl); with one
+# corner loaded, as sign-off times, both are at_mean_arrival's
+source constraints/reference.tcl
+set outside_max [at_corner_mean clk max]
+set outside_min [at_corner_mean clk min]
+set axi_outside_max [at_corner_mean axi_clk max]
+set axi_outside_min [at_corner_mean axi_clk min]
 
 # ingress
-set_input_delay {*}$outside -max 400 [get_ports {in_data* in_valid in_first in_last}]
-set_input_delay {*}$outside -min 0 [get_ports {in_data* in_valid in_first in_last}]
-set_output_delay {*}$outside -max 400 [get_ports in_ready]
-set_output_delay {*}$outside -min 0 [get_ports in_ready]
+set_input_delay {*}$outside_max -max 400 [get_ports {in_data* in_valid in_first in_last}]
+set_input_delay {*}$outside_min -min 0 [get_ports {in_data* in_valid in_first in_last}]
+set_output_delay {*}$outside_max -max 400 [get_ports in_ready]
+set_output_delay {*}$outside_min -min 0 [get_ports in_ready]
 
 # result streams and credits
 set streams [get_ports -filter "direction == output" res*]
-set_output_delay {*}$outside -max 450 $streams
-set_output_delay {*}$outside -min 0 $streams
-set_input_delay {*}$outside -max 450 [get_ports res*_credit]
-set_input_delay {*}$outside -min 0 [get_ports res*_credit]
+set_output_delay {*}$outside_max -max 450 $streams
+set_output_delay {*}$outside_min -min 0 $streams
+set_input_delay {*}$outside_max -max 450 [get_ports res*_credit]
+set_input_delay {*}$outside_min -min 0 [get_ports res*_credit]
 
 # register port
-set_input_delay {*}$axi_outside -max 1000 [get_ports -filter "direction == input" s_axi_*]
-set_input_delay {*}$axi_outside -min 0 [get_ports -filter "direction == input" s_axi_*]
-set_output_delay {*}$axi_outside -max 1000 [get_ports -filter "direction == output" s_axi_*]
-set_output_delay {*}$axi_outside -min 0 [get_ports -filter "direction == output" s_axi_*]
+set_input_delay {*}$axi_outside_max -max 1000 [get_ports -filter "direction == input" s_axi_*]
+set_input_delay {*}$axi_outside_min -min 0 [get_ports -filter "direction == input" s_axi_*]
+set_output_delay {*}$axi_outside_max -max 1000 [get_ports -filter "direction == output" s_axi_*]
+set_output_delay {*}$axi_outside_min -min 0 [get_ports -filter "direction == output" s_axi_*]
 
 # resets
-set_input_delay {*}$outside -max 500 [get_ports rst_n]
-set_input_delay {*}$outside -min 0 [get_ports rst_n]
-set_input_delay {*}$axi_outside -max 500 [get_ports axi_rst_n]
-set_input_delay {*}$axi_outside -min 0 [get_ports axi_rst_n]
+set_input_delay {*}$outside_max -max 500 [get_ports rst_n]
+set_input_delay {*}$outside_min -min 0 [get_ports rst_n]
+set_input_delay {*}$axi_outside_max -max 500 [get_ports axi_rst_n]
+set_input_delay {*}$axi_outside_min -min 0 [get_ports axi_rst_n]
 
 # scan: chains 0 to 11 are clocked by clk and chain 12 by axi_clk (flow/mvpbs.tcl), whose ports count from
 # axi_clk's arrival
@@ -62,14 +67,14 @@ for {set chain 0} {$chain < 12} {incr chain} {
   lappend clk_scan_in [get_ports "scan_in\[$chain\]"]
   lappend clk_scan_out [get_ports "scan_out\[$chain\]"]
 }
-set_input_delay {*}$outside -max 500 $clk_scan_in
-set_input_delay {*}$outside -min 0 $clk_scan_in
-set_output_delay {*}$outside -max 500 $clk_scan_out
-set_output_delay {*}$outside -min 0 $clk_scan_out
-set_input_delay {*}$axi_outside -max 500 [get_ports {scan_in[12]}]
-set_input_delay {*}$axi_outside -min 0 [get_ports {scan_in[12]}]
-set_output_delay {*}$axi_outside -max 500 [get_ports {scan_out[12]}]
-set_output_delay {*}$axi_outside -min 0 [get_ports {scan_out[12]}]
+set_input_delay {*}$outside_max -max 500 $clk_scan_in
+set_input_delay {*}$outside_min -min 0 $clk_scan_in
+set_output_delay {*}$outside_max -max 500 $clk_scan_out
+set_output_delay {*}$outside_min -min 0 $clk_scan_out
+set_input_delay {*}$axi_outside_max -max 500 [get_ports {scan_in[12]}]
+set_input_delay {*}$axi_outside_min -min 0 [get_ports {scan_in[12]}]
+set_output_delay {*}$axi_outside_max -max 500 [get_ports {scan_out[12]}]
+set_output_delay {*}$axi_outside_min -min 0 [get_ports {scan_out[12]}]
 # Scan data is not captured in functional mode: with scan_en held low every scan flip-flop takes its D input,
 # as the equivalence of this netlist with the RTL (no scan path, scan_en held low) shows. The chains run from
 # the left edge to the far lanes, 400 um, and are timed for setup in shift mode. Hold stays timed here.

@@ -23,21 +23,26 @@ foreach stream {0 1 2 3} {
 }
 set_case_analysis 0 [get_pins $tied_words]
 
-set outside [at_mean_arrival clk]
-set axi_outside [at_mean_arrival axi_clk]
+# maximum and minimum delays each from their own reference register (constraints/reference.tcl); with one
+# corner loaded, as sign-off times, both are at_mean_arrival's
+source constraints/reference.tcl
+set outside_max [at_corner_mean clk max]
+set outside_min [at_corner_mean clk min]
+set axi_outside_max [at_corner_mean axi_clk max]
+set axi_outside_min [at_corner_mean axi_clk min]
 
 # register port and its reset
 set axi_inputs [get_ports -filter "direction == input" {s_axi_* axi_rst_n}]
 set axi_outputs [get_ports -filter "direction == output" s_axi_*]
-set_input_delay {*}$axi_outside -max 3000 $axi_inputs
-set_input_delay {*}$axi_outside -min 0 $axi_inputs
-set_output_delay {*}$axi_outside -max 3000 $axi_outputs
-set_output_delay {*}$axi_outside -min 0 $axi_outputs
+set_input_delay {*}$axi_outside_max -max 3000 $axi_inputs
+set_input_delay {*}$axi_outside_min -min 0 $axi_inputs
+set_output_delay {*}$axi_outside_max -max 3000 $axi_outputs
+set_output_delay {*}$axi_outside_min -min 0 $axi_outputs
 
 # every other port
 set inputs [get_ports -filter "direction == input" {in_* res* rst_n scan_* test_mode}]
 set outputs [get_ports -filter "direction == output" {in_* res* scan_*}]
-set_input_delay {*}$outside -max 3000 $inputs
-set_input_delay {*}$outside -min 0 $inputs
-set_output_delay {*}$outside -max 3000 $outputs
-set_output_delay {*}$outside -min 0 $outputs
+set_input_delay {*}$outside_max -max 3000 $inputs
+set_input_delay {*}$outside_min -min 0 $inputs
+set_output_delay {*}$outside_max -max 3000 $outputs
+set_output_delay {*}$outside_min -min 0 $outputs

@@ -3,6 +3,7 @@ source flow/eco_load.tcl
 
 read_spef -corner SS $::env(SPEF)
 read_spef -corner FF $::env(SPEF)
+load_after_extraction
 
 set open 0
 foreach net [[ord::get_db_block] getNets] {

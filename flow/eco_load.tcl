@@ -19,12 +19,27 @@ foreach corner {SS FF} {
 read_db $database
 
 set ::clock_tree_built 1
-read_constraints $sdc
-unset_case_analysis [get_ports {scan_en test_mode}]
-set_multicycle_path -setup 10 -from [get_ports {scan_en test_mode}]
-set_multicycle_path -hold -end 9 -from [get_ports {scan_en test_mode}]
-hold_partition_constants
-set_max_transition -clock_path 60 [all_clocks]
+proc load_constraints {} {
+  read_constraints $::sdc
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  set_multicycle_path -setup 10 -from [get_ports {scan_en test_mode}]
+  set_multicycle_path -hold -end 9 -from [get_ports {scan_en test_mode}]
+  hold_partition_constants
+  set_max_transition -clock_path 60 [all_clocks]
+}
+# The constraints pick their reference registers from the clock arrivals when they are read. Read before any
+# parasitics, they pick them on arrivals without wires, unlike sign-off, which reads its extraction first.
+# Where a level says so, they are read after the first extraction (load_after_extraction).
+if {!([info exists constraints_after_parasitics] && $constraints_after_parasitics)} {
+  load_constraints
+}
+proc load_after_extraction {} {
+  if {[info exists ::constraints_after_parasitics] && $::constraints_after_parasitics &&
+      ![info exists ::constraints_loaded]} {
+    load_constraints
+    set ::constraints_loaded 1
+  }
+}
 source $platform/setRC.tcl
 
 # extraction in a session of its own, since it drops the router's patches from the database in memory
@@ -32,6 +47,7 @@ proc extract {database file} {
   exec env DATABASE=$database SPEF=$file openroad -no_init -exit flow/extract.tcl > $file.log 2>@1
   read_spef -corner SS $file
   read_spef -corner FF $file
+  load_after_extraction
 }
 
 # pins over their slew or capacitance limit, on signal nets only

@@ -22,6 +22,15 @@ global_connect
 write_db $results/6_final.odb
 
 set ::clock_tree_built 1
+# Where a level says so, the constraints are read after the extraction, so that their reference registers
+# are picked on extracted clock arrivals as in sign-off (flow/eco_load.tcl).
+set after_parasitics [expr {[info exists constraints_after_parasitics] && $constraints_after_parasitics}]
+if {$after_parasitics} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $views/$level.spef
+  read_spef $views/$level.spef
+}
 read_constraints $sdc
 hold_partition_constants
 
@@ -39,10 +48,12 @@ write_def $results/6_final.def
 write_sdc -no_timestamp $views/$level.sdc
 
 # extraction with the platform's rules, one SPEF for both corners
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $views/$level.spef
-read_spef $views/$level.spef
+if {!$after_parasitics} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $views/$level.spef
+  read_spef $views/$level.spef
+}
 
 report_stage $results/6_final
 set text [open $results/6_final.corners.rpt w]

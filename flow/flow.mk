@@ -18,7 +18,7 @@ mvpbs_BLACKBOXES := mvpbs_lane mvpbs_hub
 FLOW_SCRIPTS := flow/platform.tcl flow/common.tcl flow/checks.tcl flow/pins.tcl flow/scan.tcl
 mvpbs_lane_FLOORPLAN := flow/mvpbs_lane.tcl flow/pdn_lane.tcl
 mvpbs_hub_FLOORPLAN := flow/mvpbs_hub.tcl flow/arrangement.tcl flow/pdn_partition.tcl
-mvpbs_FLOORPLAN := flow/mvpbs.tcl flow/arrangement.tcl flow/pdn_top.tcl
+mvpbs_FLOORPLAN := flow/mvpbs.tcl flow/arrangement.tcl flow/pdn_top.tcl constraints/reference.tcl
 
 # the top reads each partition's abstract, one Liberty view a corner
 CORNERS := SS TT FF

@@ -28,6 +28,9 @@ set groute_hold_estimate 1
 # global route the partitions' M6 is blocked by routing obstructions instead.
 set obstruction_as_blockage {M6}
 
+# The ECO and final stages read the constraints after their first extraction, so that the reference
+# registers of the port budgets (constraints/reference.tcl) are picked on extracted clock arrivals.
+set constraints_after_parasitics 1
 # ECO: one round of repair on the routed top (two would take the two slew pins left on a hub broadcast net, run 059)
 set eco_rounds 1
 # The first global route spent its extra iterations dropping the double-spacing rule from the tree's delay

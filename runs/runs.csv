@@ -171,3 +171,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 182,mvpbs_hub,sign-off,,,,,,,,"signoff run --only ir on run 179: VDD 0.528% (3.33 mV at hold11193, y = 19.17 um), VSS 0.551% (3.47 mV at input1006, y = 18.9 um) against 0.5%, from 0.761% and 0.805% (run 176); the top rows still average 0.8 to 1.3 mV against 0.2 to 0.4 in the middle, 0.82 mV under an M5 strap and 1.12 mV midway between straps 5.4 um apart"
 183,mvpbs_hub,sign-off,-15.5,,8.0,,0,2999.5,,"signoff run signoff/mvpbs_hub.toml -j 4 on run 179: SIGNOFF FAIL, 23 passed; failed: slack (func SS -15.5 ps, in_first to u_ingress.acc_ready_reg, 9 endpoints), electrical (25 slew pins at SS, 23 at TT, 54 at FF, worst 0.354 ns at SS on body-term clock gates' SE), record; open: ir"
 184,mvpbs_hub,final,0.1,,3.3,0,0,,,"scratch (5 threads) of run 179 with the hub's M5 straps every 2.7 um, as the lane's: global route SS -3.3 ps before and -11.9 ps after repair, FF hold -0.8 ps; detailed route 11614, 2909, 2015, 71, 20, 20, 0; routed SS -1.1 ps (1 endpoint), 163 slew/cap pins at SS and 21 at FF; after the ECO stage (49 added, 13 resized, 17.1 min) SS +0.1 ps, hold +10.0 ps at SS and +3.9 ps at FF, 0 slew/cap pins; final SS +0.1 ps, FF hold +3.3 ps; its IR, slack and electrical sign-off run had not ended at this record; not committed to the flow"
+187,mvpbs_hub,final,0.1,,3.3,0,0,,,"make views-mvpbs_hub gds-mvpbs_hub (5 threads) at a0a9250 with the hub's M5 straps every 2.7 um (flow/pdn_partition.tcl): every stage equals scratch run 184: global route SS -3.3 ps before and -11.9 ps after repair, detailed route 11614, 2909, 2015, 71, 20, 20, 0; ECO 49 added, 13 resized (17.3 min): SS +0.1 ps, FF hold +3.9 ps, 0 slew/cap pins; final SS +0.1 ps, FF hold +3.3 ps"
+188,mvpbs_hub,global route,,,,,,,,"scratch (5 threads) of run 187 with a buffer tree by location on each clock gate clone's enable and test-enable net (23 nets, 301 buffers, groups of 8 within 40 um, then of 4): tree stage input slack +11.4 ps as in run 187; global route SS -16.4 ps before repair against -3.3 ps (in_valid now reaches the data gate's clones through two wire buffers and two tree levels, 196 ps from the NOR against 218 ps through the chain of run 184, while the gates' clock pins arrive 80 ps before the mean); the repair stopped on GRT-0229 (vertical edge usage 65535 against 2600) in an incremental route; not committed"
+189,mvpbs_lane,ECO,,,,,,,,"make views-mvpbs_lane gds-mvpbs_lane (5 threads) at 6a14dc1: the ECO and final scripts changed (the constraints may now be read after the first extraction, which only the top asks for); the lane's ECO ran again (3 cells added, 54 min) and gave the same final database, so its views were not written again"

@@ -15,18 +15,18 @@ mvpbs,timed_endpoints,13570
 mvpbs,wire_length_um,383514
 mvpbs_hub,bench_cycles,6983
 mvpbs_hub,bench_cycles_per_acc,1024
-mvpbs_hub,cell_area_um2,3009.98
+mvpbs_hub,cell_area_um2,3012.59
 mvpbs_hub,core_area_um2,7734.63
 mvpbs_hub,die_area_um2,8640.69
 mvpbs_hub,excepted_endpoints,0
 mvpbs_hub,exceptions,4
-mvpbs_hub,hold_slack_ns,0.00757
+mvpbs_hub,hold_slack_ns,0.008468
 mvpbs_hub,period_ns,1
-mvpbs_hub,power_mw,12.7434
-mvpbs_hub,setup_slack_ns,0.007363
+mvpbs_hub,power_mw,13.0178
+mvpbs_hub,setup_slack_ns,-0.011843
 mvpbs_hub,synth_cells,12463
-mvpbs_hub,timed_endpoints,20488
-mvpbs_hub,wire_length_um,296470
+mvpbs_hub,timed_endpoints,20470
+mvpbs_hub,wire_length_um,303938
 mvpbs_lane,bench_cycles,6983
 mvpbs_lane,bench_cycles_per_acc,1024
 mvpbs_lane,cell_area_um2,4564.43

@@ -102,7 +102,7 @@ PICTURE_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef \
 	$(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*L_1x_220121a.lef)
 
 .PHONY: picture
-picture: build/mvpbs/3_place.odb flow/picture.py flow/write_def.tcl
+picture: build/mvpbs/6_final.odb flow/picture.py flow/write_def.tcl
 	mkdir -p build/picture
 	ODB=$< DEF=build/picture/mvpbs.def openroad -no_init -exit flow/write_def.tcl > build/picture/write_def.log 2>&1
 	klayout -zz -r flow/picture.py -rd def=build/picture/mvpbs.def -rd png=doc/layout.png -rd lefs="$(PICTURE_LEFS)"

@@ -21,6 +21,19 @@ read_db $results/5_3_eco.odb
 global_connect
 write_db $results/6_final.odb
 
+# hand-off netlist and DEF for the stream, ahead of the extraction, which drops the router's patches from the
+# database in memory (the top's DEF written after it left 12,641 wires, vias and pins out of the GDS, run 193)
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $views/$level.v
+write_def $results/6_final.def
+
 set ::clock_tree_built 1
 # Where a level says so, the constraints are read after the extraction, so that their reference registers
 # are picked on extracted clock arrivals as in sign-off (flow/eco_load.tcl).
@@ -34,17 +47,7 @@ if {$after_parasitics} {
 read_constraints $sdc
 hold_partition_constants
 
-# hand-off netlist, DEF for the stream, and the constraints as the flow read them
-set physical {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
-      lappend physical [$master getName]
-    }
-  }
-}
-write_verilog -remove_cells $physical $views/$level.v
-write_def $results/6_final.def
+# the constraints as the flow read them
 write_sdc -no_timestamp $views/$level.sdc
 
 # extraction with the platform's rules, one SPEF for both corners

@@ -174,6 +174,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 187,mvpbs_hub,final,0.1,,3.3,0,0,,,"make views-mvpbs_hub gds-mvpbs_hub (5 threads) at a0a9250 with the hub's M5 straps every 2.7 um (flow/pdn_partition.tcl): every stage equals scratch run 184: global route SS -3.3 ps before and -11.9 ps after repair, detailed route 11614, 2909, 2015, 71, 20, 20, 0; ECO 49 added, 13 resized (17.3 min): SS +0.1 ps, FF hold +3.9 ps, 0 slew/cap pins; final SS +0.1 ps, FF hold +3.3 ps"
 188,mvpbs_hub,global route,,,,,,,,"scratch (5 threads) of run 187 with a buffer tree by location on each clock gate clone's enable and test-enable net (23 nets, 301 buffers, groups of 8 within 40 um, then of 4): tree stage input slack +11.4 ps as in run 187; global route SS -16.4 ps before repair against -3.3 ps (in_valid now reaches the data gate's clones through two wire buffers and two tree levels, 196 ps from the NOR against 218 ps through the chain of run 184, while the gates' clock pins arrive 80 ps before the mean); the repair stopped on GRT-0229 (vertical edge usage 65535 against 2600) in an incremental route; not committed"
 189,mvpbs_lane,ECO,,,,,,,,"make views-mvpbs_lane gds-mvpbs_lane (5 threads) at 6a14dc1: the ECO and final scripts changed (the constraints may now be read after the first extraction, which only the top asks for); the lane's ECO ran again (3 cells added, 54 min) and gave the same final database, so its views were not written again"
-190,mvpbs,ECO,,,,0,,,,"in progress: make views-mvpbs gds-mvpbs (6 threads) at 6a14dc1 on the hub of run 187, with buffers beside the hub pins of 131 inputs (FLW-0077) and port budgets from sign-off's reference registers: placement input +27.3 ps; tree input -11.4 ps, FF hold -19.8 ps, 911 hold buffers; global route SS -13.4 ps and FF hold -3.9 ps before and after repair, no overflow; detailed route 3566, 540, 352, 1, 0; routed SS -44.3 ps (24 endpoints), FF hold -11.6 ps (43 endpoints), 14 slew/cap pins at SS"
+190,mvpbs,final,-63.5,,-14.0,0,0,,,"make views-mvpbs gds-mvpbs (6 threads) at 6a14dc1 on the hub of run 187, with buffers beside the hub pins of 131 inputs (FLW-0077) and port budgets from sign-off's reference registers: placement input +27.3 ps; tree input -11.4 ps, FF hold -19.8 ps, 911 hold buffers; global route SS -13.4 ps and FF hold -3.9 ps before and after repair, no overflow; detailed route 3566, 540, 352, 1, 0; routed SS -44.3 ps (24 endpoints), FF hold -11.6 ps (43 endpoints), 14 slew/cap pins at SS; ECO 102 added, 31 resized, 263 nets rerouted, no router violation (61.4 min): SS -62.3 ps (10 endpoints), FF hold -6.4 ps (2 endpoints); final SS -63.5 ps (in_data[10] into the hub: the ECO left place7014, a BUFx4, driving 33.1 fF to the hub pin at 226.4 ps of slew), FF hold -14.0 ps; views and GDS written"
 191,mvpbs_hub,sign-off,-11.8,,8.5,,0,3012.6,,"signoff run signoff/mvpbs_hub.toml -j 4 --record on run 187: SIGNOFF FAIL, 23 passed; slack open (func SS -11.8 ps, in_valid to the data gate's clone u_icg_42, 8 endpoints); ir and electrical failed only on pending rows with nothing under them (IR 0.269% VDD, 0.274% VSS; no slew pin, worst 0.3196 ns at FF); own checks: scan, xprop and clocks pass, utilization 39.21% fails (listed)"
 192,mvpbs_hub,final,-23.8,,7.7,0,0,,,"scratch (5 threads) of run 187 with the hub's port budgets from sign-off's reference registers (constraints/reference.tcl) and its constraints read after extraction: tree input +10.6 ps; global route +8.2 ps after repair; detailed route 11457, 2790, 1863, 100, 16, 16, 1, 0; routed SS -26.1 ps (9 endpoints), 148 slew/cap pins; the ECO route stopped on DRT-1231 and routed again whole (57.3 min): SS -20.1 ps (2 endpoints), 8 slew pins at SS and 36 at FF; final SS -23.8 ps, FF hold +7.7 ps, read against the same references as sign-off; not committed, stopped during its views"

@@ -128,3 +128,60 @@ against the reference that gave run 187 -11.8 ps at sign-off. So the
 budgets alone do not close the hub's ingress gate: the repairs work against
 the right figure but cannot reach it. Not committed; stopped while writing
 its views.
+
+Top on the hub of run 187 (runs 190 and 193)
+--------------------------------------------
+
+Two top changes went into run 190 (make views-mvpbs gds-mvpbs, 6 threads):
+
+- ``hub_receivers`` (``flow/mvpbs.tcl``, in the tree stage's hook) puts a
+  buffer beside the hub pin of each input that reaches it from more than
+  40 um away, in the rows 2.16 um above the hub: the 128 bits of ingress
+  words 2 and 3, unbuffered on their drops, and ``in_valid``, ``in_first``
+  and ``in_last``, whose port buffers at the notch drove 119 um each
+  (FLW-0077: 131 inputs).
+- the port budgets and reading order above.
+
+Figures: placement input +27.3 ps; tree input -11.4 ps, FF hold -19.8 ps,
+911 hold buffers; global route SS -13.4 ps and FF hold -3.9 ps, no overflow
+(run 181: -34.0 ps); detailed route 3566, 540, 352, 1, 0; routed SS -44.3
+ps (24 endpoints), FF hold -11.6 ps (43 endpoints). The ECO stage added 102
+cells, resized 31 and rerouted 263 nets with no router violation (61.4 min),
+so lane 0's edge short of run 181 did not come back. It ended at SS -62.3 ps
+and FF hold -6.4 ps; the final report reads -63.5 ps and -14.0 ps.
+
+The worst path after the ECO stage is ``in_data[10]``: ingress words 0 and
+1 enter above lane 0 and run about 240 um down to the hub. After the stage,
+``place7014`` (BUFx4) drives 33.1 fF to the hub pin, which it reaches at
+226.4 ps of slew and 69.7 ps of wire delay; the hub's view then asks for
+51.4 ps more. The routed database had this path at about -44 ps. The ECO
+stage routes the nets it touches with no timing loaded, so they are not
+given layers by resistance as the global route gives the critical nets
+(Specification, Pins; runs/022). Not yet fixed.
+
+Run 193 (``signoff run signoff/mvpbs.toml -j 12 --record``, stopped during
+DRC after the LVS result below):
+
+- passed: lock, placement, grid, size, structure, design, parasitics,
+  crossings, corners, equiv, routing (no short), exceptions, bench,
+  constrained, gatesim, rtl, macros, sdc (with ``constraints/reference.tcl``),
+  coverage, power, mutants.
+- electrical: one slew pin, ``u_lane1/bc_data[273]`` at 0.321 ns against
+  0.32 ns at SS; ``port_buffers`` on 588 result ports only (715 in run 186).
+- slack: setup -67.9 ps at SS on ``in_data[10]`` (18 endpoints); hold
+  -6.4 ps at FF on ``in_data[204]`` (2 endpoints); hold at SS and TT passes,
+  where run 186 read -3.0 ps.
+- ir: VDD 1.56% (passes; 7.57% in run 060), VSS 3.15% against 2.5% (18.67%
+  in run 060). The worst VSS nodes are the top's own rows in the left
+  channel: the factor store's SRAM at (15.3, 159.5 um) at 19.9 mV and the
+  clock buffers at (10.7, 126.4 um) at 18.3 mV; the average is 4.56 mV.
+- clocks: the two TT clock-slew rows of pending had nothing under them and
+  are removed.
+- lvs: ``gds/wires`` failed: 12,641 wires, vias and pins of the database
+  were missing from the GDS. ``flow/final.tcl`` had been changed to read the
+  constraints after its extraction, and wrote the stream's DEF after it; the
+  extraction drops the router's patches from the database in memory (as
+  ``flow/eco_load.tcl`` already notes). The final stage now writes the
+  netlist and DEF first (commit a556d95); make ran the final and stream
+  stages of every level again (run 194), and run 195 is the sign-off run on
+  the new GDS.

@@ -11,12 +11,12 @@ each) and one hub partition (`mvpbs_hub`) under a top level (`mvpbs`) that
 holds the AXI4-Lite register port, the sequencer and the 128x64 factor SRAM.
 `TABLES_PER_PASS` is 1, so an accumulator takes four passes of 256 cycles.
 
-![Placed top level: lanes blue, hub orange, factor SRAM grey, top-level cells green, the engine's notch light grey](doc/layout.png)
+![Routed top level: lanes blue, hub orange, factor SRAM grey, top-level cells green, the engine's notch light grey](doc/layout.png)
 
-The picture is drawn by `flow/picture.py` (`make picture` on the placed
-top) from the placed top of run 175, built by make: the outline at RTL
+The picture is drawn by `flow/picture.py` (`make picture` on the routed
+top) from the routed top of run 190, built by make: the outline at RTL
 freeze (414.72 x 276.48 um) with the lane of run 133 and the hub of run
-169.
+187.
 
 ## Targets and results
 
@@ -33,19 +33,19 @@ typical-only timing view and are estimates.
 |---|---|---|---|
 | Flat timing | no violation across the hierarchy | functional setup -60.4 ps at SS (the hub's broadcast into lane 0), hold -24.4 ps at FF and -25.8 ps in shift mode (credit inputs into the hub); shift setup and hold at SS pass (listed). The views now agree with it within 2 ps on the broadcast | `make flat-timing`, 061, 064 |
 | Core clock, lane | 1.0 GHz at SS, 0.63 V, 100 C | sign-off `slack` passes in both modes at SS, TT and FF: setup +13.5 ps at SS, hold +2.0 ps at FF | 135 |
-| Core clock, hub | 1.0 GHz at SS | sign-off `slack` passes in both modes at SS, TT and FF: setup +7.4 ps at SS, hold +7.6 ps at FF | 176 |
-| Core clock, top | 1.0 GHz at SS | sign-off `slack` passes in both modes at SS, TT and FF on the partitions' views: setup +31.7 ps at SS, hold +1.1 ps at FF; the flow's own extraction reads -7.1 ps on `in_valid` | 057, 060 |
+| Core clock, hub | 1.0 GHz at SS | sign-off `slack`: setup -11.8 ps at SS, `in_valid` into the ingress data gate's clones, 8 endpoints (listed); hold +8.5 ps | 191 |
+| Core clock, top | 1.0 GHz at SS | sign-off `slack` on the partitions' views: setup -67.9 ps at SS, ingress words into the hub, 18 endpoints (listed); hold -6.4 ps at FF on 2 ingress bits (listed), passes at SS and TT | 193 |
 | Cells | about 122,000 | 144,561 at first synthesis; after routing lane 34,228 (x4), hub 19,730, top 7,719 (run 060): 164,361 | 001, 134, 081, 060 |
 | SRAMs | 17 | 16 fakeram_256x64 and 1 fakeram7_128x64 | design |
 | Throughput | at most 1,024 cycles per accumulator | 1,024 (`bench_cycles_per_acc`) | testbench workload run |
 | Latency | lane SRAM read to result port, at most 8 cycles | 8 registers on every path, counted on the final netlists (`checks/latency.py`) | `make checks-mvpbs`, 060 |
-| Utilization | 46% lanes, 50% hub, on the routed database | lane 46.72% (passes); hub 39.18% at 21.6 um (listed); top 55.3% with the partitions | 134, 174, 060 |
-| Outline | bounding box at most 115,000 um2 (goal) | 117,939 um2 routed (listed); 414.72 x 276.48 um (114,663 um2) at freeze, routed to global route only | 060, 066 |
+| Utilization | 46% lanes, 50% hub, on the routed database | lane 46.72% (passes); hub 39.21% at 21.6 um (listed); top 55.3% with the partitions | 134, 187, 060 |
+| Outline | bounding box at most 115,000 um2 (goal) | 414.72 x 276.48 um (114,663 um2), routed by make (run 190); the goal row still holds run 060's 117,939 um2 until a whole top run reads it | 190 |
 | Channels | at most 12 um | 8.64 to 9.77 um between lanes, 10.8 um above the hub, 9.2 um beside the factor SRAM | `make checks-mvpbs`, 060 |
 | Routing layers | partitions M6, top M7 | lane and hub on M2 to M6, top on M2 to M7 (sign-off `routing`) | 053, 081, 060 |
 | Vt mix | SLVT at most 32% of cells | 0%: every cell is LVT | checks |
-| Static IR drop | 3% per rail (2.5% top, 0.5% a partition) | lane 0.249% VDD, 0.294% VSS (passes); hub 0.761% VDD, 0.805% VSS in its top rows over the port buffers (listed; 0.31% in run 081); top 7.57% VDD, 18.67% VSS (both listed). The new top grid is not yet measured | 135, 176, 060 |
-| Hold at FF | no violation | lane +2.0 ps; hub +7.6 ps; top +1.1 ps | 135, 176, 060 |
+| Static IR drop | 3% per rail (2.5% top, 0.5% a partition) | lane 0.249% VDD, 0.294% VSS (passes); hub 0.269% VDD, 0.274% VSS with M5 straps every 2.7 um (passes); top 1.56% VDD (passes), 3.15% VSS in the top's left channel (listed; 18.67% in run 060) | 135, 191, 193 |
+| Hold at FF | no violation | lane +2.0 ps; hub +8.5 ps; top -6.4 ps on 2 ingress bits (listed) | 135, 191, 193 |
 | Testbench | every run passes | 9 of 9 runs pass, on RTL and on each level's final netlist (`gatesim`); the lane's own bench passes its 2 runs on RTL with the enable checker | `make bench`, 135, 081, 060; `make enables` |
 | Coverage | 90% of lines and branches | 100% lines at every level; branches 100% lane and hub, 99.4% top; in CI | `make coverage` |
 | Mutants | 85% of 30, 70% of 20 in control logic | top 30 of 30 and 20 of 20; hub passes both; lane 28 of 30 and control 16 of 20 with its own bench, 27 and 13 by the unit's bench alone | `make mutants`, 063 |
@@ -64,17 +64,26 @@ modes, with the scan shift, four-state and layout checks on the final
 netlists and databases. The top routes with no violation on M2 to M7 and
 meets setup and hold in sign-off at every corner (runs/014-top-transition-and-skew.rst).
 
-Latest runs (runs/030-hub-straps-and-top-route.rst): the hub's M6 pairs
-now lie over its top rows, and its IR drop fell from 0.761% and 0.805% to
-0.528% and 0.551% (run 182). That build (run 179) misses setup by 15.5 ps
-and has 25 slew pins (run 183), where run 169 met both, so the hub's level
-row is FAIL until the next build. A scratch hub with M5 straps every
-2.7 um (run 184) meets setup and slew at the flow's reports, and its IR is
-not yet measured. The top was built by make on the hub of run 179 with its
-pad columns blocked track by track and the hub's left-edge cell closed to
-all but M4. Its detailed route ended with no violation (run 181), and after
-the ECO stage it has one short and SS setup -36.8 ps into the hub. Its
-sign-off run had not ended at this commit.
+Latest runs (runs/031-hub-m5-and-port-references.rst): the hub now has its
+M5 straps every 2.7 um. Built by make (run 187) and run whole through
+sign-off (run 191), its IR drop is 0.269% and 0.274% and it has no slew
+pin; it fails only its listed setup miss of -11.8 ps on `in_valid` into the
+ingress data gate's clones. The flow had read +0.1 ps there: its port
+budgets counted from another register than sign-off's. The top's SDCs now
+count their maximum and minimum delays from the registers that sign-off
+uses at SS and at FF (`constraints/reference.tcl`), and its ECO and final
+stages read them after extraction. On run 181 the flow then read the
+top's hold on `s_axi_araddr[7]` as sign-off did (-5.91 and -3.04 ps). The
+top was built by make on the hub of run 187 (run 190) with a buffer beside
+the hub pin of each input that reaches it from far away. Its detailed route
+and ECO route ended with no violation. Its sign-off run (run 193) passed
+routing and VDD IR (1.56%), read VSS at 3.15% (from 18.67%), setup -67.9 ps
+at SS (ingress words 0 and 1 into the hub), hold -6.4 ps at FF on two
+ingress bits, one slew pin at 0.321 ns, and 588 result ports with no top
+buffer. Its LVS found 12,641 shapes of the database missing from the GDS,
+written after an extraction that drops the router's patches. The final stage
+now writes the DEF first, and run 195 is the sign-off run on the GDS written
+again.
 
 RTL freeze is declared at commit 8bb864b, the last commit that changed
 rtl/; this pass ran on that RTL. From here an RTL change needs a reason from

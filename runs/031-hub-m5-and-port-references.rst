@@ -185,3 +185,20 @@ DRC after the LVS result below):
   netlist and DEF first (commit a556d95); make ran the final and stream
   stages of every level again (run 194), and run 195 is the sign-off run on
   the new GDS.
+
+Run 195 (``signoff run signoff/mvpbs.toml -j 14 --record`` on the GDS of run
+194): every check that had ended when this record was written passed, or
+failed only on rows of signoff/pending: electrical (the slew pin and the
+588 result ports), slack (-67.9 ps setup at SS, -6.4 ps hold at FF), and ir
+(VSS 3.13%, 19.7 mV at the factor store's SRAM; VDD passes). LVS passed
+(7 of 7). Its DRC, levels, goals, faults and record checks were still
+running.
+
+The partitions' GDS files were written again by run 194 from the same final
+databases (the final stage's script changed). The GDS carries its writing
+time, so the files differ from those that runs 135 and 191 signed off; the
+top's ``levels`` check may count that against them.
+
+What is open at the top: the ingress setup into the hub (the ECO stage's
+reroute of words 0 and 1), two hold bits, one slew pin at 0.321 ns, the
+result ports' buffers, VSS drop in the left channel, and whatever DRC finds.

@@ -50,8 +50,8 @@ typical-only timing view and are estimates.
 | Coverage | 90% of lines and branches | 100% lines at every level; branches 100% lane and hub, 99.4% top; in CI | `make coverage` |
 | Mutants | 85% of 30, 70% of 20 in control logic | top 30 of 30 and 20 of 20; hub passes both; lane 28 of 30 and control 16 of 20 with its own bench, 27 and 13 by the unit's bench alone | `make mutants`, 063 |
 | Scan | every chain shifts | on the final netlists: lane 1,734 and 1,735 flops, hub 1,255, 1,256 and 1,256, top 13 chains with 18,497 flops | tests/gatesim, 134, 078, 060 |
-| DRC | clean | lane and hub clean (sign-off `drc` and `lvs` pass); top 24,569 markers, all in the supply grid's via arrays (listed). The new top grid has no marker in a judged rule on the floorplan (the kit's deck on M5 to M9, not sign-off) | 135, 081, 060, 065 |
-| Sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS; hub and top OPEN: every miss listed in signoff/pending. The top has not yet been built on the lane's new views | 135, 081, 060 |
+| DRC | clean | lane and hub clean (sign-off `drc` and `lvs` pass); top 24,569 markers, all in the supply grid's via arrays (listed). The new top grid has no marker in a judged rule on the floorplan (the kit's deck on M5 to M9, not sign-off); sign-off's DRC on the routed top of run 190 (run 195) had not ended at this commit; hub clean again in run 191 | 135, 191, 060, 065 |
+| Sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS (run 135); hub FAIL only on its listed setup miss and on pending rows it asked to remove, since removed (run 191); top on the lane of run 133 and the hub of run 187: every check that had ended in run 195 passed or failed only on listed rows (electrical, slack, ir), with DRC, levels, goals and record still running at this commit | 135, 191, 195 |
 
 ## Status
 
@@ -82,8 +82,9 @@ at SS (ingress words 0 and 1 into the hub), hold -6.4 ps at FF on two
 ingress bits, one slew pin at 0.321 ns, and 588 result ports with no top
 buffer. Its LVS found 12,641 shapes of the database missing from the GDS,
 written after an extraction that drops the router's patches. The final stage
-now writes the DEF first, and run 195 is the sign-off run on the GDS written
-again.
+now writes the DEF first, and on the GDS written again (run 195) LVS passes
+and VSS reads 3.13%, with the other figures as in run 193. Run 195's DRC
+check had not ended at this commit.
 
 RTL freeze is declared at commit 8bb864b, the last commit that changed
 rtl/; this pass ran on that RTL. From here an RTL change needs a reason from

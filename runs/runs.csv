@@ -177,3 +177,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 190,mvpbs,final,-63.5,,-14.0,0,0,,,"make views-mvpbs gds-mvpbs (6 threads) at 6a14dc1 on the hub of run 187, with buffers beside the hub pins of 131 inputs (FLW-0077) and port budgets from sign-off's reference registers: placement input +27.3 ps; tree input -11.4 ps, FF hold -19.8 ps, 911 hold buffers; global route SS -13.4 ps and FF hold -3.9 ps before and after repair, no overflow; detailed route 3566, 540, 352, 1, 0; routed SS -44.3 ps (24 endpoints), FF hold -11.6 ps (43 endpoints), 14 slew/cap pins at SS; ECO 102 added, 31 resized, 263 nets rerouted, no router violation (61.4 min): SS -62.3 ps (10 endpoints), FF hold -6.4 ps (2 endpoints); final SS -63.5 ps (in_data[10] into the hub: the ECO left place7014, a BUFx4, driving 33.1 fF to the hub pin at 226.4 ps of slew), FF hold -14.0 ps; views and GDS written"
 191,mvpbs_hub,sign-off,-11.8,,8.5,,0,3012.6,,"signoff run signoff/mvpbs_hub.toml -j 4 --record on run 187: SIGNOFF FAIL, 23 passed; slack open (func SS -11.8 ps, in_valid to the data gate's clone u_icg_42, 8 endpoints); ir and electrical failed only on pending rows with nothing under them (IR 0.269% VDD, 0.274% VSS; no slew pin, worst 0.3196 ns at FF); own checks: scan, xprop and clocks pass, utilization 39.21% fails (listed)"
 192,mvpbs_hub,final,-23.8,,7.7,0,0,,,"scratch (5 threads) of run 187 with the hub's port budgets from sign-off's reference registers (constraints/reference.tcl) and its constraints read after extraction: tree input +10.6 ps; global route +8.2 ps after repair; detailed route 11457, 2790, 1863, 100, 16, 16, 1, 0; routed SS -26.1 ps (9 endpoints), 148 slew/cap pins; the ECO route stopped on DRT-1231 and routed again whole (57.3 min): SS -20.1 ps (2 endpoints), 8 slew pins at SS and 36 at FF; final SS -23.8 ps, FF hold +7.7 ps, read against the same references as sign-off; not committed, stopped during its views"
+193,mvpbs,sign-off,-67.9,,-6.4,,,,,"signoff run signoff/mvpbs.toml -j 12 --record on run 190, stopped during DRC: electrical 1 slew pin (u_lane1/bc_data[273], 0.321 ns) and port_buffers on 588 result ports; slack SS setup -67.9 ps (in_data[10], 18 endpoints), FF hold -6.4 ps (2 endpoints), SS and TT hold pass; ir VDD 1.56% passes, VSS 3.15%; routing passes; lvs gds/wires fails: 12,641 database shapes missing from the GDS, whose DEF the final stage wrote after an extraction"
+194,all,final,,,,,,,,"make views-mvpbs gds-mvpbs at a556d95 (final stage writes netlist and DEF before any extraction): final and stream again for lane, hub and top from the same ECO databases; no view written again"
+195,mvpbs,sign-off,-67.9,,-6.4,,,,,"signoff run signoff/mvpbs.toml -j 14 --record on the GDS of run 194: lvs passes 7 of 7; ir VSS 3.13% (19.7 mV at the factor store's SRAM), VDD passes; electrical, slack as run 193, each only on listed rows; DRC, levels, goals, faults and record not ended at this row"

@@ -191,8 +191,12 @@ Run 195 (``signoff run signoff/mvpbs.toml -j 14 --record`` on the GDS of run
 failed only on rows of signoff/pending: electrical (the slew pin and the
 588 result ports), slack (-67.9 ps setup at SS, -6.4 ps hold at FF), and ir
 (VSS 3.13%, 19.7 mV at the factor store's SRAM; VDD passes). LVS passed
-(7 of 7). Its DRC, levels, goals, faults and record checks were still
-running.
+(7 of 7). DRC passed with the kit's deck (3,084 s), so the three DRC rows
+of run 060 had nothing under them, and the outline goal passed at 114,663
+um2; those four rows are removed. levels failed on the lane and the hub,
+whose GDS no run of their own had judged (below). Verdict: SIGNOFF FAIL,
+only on pending rows that asked to be removed; open: ir, slack, electrical,
+levels.
 
 The partitions' GDS files were written again by run 194 from the same final
 databases (the final stage's script changed). The GDS carries its writing

@@ -179,4 +179,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 192,mvpbs_hub,final,-23.8,,7.7,0,0,,,"scratch (5 threads) of run 187 with the hub's port budgets from sign-off's reference registers (constraints/reference.tcl) and its constraints read after extraction: tree input +10.6 ps; global route +8.2 ps after repair; detailed route 11457, 2790, 1863, 100, 16, 16, 1, 0; routed SS -26.1 ps (9 endpoints), 148 slew/cap pins; the ECO route stopped on DRT-1231 and routed again whole (57.3 min): SS -20.1 ps (2 endpoints), 8 slew pins at SS and 36 at FF; final SS -23.8 ps, FF hold +7.7 ps, read against the same references as sign-off; not committed, stopped during its views"
 193,mvpbs,sign-off,-67.9,,-6.4,,,,,"signoff run signoff/mvpbs.toml -j 12 --record on run 190, stopped during DRC: electrical 1 slew pin (u_lane1/bc_data[273], 0.321 ns) and port_buffers on 588 result ports; slack SS setup -67.9 ps (in_data[10], 18 endpoints), FF hold -6.4 ps (2 endpoints), SS and TT hold pass; ir VDD 1.56% passes, VSS 3.15%; routing passes; lvs gds/wires fails: 12,641 database shapes missing from the GDS, whose DEF the final stage wrote after an extraction"
 194,all,final,,,,,,,,"make views-mvpbs gds-mvpbs at a556d95 (final stage writes netlist and DEF before any extraction): final and stream again for lane, hub and top from the same ECO databases; no view written again"
-195,mvpbs,sign-off,-67.9,,-6.4,,,,,"signoff run signoff/mvpbs.toml -j 14 --record on the GDS of run 194: lvs passes 7 of 7; ir VSS 3.13% (19.7 mV at the factor store's SRAM), VDD passes; electrical, slack as run 193, each only on listed rows; DRC, levels, goals, faults and record not ended at this row"
+195,mvpbs,sign-off,-67.9,,-6.4,,0,,,"signoff run signoff/mvpbs.toml -j 14 --record on the GDS of run 194: lvs passes 7 of 7; ir VSS 3.13% (19.7 mV at the factor store's SRAM), VDD passes; electrical, slack as run 193, each only on listed rows; drc passes (3,084 s), goals passes (114,663 um2); levels fails on lane and hub GDS streamed again by run 194; SIGNOFF FAIL only on the DRC and goal pending rows it asked to remove; figures recorded in runs/signoff.csv"

@@ -40,7 +40,7 @@ typical-only timing view and are estimates.
 | Throughput | at most 1,024 cycles per accumulator | 1,024 (`bench_cycles_per_acc`) | testbench workload run |
 | Latency | lane SRAM read to result port, at most 8 cycles | 8 registers on every path, counted on the final netlists (`checks/latency.py`) | `make checks-mvpbs`, 060 |
 | Utilization | 46% lanes, 50% hub, on the routed database | lane 46.72% (passes); hub 39.21% at 21.6 um (listed); top 55.3% with the partitions | 134, 187, 060 |
-| Outline | bounding box at most 115,000 um2 (goal) | 414.72 x 276.48 um (114,663 um2), routed by make (run 190); the goal row still holds run 060's 117,939 um2 until a whole top run reads it | 190 |
+| Outline | bounding box at most 115,000 um2 (goal) | 414.72 x 276.48 um (114,663 um2), routed by make (run 190); sign-off `goals` passes | 195 |
 | Channels | at most 12 um | 8.64 to 9.77 um between lanes, 10.8 um above the hub, 9.2 um beside the factor SRAM | `make checks-mvpbs`, 060 |
 | Routing layers | partitions M6, top M7 | lane and hub on M2 to M6, top on M2 to M7 (sign-off `routing`) | 053, 081, 060 |
 | Vt mix | SLVT at most 32% of cells | 0%: every cell is LVT | checks |
@@ -50,8 +50,8 @@ typical-only timing view and are estimates.
 | Coverage | 90% of lines and branches | 100% lines at every level; branches 100% lane and hub, 99.4% top; in CI | `make coverage` |
 | Mutants | 85% of 30, 70% of 20 in control logic | top 30 of 30 and 20 of 20; hub passes both; lane 28 of 30 and control 16 of 20 with its own bench, 27 and 13 by the unit's bench alone | `make mutants`, 063 |
 | Scan | every chain shifts | on the final netlists: lane 1,734 and 1,735 flops, hub 1,255, 1,256 and 1,256, top 13 chains with 18,497 flops | tests/gatesim, 134, 078, 060 |
-| DRC | clean | lane and hub clean (sign-off `drc` and `lvs` pass); top 24,569 markers, all in the supply grid's via arrays (listed). The new top grid has no marker in a judged rule on the floorplan (the kit's deck on M5 to M9, not sign-off); sign-off's DRC on the routed top of run 190 (run 195) had not ended at this commit; hub clean again in run 191 | 135, 191, 060, 065 |
-| Sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS (run 135); hub FAIL only on its listed setup miss and on pending rows it asked to remove, since removed (run 191); top on the lane of run 133 and the hub of run 187: every check that had ended in run 195 passed or failed only on listed rows (electrical, slack, ir), with DRC, levels, goals and record still running at this commit | 135, 191, 195 |
+| DRC | clean | lane and hub clean (sign-off `drc` and `lvs` pass); top 24,569 markers, all in the supply grid's via arrays (listed). The new top grid has no marker in a judged rule on the floorplan (the kit's deck on M5 to M9, not sign-off); top clean: sign-off `drc` passes on the routed top of run 190 (run 195); hub clean again in run 191 | 135, 191, 060, 065 |
+| Sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS (run 135); hub FAIL only on its listed setup miss and on pending rows it asked to remove, since removed (run 191); top on the lane of run 133 and the hub of run 187: every check that had ended in run 195 passed or failed only on listed rows (electrical, slack, ir), DRC and the outline goal pass; the partitions' levels items fail because their GDS was streamed again after their own runs (listed) | 135, 191, 195 |
 
 ## Status
 
@@ -83,8 +83,10 @@ ingress bits, one slew pin at 0.321 ns, and 588 result ports with no top
 buffer. Its LVS found 12,641 shapes of the database missing from the GDS,
 written after an extraction that drops the router's patches. The final stage
 now writes the DEF first, and on the GDS written again (run 195) LVS passes
-and VSS reads 3.13%, with the other figures as in run 193. Run 195's DRC
-check had not ended at this commit.
+and VSS reads 3.13%, with the other figures as in run 193. Its DRC check
+passes with the kit's deck on the routed top, so the three DRC rows and the
+outline goal row (114,663 um2) have left pending. It is SIGNOFF FAIL only
+because those rows were still listed; its other misses are listed.
 
 RTL freeze is declared at commit 8bb864b, the last commit that changed
 rtl/; this pass ran on that RTL. From here an RTL change needs a reason from

@@ -158,7 +158,7 @@ $(REV2)/$(1)/views/$(1)_%.lib: $(REV2)/$(1)/abstract.hash | $(REV2_RUN)/links.st
 
 $(REV2)/$(1)/views/$(1).lef $(REV2)/$(1)/views/$(1).constants: $(REV2)/$(1)/views/$(1)_SS.lib
 
-$(REV2)/$(1)/6_final.gds: $(REV2)/$(1)/6_final.odb $($(1)_REV2_STREAM_GDS)
+$(REV2)/$(1)/6_final.gds: $(REV2)/$(1)/6_final.odb $($(1)_REV2_STREAM_GDS) flow/gds_dates.py
 	@echo "stream $(1) revision 2"
 	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
 		--output $(REV2)/$(1)/klayout.lyt --reference-dir $(REV2)/$(1) \
@@ -167,6 +167,7 @@ $(REV2)/$(1)/6_final.gds: $(REV2)/$(1)/6_final.odb $($(1)_REV2_STREAM_GDS)
 		-rd design_name=$(1) -rd in_def=$(REV2)/$(1)/6_final.def \
 		-rd in_files="$(CELL_GDS) $($(1)_REV2_STREAM_GDS)" -rd seal_file= -rd layer_map= \
 		-rd out_file=$$@ -rd tech_file=$(REV2)/$(1)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py)
+	@$(PYTHON_EXE) flow/gds_dates.py $$@ >> $(REV2)/$(1)/6_stream.log
 
 # setup at SS and hold at FF into the registers that the revision feeds, on the base and on the revision
 eco-rev2-timing-$(1): $(REV2)/$(1)/6_final.odb | $(REV2_RUN)/links.stamp

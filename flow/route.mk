@@ -34,8 +34,9 @@ $(eval $(call route_stage,$(1),final,5_3_eco.odb,6_final.odb,flow/final.tcl))
 $(FLOW_BUILD)/$(1)/6_final.def $(FLOW_BUILD)/$(1)/views/$(1).v $(FLOW_BUILD)/$(1)/views/$(1).spef \
 	$(FLOW_BUILD)/$(1)/views/$(1).sdc: $(FLOW_BUILD)/$(1)/6_final.odb
 
-# the stream: the platform's layer map, with the LEFs named by absolute path
-$(FLOW_BUILD)/$(1)/6_final.gds: $(FLOW_BUILD)/$(1)/6_final.odb $($(1)_STREAM_GDS)
+# the stream: the platform's layer map, with the LEFs named by absolute path; the writer's dates are cleared,
+# so that the same layout always gives the same file
+$(FLOW_BUILD)/$(1)/6_final.gds: $(FLOW_BUILD)/$(1)/6_final.odb $($(1)_STREAM_GDS) flow/gds_dates.py
 	@echo "stream $(1)"
 	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
 		--output $(FLOW_BUILD)/$(1)/klayout.lyt --reference-dir $(FLOW_BUILD)/$(1) \
@@ -44,6 +45,7 @@ $(FLOW_BUILD)/$(1)/6_final.gds: $(FLOW_BUILD)/$(1)/6_final.odb $($(1)_STREAM_GDS
 		-rd design_name=$(1) -rd in_def=$(FLOW_BUILD)/$(1)/6_final.def \
 		-rd in_files="$(CELL_GDS) $($(1)_STREAM_GDS)" -rd seal_file= -rd layer_map= \
 		-rd out_file=$$@ -rd tech_file=$(FLOW_BUILD)/$(1)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py)
+	@$(PYTHON_EXE) flow/gds_dates.py $$@ >> $(FLOW_BUILD)/$(1)/6_stream.log
 
 # hand-off views: GDS, LEF, Liberty by corner, netlist, SPEF and SDC
 views-$(1): $(FLOW_BUILD)/$(1)/6_final.gds $(call partition_views,$(1)) $(FLOW_BUILD)/$(1)/views/$(1).v \

@@ -516,8 +516,8 @@ Power grid
    * - ``mvpbs``
      - M1, M2 in the top's own rows
      - M8, M9, with M7 vias only
-     - micro-bumps, each rail on its own 50 um grid, the two grids offset by
-       25 um
+     - micro-bumps, each rail on its own 50 um grid, VDD from x = 12.5 um and
+       VSS from x = 37.5 um
 
 Sign-off feeds the top from points on the straps under each bump pad. The
 static drop limit of 3% per rail is divided between the levels, since their
@@ -571,8 +571,9 @@ in all, 302 mA a rail at 0.63 V).
    * - Stacks in the top's rows
      - M5 to M8, 78 nm cuts, six rows at most; M8 to M9, 114 nm cuts
    * - Bumps
-     - each rail on a 50 um grid, VSS 25 um right of VDD, both with a row at
-       y = 12.5 um over the hub
+     - each rail on a 50 um grid, VDD columns from x = 12.5 um and VSS
+       columns 25 um to their right, every pad inside the die, both with a
+       row at y = 12.5 um over the hub
 
 The solver draws a partition's current at the middle of each of its supply
 pin shapes. A strap given as one pin sends all of its current, 3.3 mA in a
@@ -582,7 +583,13 @@ that each hold one whole M9 crossing, and a stack carries 0.33 mA or less
 stacks it feeds. A bump of the 50 um grid serves about 2,500 um2, and the
 straps under its 16 um pad carry its current out to 25 um. The rows at
 y = 12.5 um put a bump of each rail over the hub, whose current otherwise
-reached the nearest VSS bump through 25 to 45 um of M9.
+reached the nearest VSS bump through 25 to 45 um of M9. The left channel,
+13.8 um wide beside lane 1, holds the factor store and the clock tree's first
+buffers. With the VDD columns at 25 um and the VSS columns at 50 um, its
+current reached the nearest VSS pad through 28 um of M8, and the factor
+store's SRAM dropped 19.7 mV on VSS (3.13%, run 195). With the columns 12.5 um
+further left, the nearest VSS pad is 16 um away, and the same layout drops
+13.2 mV on VSS (2.10%) and 9.71 mV on VDD (1.54%, run 197).
 
 Budgets
 -------

@@ -130,9 +130,9 @@ layer. Sizes are given at RTL freeze (Specification, Floorplan).
        right
      - Left (M6): ``s_axi_*``, clocks, resets, ``scan_*``, ``test_mode``.
        Bottom (M5): ``resK_*``, streams 0 and 1 below lane 1, streams 2
-       and 3 below lanes 2 and 3. ``notch_left`` (M6): ``in_data[127:0]`` above lane 0, and
-       ``in_valid``, ``in_first``, ``in_last``, ``in_ready`` near the inner
-       corner. ``notch_bottom`` (M7): ``in_data[255:128]``.
+       and 3 below lanes 2 and 3. ``notch_left`` (M6): ``in_valid``,
+       ``in_first``, ``in_last``, ``in_ready`` near the inner corner.
+       ``notch_bottom`` (M7): ``in_data[255:0]``.
    * - ``mvpbs_hub``
      - 400.032 x 21.6 um
      - Bottom (M5): result streams and credits. Top (M5): ingress,

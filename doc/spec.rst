@@ -380,9 +380,7 @@ Pins
 
    * - Ports
      - Place
-   * - ``in_data`` words 0 and 1
-     - notch, vertical inner edge, above ``u_lane0``
-   * - ``in_data`` words 2 and 3
+   * - ``in_data``
      - notch, horizontal inner edge
    * - ``in_valid``, ``in_first``, ``in_last``, ``in_ready``
      - notch, at the inner corner
@@ -394,13 +392,17 @@ Pins
      - left edge, beside the top logic
 
 Each ingress group drops on M7 to the hub below the lanes it feeds, so no
-write data runs along the hub. Lane 0 ends 2 um short of the notch, which
-leaves no room beside it for the input buffers or the turn of 128 nets onto
-M7, so words 0 and 1 enter on the stretch of the vertical edge above lane 0.
-The controls enter at the inner corner, straight above their hub pins. The
-notch's horizontal edge has no rows, so words 2 and 3 drop to the hub with no
-cell on the way until the clock tree stage, which puts a buffer beside each of
-their hub pins in the rows above the hub. The controls' port buffers sit at
+write data runs along the hub. Each port lies straight above its hub pin, or
+as near to it as the edge allows: the hub pins of words 0 and 1 lie left of
+the notch's corner, so these words take the first tracks right of it, in the
+order of their hub pins, and drop over the left end of lane 2. The controls
+enter at the inner corner, straight above their hub pins. The notch's
+horizontal edge has no rows, so ingress drops to the hub with no cell on the
+way until the clock tree stage, which puts a buffer beside each hub pin in the
+rows above the hub. Words 0 and 1 first entered on the vertical edge above
+lane 0, which ends 2 um short of the notch; their nets ran 110 um down that
+gap on M3 and then 123 um to the hub, with 133 ps of wire delay and -44.3 ps
+at SS once routed (run 190). The controls' port buffers sit at
 the notch, 119 um above their hub pins, and get a second buffer beside the
 hub pin likewise, so that the hub sees a sharp edge (its view's setup on
 ``in_valid`` rises from 85 ps at a sharp edge to 112.6 ps at the 128 ps that

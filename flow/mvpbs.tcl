@@ -252,9 +252,8 @@ proc hub_pin_x {name} {
   utl::error FLW 35 "$name does not reach the hub"
 }
 
-# ingress words 0 and 1 on the notch's vertical edge and the controls at its inner corner, words 2 and 3 on
-# its horizontal edge straight above their hub pins, each result stream straight below its hub pins, the
-# rest on the left edge
+# ingress on the notch's horizontal edge straight above its hub pins, the controls at the notch's inner
+# corner, each result stream straight below its hub pins, the rest on the left edge
 proc place_io {} {
   set top [top_arrangement]
   lassign [dict get $top notch] x0 y0 x1 y1
@@ -269,22 +268,17 @@ proc place_io {} {
     incr index
   }
 
-  # Lane 0 ends 2 um short of the notch, too close for the input buffers and the turn onto M7, so words 0
-  # and 1 enter above lane 0, where the top has rows and horizontal tracks.
-  set names [bits in_data 0 127]
-  set lane0_top [expr {[lindex [dict get $top u_lane0] 1] + [lindex [dict get $top lane_size] 1]}]
-  set first [expr {(([dbu $lane0_top] + 4 * $pitch) / $pitch) * $pitch + [dbu 0.016]}]
-  set step [expr {(([dbu $y1] - $first - 4 * $pitch) / [llength $names] / $pitch) * $pitch}]
-  set index 0
-  foreach name $names {
-    place_notch_port $name M6 notch_left [expr {$first + $index * $step}]
-    incr index
-  }
-
+  # Words 0 and 1 entered above lane 0 and ran 110 um down the 2 um gap beside it on M3, then 123 um to the
+  # hub: 133 ps of wire delay and -44.3 ps at SS once routed (run 190). Their hub pins lie just left of the
+  # notch's corner, so they now take the first tracks right of it, in the order of their hub pins, and drop
+  # on M7 over lane 2 as words 2 and 3 do.
+  set names [bits in_data 0 255]
+  set order [lsort -real -index 1 [lmap name $names {list $name [hub_pin_x $name]}]]
   set pitch [[$tech findLayer M7] getPitch]
   set used {}
-  foreach name [concat [bits in_data 128 255]] {
-    set x [expr {([dbu [hub_pin_x $name]] / $pitch) * $pitch + [dbu 0.016]}]
+  foreach entry $order {
+    lassign $entry name hub_x
+    set x [expr {([dbu $hub_x] / $pitch) * $pitch + [dbu 0.016]}]
     set x [expr {max($x, [dbu $x0] + 4 * $pitch + [dbu 0.016])}]
     while {[dict exists $used $x]} {
       incr x $pitch
@@ -294,10 +288,10 @@ proc place_io {} {
   }
 
   # The notch's horizontal edge meets the lane row 1.08 um above the lanes, where the top has no row. A port
-  # buffer there was legalized 230 um away and ingress missed setup by 674.8 ps (run 066), so words 2 and 3
-  # stay unbuffered on their M7 drops to the hub.
+  # buffer there was legalized 230 um away and ingress missed setup by 674.8 ps (run 066), so ingress stays
+  # unbuffered on its M7 drops to the hub.
   set block [ord::get_db_block]
-  foreach name [bits in_data 128 255] {
+  foreach name $names {
     [[$block findBTerm $name] getNet] setDoNotTouch 1
   }
 
@@ -505,10 +499,10 @@ proc hub_receivers {} {
 }
 
 proc after_clock_tree {} {
-  # Ingress words 2 and 3 were held unbuffered through placement. The hub's registers trail the top's at FF,
-  # so they are released for the hold repair, each with a buffer beside its hub pin.
+  # Ingress was held unbuffered through placement. The hub's registers trail the top's at FF, so each bit is
+  # released for the hold repair, with a buffer beside its hub pin.
   set block [ord::get_db_block]
-  foreach name [bits in_data 128 255] {
+  foreach name [bits in_data 0 255] {
     [[$block findBTerm $name] getNet] setDoNotTouch 0
   }
   hub_receivers

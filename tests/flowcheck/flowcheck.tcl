@@ -27,8 +27,7 @@ set targets {
     supply_layer M9
     chains {11 12}
     pin_sides {
-      {in_data\[[0-9]\]} notch_left {in_data\[[1-9][0-9]\]} notch_left {in_data\[1[01][0-9]\]} notch_left
-      {in_data\[12[0-7]\]} notch_left in_valid notch_left in_first notch_left in_last notch_left in_ready notch_left
+      in_valid notch_left in_first notch_left in_last notch_left in_ready notch_left
       in_data* notch_bottom
       res* bottom
       * left

@@ -252,6 +252,15 @@ proc hub_pin_x {name} {
   utl::error FLW 35 "$name does not reach the hub"
 }
 
+proc track_blocked {x strips} {
+  foreach strip $strips {
+    if {$x >= [lindex $strip 0] && $x <= [lindex $strip 1]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # ingress on the notch's horizontal edge straight above its hub pins, the controls at the notch's inner
 # corner, each result stream straight below its hub pins, the rest on the left edge
 proc place_io {} {
@@ -272,15 +281,31 @@ proc place_io {} {
   # hub: 133 ps of wire delay and -44.3 ps at SS once routed (run 190). Their hub pins lie just left of the
   # notch's corner, so they now take the first tracks right of it, in the order of their hub pins, and drop
   # on M7 over lane 2 as words 2 and 3 do.
+  #
+  # A port on an M7 track that the grid's strips block further down must turn onto M6 in the 0.88 um between
+  # the lanes and the notch. With words 0 and 1 on every track, 36 ports needed that turn and two found no
+  # path (DRT-0255, run 196), so each port takes a track that runs free down to the hub, with a free track
+  # on each side. Those ports also lay off the track grid, which the clamp at the corner did not round.
   set names [bits in_data 0 255]
   set order [lsort -real -index 1 [lmap name $names {list $name [hub_pin_x $name]}]]
-  set pitch [[$tech findLayer M7] getPitch]
+  set m7 [$tech findLayer M7]
+  set pitch [$m7 getPitch]
+  set block [ord::get_db_block]
+  set hub_top [[[$block findInst u_hub] getBBox] yMax]
+  set strips {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] eq $m7 && [$box yMax] <= [dbu $y0] && [$box yMin] >= $hub_top} {
+      lappend strips [list [$box xMin] [$box xMax]]
+    }
+  }
   set used {}
   foreach entry $order {
     lassign $entry name hub_x
     set x [expr {([dbu $hub_x] / $pitch) * $pitch + [dbu 0.016]}]
-    set x [expr {max($x, [dbu $x0] + 4 * $pitch + [dbu 0.016])}]
-    while {[dict exists $used $x]} {
+    set x [expr {max($x, (([dbu $x0] + 4 * $pitch) / $pitch) * $pitch + [dbu 0.016])}]
+    while {[dict exists $used [expr {$x - $pitch}]] || [dict exists $used $x] ||
+           [dict exists $used [expr {$x + $pitch}]] || [track_blocked $x $strips]} {
       incr x $pitch
     }
     dict set used $x 1

@@ -191,6 +191,62 @@ proc edge_pin_strips {} {
   utl::info FLW 133 "$count routing obstructions beside partition edges with pins on horizontal layers"
 }
 
+# A partition's M6 obstruction stops short of its outline (1.08 um inside the lane's left and right edges),
+# and the detailed router twice left an M6 short in that margin at lane 0's left edge, a wire's end under a
+# via up to M7 that it had placed 0.28 um inside the obstruction: net9040 after the ECO stage of run 181, and
+# u_factor_store.fetched[17] after that of run 201, unmoved through 60 passes. No top net has any use for M6
+# inside a partition beside an edge without pins, so routing obstructions close those margins, left and
+# right, between each partition's M6 obstruction and its outline, and each via down to M6 lands outside.
+proc margin_strips {} {
+  set block [ord::get_db_block]
+  set m6 [[ord::get_db_tech] findLayer M6]
+  set count 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] ni $::partitions} continue
+    set box [$inst getBBox]
+    set obs ""
+    foreach shape [$master getObstructions] {
+      if {[$shape getTechLayer] ne $m6} continue
+      set shape_box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      if {$obs eq ""} {
+        set obs $shape_box
+      } else {
+        set obs [list [expr {min([lindex $obs 0], [lindex $shape_box 0])}] [expr {min([lindex $obs 1], [lindex $shape_box 1])}] \
+                      [expr {max([lindex $obs 2], [lindex $shape_box 2])}] [expr {max([lindex $obs 3], [lindex $shape_box 3])}]]
+      }
+    }
+    if {$obs eq ""} continue
+    set x0 [$box xMin]
+    set y0 [$box yMin]
+    set x1 [$box xMax]
+    set y1 [$box yMax]
+    lassign [list [expr {$x0 + [lindex $obs 0]}] [expr {$y0 + [lindex $obs 1]}] [expr {$x0 + [lindex $obs 2]}] [expr {$y0 + [lindex $obs 3]}]] ox0 oy0 ox1 oy1
+    # only the left and right margins, and only beside an edge without signal pins, since the pins on the
+    # upper and lower edges take their vias inside the outline
+    set pinned {}
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] in {POWER GROUND}} continue
+      foreach mpin [$mterm getMPins] {
+        foreach shape [$mpin getGeometry] {
+          if {[$shape xMin] == 0} { dict set pinned left 1 }
+          if {[$shape xMax] == [$master getWidth]} { dict set pinned right 1 }
+        }
+      }
+    }
+    set strips {}
+    if {![dict exists $pinned left]} { lappend strips [list $x0 $y0 $ox0 $y1] }
+    if {![dict exists $pinned right]} { lappend strips [list $ox1 $y0 $x1 $y1] }
+    foreach strip $strips {
+      lassign $strip sx0 sy0 sx1 sy1
+      if {$sx1 <= $sx0 || $sy1 <= $sy0} continue
+      odb::dbObstruction_create $block $m6 $sx0 $sy0 $sx1 $sy1
+      incr count
+    }
+  }
+  utl::info FLW 138 "$count M6 routing obstructions in the margins of the partitions' M6 obstructions"
+}
+
 # rows keep only their parts outside the box, so that taps and cells stay out of it
 proc cut_rows_in {x0 y0 x1 y1} {
   set block [ord::get_db_block]
@@ -264,6 +320,8 @@ proc track_blocked {x strips} {
 # ingress on the notch's horizontal edge straight above its hub pins, the controls at the notch's inner
 # corner, each result stream straight below its hub pins, the rest on the left edge
 proc place_io {} {
+  # after the supply grid, which places its stacks without regard to these
+  margin_strips
   set top [top_arrangement]
   lassign [dict get $top notch] x0 y0 x1 y1
   set tech [ord::get_db_tech]
@@ -444,6 +502,159 @@ proc view_insertion {name} {
   return [expr {([lindex $paths 1] + [lindex $paths 3]) / 2.0}]
 }
 
+# Each partition's clock pin is fed by a chain of its own from the clock port's buffer, not from the leaf of
+# the builder's tree that happened to take it. The hub's pin, at its lower left corner, hung on a leaf buffer
+# 148 um away, and its feed ran about 450 um from the tree's root up to lane 0's corner and back through three
+# wire buffers (129 ps of slew, about 90 ps of wire delay at SS, run 201). Wire delay is the same at both
+# corners while the top's own registers sit behind a chain of cells, so with the two aligned at SS the hub's
+# registers came out 40 ps after the top's mean at FF, and the hub's control inputs needed 40 ps of hold
+# delay at FF that their setup at SS could not give. Each chain follows the left margin and then the channel
+# beside the partition's pin edge, a buffer every 5 to 22 um, so its delay is cell delay at both corners.
+# On run 201's placement (scratch runs 205 to 207) the hub's pin arrived at 295 ps at FF against 314 ps, and
+# at 493 against 477 ps at SS; the lanes' pins at 337 to 341 ps at FF against 350 to 371 ps.
+set feed_stage_ps 23
+proc partition_clock_feeds {} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set master [$db findMaster BUFx12_ASAP7_75t_L]
+  set width [$master getWidth]
+  # the tap: the clock port's buffer, or the port's net if it has several loads
+  set port_net [[$block findBTerm clk] getNet]
+  set loads [lmap iterm [$port_net getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    set tap_inst [[lindex $loads 0] getInst]
+    set tap [[$tap_inst findITerm Y] getNet]
+    set tap_pin [$tap_inst getName]/Y
+    lassign [[$tap_inst findITerm Y] getAvgXY] found tap_x tap_y
+  } else {
+    set tap $port_net
+    set tap_pin clk
+    set box [[$block findBTerm clk] getBBox]
+    set tap_x [$box xMin]
+    set tap_y [$box yMin]
+  }
+  set tap_arrival [pin_arrival $tap_pin SS]
+  set target [mean_latency clk]
+  # the left margin: halfway between the die's edge and the leftmost partition
+  set left ""
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $::partitions} continue
+    set x [[$inst getBBox] xMin]
+    if {$left eq "" || $x < $left} { set left $x }
+  }
+  set margin_x [expr {$left / 2}]
+  set chains 0
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {$name ni $::partitions} continue
+    set pin [$inst findITerm clk]
+    set net [$pin getNet]
+    # the feed point: the pin's own leaf buffer from the tree stage, or the pin itself
+    set feed $pin
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [llength [$net getITerms]] == 2 && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set feed [[$iterm getInst] findITerm A]
+      }
+    }
+    set old [$feed getNet]
+    set box [$inst getBBox]
+    lassign [$pin getAvgXY] found pin_x pin_y
+    # the channel beside the pin's edge, 2 um outside the partition
+    set gap [dbu 2]
+    if {$pin_y - [$box yMin] < [dbu 1]} {
+      set route [list $tap_x $tap_y $margin_x $tap_y $margin_x [expr {[$box yMin] - $gap}] $pin_x [expr {[$box yMin] - $gap}]]
+    } elseif {$pin_x - [$box xMin] < [dbu 1]} {
+      set route [list $tap_x $tap_y $margin_x $tap_y $margin_x $pin_y [expr {[$box xMin] - $gap}] $pin_y]
+    } else {
+      utl::error FLW 136 "[$inst getName]/clk lies on neither its bottom nor its left edge"
+    }
+    set length 0
+    foreach {x0 y0} [lrange $route 0 end-2] {x1 y1} [lrange $route 2 end] {
+      set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
+    }
+    # one stage short of the alignment; align_partitions adds the rest at the pin
+    set count [expr {max(1, int(($target - [view_insertion $name] - $tap_arrival - 2 * $::feed_stage_ps) / $::feed_stage_ps))}]
+    set previous $tap
+    for {set index 0} {$index < $count} {incr index} {
+      set distance [expr {($index + 0.5) * $length / $count}]
+      set walked 0
+      foreach {x0 y0} [lrange $route 0 end-2] {x1 y1} [lrange $route 2 end] {
+        set leg [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        if {$walked + $leg >= $distance || $x1 == [lindex $route end-1]} {
+          set fraction [expr {$leg ? double($distance - $walked) / $leg : 0}]
+          set x [expr {round($x0 + ($x1 - $x0) * $fraction)}]
+          set y [expr {round($y0 + ($y1 - $y0) * $fraction)}]
+          break
+        }
+        set walked [expr {$walked + $leg}]
+      }
+      set label [string map {u_ ""} [$inst getName]]
+      set buffer [odb::dbInst_create $block $master clkbuf_feed_${label}_$index]
+      set output [odb::dbNet_create $block clknet_feed_${label}_$index]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $previous
+      [$buffer findITerm Y] connect $output
+      $buffer setLocation [expr {$x - $width / 2}] $y
+      $buffer setPlacementStatus PLACED
+      set previous $output
+    }
+    $feed disconnect
+    $feed connect $previous
+    # The stage delay grows with the spacing, so the chain is then trimmed at its pin end to within half a
+    # stage of the alignment (lane 3's feed of 19 came out 31.8 ps late, and the hub's 8.9 ps early, which
+    # cost in_valid 13 ps at SS).
+    set desired [expr {$target - [view_insertion $name]}]
+    estimate_parasitics -placement
+    set arrival [pin_arrival [$inst getName]/clk SS]
+    while {$arrival > $desired + $::feed_stage_ps / 2.0 && $count > 1} {
+      set last [lindex [lmap iterm [[$feed getNet] getITerms] {if {[$iterm isOutputSignal]} {set iterm} else continue}] 0]
+      set gone [$last getInst]
+      set up [[$gone findITerm A] getNet]
+      set down [$feed getNet]
+      $feed disconnect
+      odb::dbInst_destroy $gone
+      odb::dbNet_destroy $down
+      $feed connect $up
+      incr count -1
+      estimate_parasitics -placement
+      set arrival [pin_arrival [$inst getName]/clk SS]
+    }
+    # The hub's control inputs come from the top's ports with the top's worst setup (in_valid, -33.8 ps at
+    # the tree of run 201), so its chain ends at or after the alignment, never before it.
+    set floor [expr {[$inst getName] eq "u_hub" ? $desired : $desired - $::feed_stage_ps / 2.0}]
+    while {$arrival < $floor} {
+      set label [string map {u_ ""} [$inst getName]]
+      set buffer [odb::dbInst_create $block $master clkbuf_feed_${label}_$count]
+      set output [odb::dbNet_create $block clknet_feed_${label}_$count]
+      $output setSigType CLOCK
+      set up [$feed getNet]
+      $feed disconnect
+      [$buffer findITerm A] connect $up
+      [$buffer findITerm Y] connect $output
+      $feed connect $output
+      $buffer setLocation [expr {[lindex $route end-1] - $width / 2}] [lindex $route end]
+      $buffer setPlacementStatus PLACED
+      incr count
+      estimate_parasitics -placement
+      set arrival [pin_arrival [$inst getName]/clk SS]
+    }
+    # buffers of the old feed that now drive nothing go
+    while {$old ne "NULL" && [llength [$old getITerms]] == 1} {
+      set driver [lindex [$old getITerms] 0]
+      if {![$driver isOutputSignal] || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+      set gone [$driver getInst]
+      set up [[$gone findITerm A] getNet]
+      odb::dbInst_destroy $gone
+      odb::dbNet_destroy $old
+      set old $up
+    }
+    utl::info FLW 137 [format "%s/clk: a feed of %d buffers over %.0f um from %s, %.1f ps at SS against %.1f" [$inst getName] $count [microns $length] $tap_pin $arrival $desired]
+    incr chains
+  }
+  global_connect
+  estimate_parasitics -placement
+}
+
 proc align_partitions {} {
   set target [mean_latency clk]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -596,5 +807,6 @@ proc after_clock_tree {} {
   # resistance, the hub's clock pin arrived at 376.9 ps at SS on the global route against 497.1 ps on M3's
   # RC, which left in_valid 34.7 ps short (run 124).
   estimate_parasitics -placement
+  partition_clock_feeds
   align_partitions
 }

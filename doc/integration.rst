@@ -142,11 +142,10 @@ layer. Sizes are given at RTL freeze (Specification, Floorplan).
      - 125.01 x 105.84 um
      - Bottom (M5): every signal pin, facing the hub.
 
-Read by ``flow/pin_order.tcl`` from the final databases of runs 053 (lane),
-078 (hub) and 060 (top), the levels have the following signal pins on each
-side, and none on a right edge. The lane and the top of those runs are on
-the outlines before RTL freeze (125.01 x 108.0 um and 420.012 x 280.8 um),
-with the same sides and layers.
+Read by ``flow/pin_order.tcl`` from the final databases that make wrote in
+run 194 (lane and hub, from the ECO databases of runs 189 and 187) and run
+201 (top), the levels have the following signal pins on each side, and none
+on a right edge (the pin order files' log lines, FLW-0114).
 
 .. list-table::
    :header-rows: 1
@@ -161,8 +160,8 @@ with the same sides and layers.
      - 138
      - 1,040
      - 0
-     - 132
-     - 128
+     - 4
+     - 256
    * - ``mvpbs_hub``
      - 161
      - 1,040

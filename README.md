@@ -14,27 +14,26 @@ holds the AXI4-Lite register port, the sequencer and the 128x64 factor SRAM.
 ![Routed top level: lanes blue, hub orange, factor SRAM grey, top-level cells green, the engine's notch light grey](doc/layout.png)
 
 The picture is drawn by `flow/picture.py` (`make picture` on the routed
-top) from the routed top of run 190, built by make: the outline at RTL
-freeze (414.72 x 276.48 um) with the lane of run 133 and the hub of run
-187.
+top) from the routed top of run 208, built by make at 93c4567: the outline
+at RTL freeze (414.72 x 276.48 um) with the lane of run 133 and the hub of
+run 187.
 
 ## Targets and results
 
 Figures from the runs named (runs/runs.csv has every run). Every level has
-been routed, streamed to GDS and run whole through sign-off in both modes:
-the lane on its own supply grid through make (runs 133 to 135, on the flow
-of commit 64f075d), the hub on its own clock tree (runs 078, 081 and 084), the top on its
-repaired routed database (runs 059 and 060), still on the hub of run 049 and
-the lane's old outline. The top on the lane of run 133 and the hub of run 127 has been built by
-make into detailed route (run 160). Paths that touch an SRAM rest on its
-typical-only timing view and are estimates.
+been built by make, routed, streamed to GDS and run whole through sign-off
+in both modes: the lane of run 133 (its own run 198 on the GDS streamed
+with fixed dates: SIGNOFF PASS), the hub of run 187 (run 199: SIGNOFF OPEN
+on its listed setup miss) and the top of run 208 on those two (run 210,
+with `--record`). Paths that touch an SRAM rest on its typical-only timing
+view and are estimates.
 
 | Target | Bar | Measured | Run |
 |---|---|---|---|
-| Flat timing | no violation across the hierarchy | functional setup -60.4 ps at SS (the hub's broadcast into lane 0), hold -24.4 ps at FF and -25.8 ps in shift mode (credit inputs into the hub); shift setup and hold at SS pass (listed). The views now agree with it within 2 ps on the broadcast | `make flat-timing`, 061, 064 |
-| Core clock, lane | 1.0 GHz at SS, 0.63 V, 100 C | sign-off `slack` passes in both modes at SS, TT and FF: setup +13.5 ps at SS, hold +2.0 ps at FF | 135 |
-| Core clock, hub | 1.0 GHz at SS | sign-off `slack`: setup -11.8 ps at SS, `in_valid` into the ingress data gate's clones, 8 endpoints (listed); hold +8.5 ps | 191 |
-| Core clock, top | 1.0 GHz at SS | sign-off `slack` on the partitions' views: setup -67.9 ps at SS, ingress words into the hub, 18 endpoints (listed); hold -6.4 ps at FF on 2 ingress bits (listed), passes at SS and TT | 193 |
+| Flat timing | no violation across the hierarchy | on the top of run 208: functional setup -27.2 ps at SS (`in_valid` into the hub's ingress data gate clones, the hub's own listed miss), hold -3.9 ps at FF in both modes (a factor store path of the top's own, which sign-off's slack lists too); shift setup and hold at SS pass (listed). Run 061 read -60.4, -24.4 and -25.8 ps. Inside the hub the view and flat timing agree within 2 ps on `in_valid`; the rest is the port budget's reference register (run 209) | `make flat-timing`, 213 |
+| Core clock, lane | 1.0 GHz at SS, 0.63 V, 100 C | sign-off `slack` passes in both modes at SS, TT and FF: setup +13.47 ps at SS, hold +2.0 ps at FF, on the GDS streamed with fixed dates | 198 |
+| Core clock, hub | 1.0 GHz at SS | sign-off `slack`: setup -11.8 ps at SS, `in_valid` into the ingress data gate's clones, 8 endpoints; missed by three attempts at its path (runs 188, 192, 202; listed); hold +8.5 ps | 199 |
+| Core clock, top | 1.0 GHz at SS | sign-off `slack` on the partitions' views: setup -12.1 ps at SS, `u_sequencer.fac_data[29]_reg` into lane 3, 3 endpoints, launched late by the top's own register tree (listed); hold -3.9 ps at FF on a factor store path, 2 endpoints (listed); the hub's inputs pass | 210 |
 | Cells | about 122,000 | 144,561 at first synthesis; after routing lane 34,228 (x4), hub 19,730, top 7,719 (run 060): 164,361 | 001, 134, 081, 060 |
 | SRAMs | 17 | 16 fakeram_256x64 and 1 fakeram7_128x64 | design |
 | Throughput | at most 1,024 cycles per accumulator | 1,024 (`bench_cycles_per_acc`) | testbench workload run |
@@ -44,8 +43,8 @@ typical-only timing view and are estimates.
 | Channels | at most 12 um | 8.64 to 9.77 um between lanes, 10.8 um above the hub, 9.2 um beside the factor SRAM | `make checks-mvpbs`, 060 |
 | Routing layers | partitions M6, top M7 | lane and hub on M2 to M6, top on M2 to M7 (sign-off `routing`) | 053, 081, 060 |
 | Vt mix | SLVT at most 32% of cells | 0%: every cell is LVT | checks |
-| Static IR drop | 3% per rail (2.5% top, 0.5% a partition) | lane 0.249% VDD, 0.294% VSS (passes); hub 0.269% VDD, 0.274% VSS with M5 straps every 2.7 um (passes); top 1.56% VDD (passes), 3.15% VSS in the top's left channel (listed; 18.67% in run 060) | 135, 191, 193 |
-| Hold at FF | no violation | lane +2.0 ps; hub +8.5 ps; top -6.4 ps on 2 ingress bits (listed) | 135, 191, 193 |
+| Static IR drop | 3% per rail (2.5% top, 0.5% a partition) | lane 0.249% VDD, 0.294% VSS (passes); hub 0.269% VDD, 0.274% VSS with M5 straps every 2.7 um (passes); top 1.60% VDD and 2.37% VSS (passes; 18.67% VSS in run 060), with the bump columns inside the die | 135, 191, 210 |
+| Hold at FF | no violation | lane +2.0 ps; hub +8.5 ps; top -3.9 ps on a factor store path, 2 endpoints (listed) | 198, 199, 210 |
 | Testbench | every run passes | 9 of 9 runs pass, on RTL and on each level's final netlist (`gatesim`); the lane's own bench passes its 2 runs on RTL with the enable checker | `make bench`, 135, 081, 060; `make enables` |
 | Coverage | 90% of lines and branches | 100% lines at every level; branches 100% lane and hub, 99.4% top; in CI | `make coverage` |
 | Mutants | 85% of 30, 70% of 20 in control logic | top 30 of 30 and 20 of 20; hub passes both; lane 28 of 30 and control 16 of 20 with its own bench, 27 and 13 by the unit's bench alone | `make mutants`, 063 |
@@ -64,29 +63,36 @@ modes, with the scan shift, four-state and layout checks on the final
 netlists and databases. The top routes with no violation on M2 to M7 and
 meets setup and hold in sign-off at every corner (runs/014-top-transition-and-skew.rst).
 
-Latest runs (runs/031-hub-m5-and-port-references.rst): the hub now has its
-M5 straps every 2.7 um. Built by make (run 187) and run whole through
-sign-off (run 191), its IR drop is 0.269% and 0.274% and it has no slew
-pin; it fails only its listed setup miss of -11.8 ps on `in_valid` into the
-ingress data gate's clones. The flow had read +0.1 ps there: its port
-budgets counted from another register than sign-off's. The top's SDCs now
-count their maximum and minimum delays from the registers that sign-off
-uses at SS and at FF (`constraints/reference.tcl`), and its ECO and final
-stages read them after extraction. On run 181 the flow then read the
-top's hold on `s_axi_araddr[7]` as sign-off did (-5.91 and -3.04 ps). The
-top was built by make on the hub of run 187 (run 190) with a buffer beside
-the hub pin of each input that reaches it from far away. Its detailed route
-and ECO route ended with no violation. Its sign-off run (run 193) passed
-routing and VDD IR (1.56%), read VSS at 3.15% (from 18.67%), setup -67.9 ps
-at SS (ingress words 0 and 1 into the hub), hold -6.4 ps at FF on two
-ingress bits, one slew pin at 0.321 ns, and 588 result ports with no top
-buffer. Its LVS found 12,641 shapes of the database missing from the GDS,
-written after an extraction that drops the router's patches. The final stage
-now writes the DEF first, and on the GDS written again (run 195) LVS passes
-and VSS reads 3.13%, with the other figures as in run 193. Its DRC check
-passes with the kit's deck on the routed top, so the three DRC rows and the
-outline goal row (114,663 um2) have left pending. It is SIGNOFF FAIL only
-because those rows were still listed; its other misses are listed.
+Latest runs (runs/032-ingress-tracks-and-partition-clock-feeds.rst): the
+top was built by make twice more on the lane of run 133 and the hub of run
+187. In run 201 each ingress port takes an M7 track on the grid that runs
+free of the supply strips down to the hub; run 196's detailed route had
+stopped on DRT-0255 at two ports beside the notch's corner, and run 201's
+routed clean. Its ECO stage then put delay cells on `in_valid`,
+`in_first` and `in_last` for their hold at FF and left setup at -44.7 ps.
+The cause was the hub's clock feed: its pin hung on a leaf 148 um away,
+behind about 450 um of wire, whose delay does not scale from SS to FF as
+the top's chain of cells does, so the hub's registers came 40 ps after the
+top's mean at FF. Each partition's clock pin now has a chain of its own
+from the clock port's buffer (`partition_clock_feeds` in `flow/mvpbs.tcl`),
+and M6 obstructions close the partitions' unpinned side margins, where the
+router had twice left a short at lane 0's edge. Built by make at 93c4567
+(run 208), the top routed clean in detailed route and in the ECO stage. Its
+sign-off run (run 210, `--record`) passes routing, LVS, IR drop (VDD 1.60%,
+VSS 2.37%) and slew, and misses setup by 12.1 ps at SS on three paths from
+the sequencer into lanes 3 and 0, launched late by the top's own register
+tree, and hold by 3.9 ps at FF on one factor store path; both are listed.
+Flat timing on it (run 213) reads -27.2 ps at SS on `in_valid` inside the
+hub, the hub's own listed miss, and -3.9 ps at FF on the same factor store
+path, against -60.4 and -24.4 ps in run 061. The hub's third attempt at its
+setup miss, the critical nets' layers by resistance, gained 27 ps at global
+route and 1.3 ps after its ECO stage (run 202), with a longer `in_valid`
+arc in its view, and was not taken. Revision 2's lane was built again by
+make, in a second worktree at 3164eb4, on the lane's final database as run
+194 wrote it (run 211: 174 cells added, 192 removed, routed clean, SS +18.1
+ps, FF hold +4.6 ps); its folder was taken into this build, and make found
+its stages current. Revision 2's top was started by make on the top of run
+208 (run 212).
 
 RTL freeze is declared at commit 8bb864b, the last commit that changed
 rtl/; this pass ran on that RTL. From here an RTL change needs a reason from
@@ -152,12 +158,11 @@ as wide metal, and via stacks into the hub's left-edge pins (run 178,
 runs/029-hub-wires-and-top-pad-columns.rst). The figures in the table are
 those of the first pass where no newer run is named.
 
-Open, and listed in signoff/pending with their figures: the top's supply
-grid (24,569 DRC markers in its via arrays, IR drop 7.57% on VDD and 18.67%
-on VSS against 2.5%, both on run 060's grid), the outline goal, flat timing,
-the top's gated clock slew at TT, two slew pins on a hub broadcast net at
-the top, the hub's IR drop and the hub's utilization. The design is not
-signed off.
+Open, and listed in signoff/pending with their figures: the top's setup and
+hold misses and flat timing (above), the hub's setup miss and its
+utilization, the top's levels item for the hub (whose own run is OPEN), and
+588 result ports with no top cell between port and hub pin. The design is
+not signed off.
 
 Revision 2, the two ECOs of the specification (rounding in the lanes and the
 overrun flag at the top), exists as patches in eco/rev2/ on a copy of the

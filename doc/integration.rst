@@ -144,7 +144,7 @@ layer. Sizes are given at RTL freeze (Specification, Floorplan).
 
 Read by ``flow/pin_order.tcl`` from the final databases that make wrote in
 run 194 (lane and hub, from the ECO databases of runs 189 and 187) and run
-201 (top), the levels have the following signal pins on each side, and none
+208 (top), the levels have the following signal pins on each side, and none
 on a right edge (the pin order files' log lines, FLW-0114).
 
 .. list-table::

@@ -263,3 +263,18 @@ register: ``at_mean_arrival`` picks it among the registers that the session
 holds, at 872.2 ps at SS in the flat design with every level's registers,
 and at 819.3 ps in the top's own session. The views and the budgets agree;
 the flat check counts the same budget from a later register.
+
+Run 210 ended with SIGNOFF FAIL, 25 checks passed: DRC passed (3 of 3, the
+deck on 236 of the die's 1,176 windows), the levels check passed the lane
+(run 198) and stayed open on the hub (run 199), and the failures were the
+three pending rows with nothing under them and the listed ``port_buffers``.
+Its power figure, 189.3 mW against 11.5 mW in run 195, now counts each
+partition's own run (4 x 41.19 mW for the lanes, 13.02 mW for the hub).
+With those rows removed, run 215 (``--only electrical,slack,ir``, its own
+``--out``) read electrical OPEN, slack OPEN and ir PASS.
+
+Own checks on run 208 (run 214): ``make scan-mvpbs xprop-mvpbs
+checks-mvpbs`` passes: 13 chains with 18,497 of 18,497 flops in 6,972 shift
+cycles, 606 enables known after reset, channels 8.64 to 10.80 um, the notch
+empty, 8 registers of latency; the clk tree's skew reads 329.8 ps at SS and
+229.9 ps at FF, for which the specification sets no limit.

@@ -1,18 +1,18 @@
 name,figure,value
 mvpbs,bench_cycles,6983
 mvpbs,bench_cycles_per_acc,1024
-mvpbs,cell_area_um2,1039.82
+mvpbs,cell_area_um2,1113.21
 mvpbs,core_area_um2,113173
 mvpbs,die_area_um2,114662
 mvpbs,excepted_endpoints,26
 mvpbs,exceptions,8
-mvpbs,hold_slack_ns,-0.00638
+mvpbs,hold_slack_ns,-0.003949
 mvpbs,period_ns,1
-mvpbs,power_mw,11.5029
-mvpbs,setup_slack_ns,-0.067874
+mvpbs,power_mw,189.335
+mvpbs,setup_slack_ns,-0.012098
 mvpbs,synth_cells,3173
 mvpbs,timed_endpoints,13570
-mvpbs,wire_length_um,369105
+mvpbs,wire_length_um,388934
 mvpbs_hub,bench_cycles,6983
 mvpbs_hub,bench_cycles_per_acc,1024
 mvpbs_hub,cell_area_um2,3012.59

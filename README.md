@@ -37,10 +37,10 @@ view and are estimates.
 | Cells | about 122,000 | 144,561 at first synthesis; after routing lane 34,228 (x4), hub 19,730, top 7,719 (run 060): 164,361 | 001, 134, 081, 060 |
 | SRAMs | 17 | 16 fakeram_256x64 and 1 fakeram7_128x64 | design |
 | Throughput | at most 1,024 cycles per accumulator | 1,024 (`bench_cycles_per_acc`) | testbench workload run |
-| Latency | lane SRAM read to result port, at most 8 cycles | 8 registers on every path, counted on the final netlists (`checks/latency.py`) | `make checks-mvpbs`, 060 |
+| Latency | lane SRAM read to result port, at most 8 cycles | 8 registers on every path, counted on the final netlists (`checks/latency.py`) | `make checks-mvpbs`, 214 |
 | Utilization | 46% lanes, 50% hub, on the routed database | lane 46.72% (passes); hub 39.21% at 21.6 um (listed); top 55.3% with the partitions | 134, 187, 060 |
 | Outline | bounding box at most 115,000 um2 (goal) | 414.72 x 276.48 um (114,663 um2), routed by make (run 190); sign-off `goals` passes | 195 |
-| Channels | at most 12 um | 8.64 to 9.77 um between lanes, 10.8 um above the hub, 9.2 um beside the factor SRAM | `make checks-mvpbs`, 060 |
+| Channels | at most 12 um | 8.64 to 9.77 um between lanes, 10.8 um above the hub, 9.2 um beside the factor SRAM | `make checks-mvpbs`, 214 |
 | Routing layers | partitions M6, top M7 | lane and hub on M2 to M6, top on M2 to M7 (sign-off `routing`) | 053, 081, 060 |
 | Vt mix | SLVT at most 32% of cells | 0%: every cell is LVT | checks |
 | Static IR drop | 3% per rail (2.5% top, 0.5% a partition) | lane 0.249% VDD, 0.294% VSS (passes); hub 0.269% VDD, 0.274% VSS with M5 straps every 2.7 um (passes); top 1.60% VDD and 2.37% VSS (passes; 18.67% VSS in run 060), with the bump columns inside the die | 135, 191, 210 |
@@ -48,9 +48,9 @@ view and are estimates.
 | Testbench | every run passes | 9 of 9 runs pass, on RTL and on each level's final netlist (`gatesim`); the lane's own bench passes its 2 runs on RTL with the enable checker | `make bench`, 135, 081, 060; `make enables` |
 | Coverage | 90% of lines and branches | 100% lines at every level; branches 100% lane and hub, 99.4% top; in CI | `make coverage` |
 | Mutants | 85% of 30, 70% of 20 in control logic | top 30 of 30 and 20 of 20; hub passes both; lane 28 of 30 and control 16 of 20 with its own bench, 27 and 13 by the unit's bench alone | `make mutants`, 063 |
-| Scan | every chain shifts | on the final netlists: lane 1,734 and 1,735 flops, hub 1,255, 1,256 and 1,256, top 13 chains with 18,497 flops | tests/gatesim, 134, 078, 060 |
-| DRC | clean | lane and hub clean (sign-off `drc` and `lvs` pass); top 24,569 markers, all in the supply grid's via arrays (listed). The new top grid has no marker in a judged rule on the floorplan (the kit's deck on M5 to M9, not sign-off); top clean: sign-off `drc` passes on the routed top of run 190 (run 195); hub clean again in run 191 | 135, 191, 060, 065 |
-| Sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS (run 135); hub FAIL only on its listed setup miss and on pending rows it asked to remove, since removed (run 191); top on the lane of run 133 and the hub of run 187: every check that had ended in run 195 passed or failed only on listed rows (electrical, slack, ir), DRC and the outline goal pass; the partitions' levels items fail because their GDS was streamed again after their own runs (listed) | 135, 191, 195 |
+| Scan | every chain shifts | on the final netlists: lane 1,734 and 1,735 flops, hub 1,255, 1,256 and 1,256, top 13 chains with 18,497 flops (run 214, on run 208) | tests/gatesim, 134, 078, 214 |
+| DRC | clean | lane, hub and top clean: sign-off `drc` and `lvs` pass on each level's GDS (the top's deck on 236 of 1,176 windows, as sign-off draws them) | 198, 199, 210 |
+| Sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS (run 198); hub OPEN on its listed setup miss (run 199); top SIGNOFF FAIL in run 210 only on three pending rows that had nothing under them, since removed, with every other miss listed (port_buffers, slack, the hub's levels item); on the present pending list its electrical, slack and ir checks read OPEN, OPEN and PASS (run 215). Not signed off | 198, 199, 210, 215 |
 
 ## Status
 

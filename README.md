@@ -212,9 +212,9 @@ changed specification (doc/design_review.rst):
   stack to the deck's cut rules, M9 at 2 um every 6 um, and a bump of each
   rail over the hub, and the partitions' abstracts give their straps as 12 um
   pins, since sign-off's solver draws a partition's current at the middle
-  of each pin shape. On the top's floorplan the kit's deck finds no marker in
-  a judged rule of M5 to M9 (run 065). The top has not been routed on this
-  grid yet, so its IR drop and sign-off DRC are not measured.
+  of each pin shape. On the routed top of run 208 sign-off's DRC passes and
+  its IR drop is 1.60% on VDD and 2.37% on VSS (run 210); VSS has 0.13
+  points of margin.
 - The partitions' views passed paths that flat timing failed (run 061),
   because `write_timing_model` leaves the SDC's derates out of its setup and
   hold arcs and times them at an ideal input edge (run 016). The views now
@@ -229,22 +229,29 @@ changed specification (doc/design_review.rst):
 - Ingress words 2 and 3 enter 1.08 um above lanes 2 and 3, where the top
   has no row. Their port buffers were legalized up to 230 um away (ingress
   -674.8 ps, run 066), so the nets are now held unbuffered through placement
-  and released for the hold repair after the tree. The top has been routed
-  this way only on provisional lane views (run 087, runs/022-eco-reroute-and-top-clock.rst).
+  and released for the hold repair after the tree, with a buffer beside
+  each hub pin (routed in runs 190, 201 and 208).
 - The top's ECO stage runs one round: a second crashed in `repair_timing`
   (run 059). Two slew pins are left on the hub's broadcast net `bc_high[4]`.
 - The top's gated stage clocks in the factor store reached 141.7 ps of slew
   at TT on 98 pins (run 060), because a leaf buffer drove registers up to
   100 um apart. Such leaves are now split into groups within 20 um under
-  copies of their buffer, and the buffers placed over their registers: 39.0
-  ps at SS at the tree of run 087, not yet signed off.
+  copies of their buffer, and the buffers placed over their registers;
+  sign-off's clocks and slew checks pass on run 208 (run 210).
 - The hub builds its own tree, with its clock gates cloned at the leaves
   (runs/020-hub-tree.rst). Sign-off puts its mean arrival at 371 ps at SS and
   249 ps at FF, above the lane's 300 to 340 ps at SS; the trunk's routed
   segments from the left-end clock pin to the quarter taps take about 65 to
-  77 ps each. At the top it is balanced against the lanes by delay buffers
-  at the partitions' clock pins, which the top has on provisional lane views
-  only (run 087).
+  77 ps each. At the top each partition's clock pin has a chain of cells of
+  its own from the clock port's buffer, aligned at SS (run 208); the hub's
+  registers still come about 20 ps after the top's mean at FF (the tree
+  stage's pin arrival of 295.3 ps plus the middle of the view's clock tree
+  paths, 233 ps, against 507.4 ps), since its own
+  tree's delay scales less than the top's cells from SS to FF.
+- The top's own register tree, built by the tool's builder, has 329.8 ps of
+  skew at SS (run 214): a branch to the sequencer runs through long wires
+  and their repair buffers, and its late registers set the top's setup miss
+  into lane 3 (run 210).
 - The hub's minimum input delay of 20 ps on the lanes' data and the top's
   registers rests on the top's tree of run 061 (specification, Budgets);
   on sign-off's extraction of the hub the bound is 16 ps.

@@ -244,9 +244,9 @@ changed specification (doc/design_review.rst):
   segments from the left-end clock pin to the quarter taps take about 65 to
   77 ps each. At the top each partition's clock pin has a chain of cells of
   its own from the clock port's buffer, aligned at SS (run 208); the hub's
-  registers still come about 20 ps after the top's mean at FF (the tree
+  registers still come about 17 ps after the top's mean at FF (the tree
   stage's pin arrival of 295.3 ps plus the middle of the view's clock tree
-  paths, 233 ps, against 507.4 ps), since its own
+  paths, 233 ps, against the top's mean of 511.5 ps), since its own
   tree's delay scales less than the top's cells from SS to FF.
 - The top's own register tree, built by the tool's builder, has 329.8 ps of
   skew at SS (run 214): a branch to the sequencer runs through long wires

@@ -284,7 +284,9 @@ RTL at one table per pass; run numbers refer to runs/.
      - A tree of the hub's own along the strip, and minimum input delays
        derived from the driving level's arrival, clock-to-output time and
        OCV.
-     - the hub's own tree (run 073); the whole hub not yet routed on it
+     - the hub's own tree (run 073), routed and run whole through sign-off
+       (run 199: hold +8.5 ps at FF); at the top each partition's clock pin
+       has a feed of its own (run 208)
    * - R4-2 Views against flat timing
      - The partitions' views passed setup by 31.7 ps and hold by 1.1 ps at
        the top where flat timing missed by 60.4 ps and 24.4 ps: the views'
@@ -292,7 +294,10 @@ RTL at one table per pass; run numbers refer to runs/.
      - serious
      - Check arcs timed again with the derates over the input slew, and a
        320 ps slew limit on every partition input.
-     - run 016 (the broadcast into lane 0 within 2 ps of flat timing)
+     - run 016 (the broadcast into lane 0 within 2 ps of flat timing); run
+       209 (the hub's ``in_valid`` arc within 2 ps; the port budget's
+       reference register 52.9 ps apart); run 213 (flat: setup -27.2 ps,
+       hold -3.9 ps)
    * - R4-3 Supply grid via arrays and IR
      - The top's grid broke V6 and V8 spacing and M6 width in 24,569 places,
        and dropped 7.57% and 18.67% with each partition's current drawn at
@@ -301,14 +306,16 @@ RTL at one table per pass; run numbers refer to runs/.
      - Stacks built to the deck's cut pitches and widths, partition straps
        given as 12 um pins, M9 at 2 um every 6 um, a bump of each rail over
        the hub.
-     - run 065 (no judged marker on the grid); IR not yet measured
+     - run 065 (no judged marker on the grid); run 210 on the routed top
+       (DRC passes, IR 1.60% on VDD and 2.37% on VSS)
    * - R4-4 Outline at freeze
      - The first pass was 420.012 x 280.8 um, over the 115,000 um2 that the
        lanes at 46% allow.
      - minor
      - 414.72 x 276.48 um with the notch at 30% of the box, and the lane at
        125.01 x 105.84 um.
-     - runs 066 (global route without overflow) and 067 (lane at 46.6%)
+     - runs 066 (global route without overflow) and 067 (lane at 46.6%);
+       run 210 (the routed top at 114,662 um2, sign-off's goals pass)
    * - R4-5 Lane control mutants
      - Seven control mutants of the lane survived the unit's bench, since they
        only widen SRAM or clock-gate enables that no port shows.

@@ -195,8 +195,11 @@ RTL at one table per pass; run numbers refer to runs/.
      - serious
      - The core copies address, data and strobes when it takes a request
        and finishes regardless of ``axi_rst_n``. The register port takes a
-       new transaction only after the core is idle.
-     - reset_axi and reset_both (pass)
+       new transaction only after the core is idle, and starts a request
+       only on a handshake, so a write whose valid bits fall as
+       ``axi_rst_n`` is asserted is not carried out.
+     - reset_axi, with writes to a factor, TABLE_SELECT and CTRL left
+       without a handshake, and reset_both (pass)
    * - R3-1 First beat in mid-accumulator
      - With ``CTRL.ENABLE`` cleared, an ``in_first`` in mid-accumulator was
        taken as a new beat 0, so clearing ENABLE did not stop ingress.
@@ -254,9 +257,12 @@ RTL at one table per pass; run numbers refer to runs/.
        transaction while the core is in reset, which the requirements ask
        for every port.
      - serious
-     - Stated. The core reports busy while in reset, which holds the
-       register port's ready signals low.
-     - reset_core, and the ready check in every run (pass)
+     - Stated. The core reports busy while in reset, and the register port
+       also reads the core's first reset register as busy, so no handshake
+       falls after the first edge at which the core is held in reset.
+     - reset_core, with a read and a write presented at both phases of
+       the reset against ``axi_clk``, and the ready and handshake checks in
+       every run (pass)
    * - R3-7 Both resets together
      - A transaction that the core has taken can be lost when both resets
        start together, which neither reset's rule allowed.

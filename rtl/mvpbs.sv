@@ -122,6 +122,7 @@ module mvpbs
   logic [31:0]        ack_data;
   logic               ack_error;
   logic               core_busy;
+  logic               port_busy;
 
   // one reset register per domain at the pins, and one more stage for the
   // core logic here, as in every partition, so all core registers reset together
@@ -389,7 +390,11 @@ module mvpbs
     .factor_rdata    (factor_rdata)
   );
 
-  // register port
+  // register port: the core's busy rises only after its second reset
+  // register, so the port also sees the first one to take no transfer
+  // while the core is in reset
+  assign port_busy = core_busy || !partition_rst_n;
+
   mvpbs_axi_regs u_axi_regs (
     .clk           (axi_clk),
     .rst_n         (port_rst_n),
@@ -418,7 +423,7 @@ module mvpbs
     .ack           (ack),
     .ack_data      (ack_data),
     .ack_error     (ack_error),
-    .core_busy     (core_busy)
+    .core_busy     (port_busy)
   );
 
   // the top's own chains are stitched after synthesis

@@ -45,7 +45,9 @@ module mvpbs_axi_regs (
   assign idle = !write_accept && !read_accept && !req && !s_axi_bvalid && !s_axi_rvalid && !ack && !core_busy;
   assign take_write = idle && s_axi_awvalid && s_axi_wvalid;
   assign take_read = idle && s_axi_arvalid && !take_write;
-  assign accepted = write_accept || read_accept;
+  // a request starts only on a handshake, since a master in reset drops
+  // its valid bits while ready is still high
+  assign accepted = (write_accept && s_axi_awvalid && s_axi_wvalid) || (read_accept && s_axi_arvalid);
   assign finished = req && ack;
 
   // handshake and channel control

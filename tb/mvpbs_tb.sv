@@ -931,6 +931,28 @@ module mvpbs_tb;
     end
   end
 
+  // The core is held in reset from the second edge after rst_n is sampled low, and the
+  // register port takes no transfer in that time. Only the first of those edges may see one.
+  always @(negedge clk) begin
+    if (axi_clk == 1'b0 && judge && !rst_history[1] && !rst_history[2]) begin
+      if (s_axi_awvalid && s_axi_awready) fail($sformatf("write address taken at edge %0d with the core in reset", cycle + 1));
+      if (s_axi_wvalid && s_axi_wready) fail($sformatf("write data taken at edge %0d with the core in reset", cycle + 1));
+      if (s_axi_arvalid && s_axi_arready) fail($sformatf("read address taken at edge %0d with the core in reset", cycle + 1));
+    end
+  end
+
+  // in_ready held at a value while a test expects no change of configuration
+  bit ready_watch = 1'b0;
+  bit ready_expected = 1'b0;
+  string ready_reason = "";
+
+  always @(negedge clk) begin
+    if (ready_watch && in_ready !== ready_expected) begin
+      fail($sformatf("in_ready %0b %s, expected %0b", in_ready, ready_reason, ready_expected));
+      ready_watch = 1'b0;
+    end
+  end
+
   function automatic logic [1:0] resp_for(logic [11:0] addr);
     return mapped(addr) ? OKAY : SLVERR;
   endfunction
@@ -1017,6 +1039,7 @@ module mvpbs_tb;
       "beat": return !engine_idle && send_beat >= wanted;
       "waiting": return wait_cycles >= wanted;
       "ready": return in_ready;
+      "not ready": return !in_ready;
       "core reset": return rst_n && core_reset_left == 0 && core_reset_at < cycle;
       "axi reset": return axi_rst_n && axi_reset_left == 0 && axi_reset_at < 0;
       "up": return res_up == 4'hF;
@@ -1742,6 +1765,111 @@ module mvpbs_tb;
     reg_write(12'h000, 32'h1);
   endtask
 
+  // A core reset of 12 cycles, with rst_n sampled low at reset_edge on a rising axi_clk edge or
+  // between two, and a transfer presented after it. The transfer is held out until the core
+  // has left reset and is then carried out.
+  task automatic access_in_core_reset(input bit write, input bit on_axi_edge, input int delay,
+                                      input logic [11:0] addr, input logic [31:0] value);
+    longint reset_edge;
+    longint out_edge;
+    logic [31:0] old;
+    logic [31:0] data;
+    logic [1:0] resp;
+    bit aw_done;
+    bit w_done;
+    bit ar_done;
+    int t;
+    string kind;
+    string phase;
+    kind = "read";
+    if (write) kind = "write";
+    old = model_value(addr);
+    aw_done = 1'b0;
+    w_done = 1'b0;
+    ar_done = 1'b0;
+
+    // rst_n falls at the next negative edge, so it is sampled low two edges from here
+    do @(negedge clk); while (axi_clk !== on_axi_edge);
+    core_reset_cycles = 12;
+    core_reset_at = cycle + 1;
+    reset_edge = cycle + 2;
+    out_edge = reset_edge + 14;
+    while (cycle < reset_edge) @(negedge clk);
+    repeat (2 * delay) @(negedge clk);
+
+    // presented at once, in either half of the axi_clk period
+    if (write) begin
+      s_axi_awaddr = addr;
+      s_axi_wdata = value;
+      s_axi_wstrb = 4'hF;
+      s_axi_awvalid = 1'b1;
+      s_axi_wvalid = 1'b1;
+    end else begin
+      s_axi_araddr = addr;
+      s_axi_arvalid = 1'b1;
+    end
+    if (axi_clk !== 1'b0) axi_end();
+    t = 0;
+    forever begin
+      if (s_axi_awvalid && s_axi_awready) aw_done = 1'b1;
+      if (s_axi_wvalid && s_axi_wready) w_done = 1'b1;
+      if (s_axi_arvalid && s_axi_arready) ar_done = 1'b1;
+      if (write ? aw_done && w_done : ar_done) break;
+      if (++t > 200) begin
+        fail($sformatf("%s presented in a core reset not accepted", kind));
+        finish_fail();
+      end
+      axi_mid();
+      s_axi_awvalid = write && !aw_done;
+      s_axi_wvalid = write && !w_done;
+      axi_end();
+    end
+    accept_edge = cycle + 1;
+    wait_b = write;
+    wait_r = !write;
+
+    // response
+    axi_mid();
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
+    s_axi_bready = write;
+    s_axi_rready = !write;
+    t = 0;
+    forever begin
+      axi_end();
+      if (write ? s_axi_bvalid : s_axi_rvalid) break;
+      if (++t > 200) begin
+        fail($sformatf("no response to a %s presented in a core reset", kind));
+        finish_fail();
+      end
+    end
+    resp = write ? s_axi_bresp : s_axi_rresp;
+    data = s_axi_rdata;
+    resp_edge = cycle + 1;
+    axi_mid();
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+    wait_b = 1'b0;
+    wait_r = 1'b0;
+    wait_for("core reset", 100);
+
+    phase = "between axi_clk edges";
+    if (on_axi_edge) phase = "on an axi_clk edge";
+    $display("reset_core: %s of %03h presented %0d axi_clk cycles after rst_n was sampled low %s: taken %0d cycles after that edge, answered %0d",
+             kind, addr, delay, phase, accept_edge - reset_edge, resp_edge - reset_edge);
+    if (resp != OKAY) fail($sformatf("%s of %03h presented in a core reset: response %0d", kind, addr, resp));
+    if (resp_edge <= out_edge)
+      fail($sformatf("%s of %03h presented in a core reset answered at edge %0d, the core leaves reset at edge %0d",
+                     kind, addr, resp_edge, out_edge));
+    if (write) begin
+      apply_write(addr, value, 4'hF, accept_edge, resp_edge, 1'b0);
+      reg_check(addr, "written in a core reset");
+    end else if (data != model_value(addr) && !(accept_edge < reset_edge + 2 && data == old)) begin
+      fail($sformatf("read of %03h presented in a core reset returned %08h, expected %08h", addr, data, model_value(addr)));
+    end
+  endtask
+
   task automatic test_reset_core();
     string kinds[2] = '{"write", "read"};
     logic [11:0] addr;
@@ -1856,9 +1984,95 @@ module mvpbs_tb;
       $display("reset_core: access presented right after reset accepted %0d cycles after the core left it",
                first_accept - core_out_edge);
     end
+
+    // a transfer presented right after rst_n is sampled low, on an axi_clk edge and between two
+    for (int delay = 0; delay < 3; delay++) begin
+      for (int phase = 0; phase < 2; phase++) begin
+        for (int access = 0; access < 2; access++) begin
+          if ((delay + phase) % 2 == 0) addr = 12'h004;
+          else addr = 12'h400 + 12'(4 * (40 + (4 * delay + 2 * phase + access) % 8));
+          reg_write(12'h004, other_select(ts_model, 16));
+          access_in_core_reset(access == 0, phase == 0, delay, addr, $urandom());
+        end
+      end
+    end
+
     core_reset(1);
     restart_traffic();
     send(new_frame());
+  endtask
+
+  // A write presented for one edge, after which the master is put in reset and drops its valid
+  // bits. The port may raise its ready bits at the next edge, but without a handshake the
+  // register keeps its value. The address is held after the valid bits fall, so a write taken
+  // without a handshake would land on the register under test.
+  task automatic write_cut_before_handshake(input logic [11:0] addr, input logic [31:0] value,
+                                            input bit scramble, input string name);
+    logic [31:0] old;
+    logic [31:0] data;
+    bit aw_first;
+    bit w_first;
+    bit aw_next;
+    bit w_next;
+    longint first_edge;
+    string result;
+    old = model_value(addr);
+    wait_for("axi reset", 200);
+    while (wait_b || wait_r || s_axi_bvalid || s_axi_rvalid) @(negedge clk);
+    if (enable_model) wait_for("ready", 100);
+    else wait_for("not ready", 100);
+    ready_expected = enable_model;
+    ready_reason = $sformatf("around a %s write with no handshake", name);
+    ready_watch = 1'b1;
+
+    // presented after edge a0, sampled at a1
+    axi_mid();
+    s_axi_awaddr = addr;
+    s_axi_wdata = value;
+    s_axi_wstrb = 4'hF;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    axi_end();
+    first_edge = cycle + 1;
+    aw_first = s_axi_awready;
+    w_first = s_axi_wready;
+
+    // axi_rst_n sampled low at a2 only, with the valid bits low from a2 on
+    axi_mid();
+    axi_reset_cycles = 1;
+    axi_reset_at = cycle;
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    if (scramble) begin
+      do s_axi_wdata = $urandom(); while (s_axi_wdata == old);
+    end
+    axi_end();
+    aw_next = s_axi_awready;
+    w_next = s_axi_wready;
+    axi_mid();
+    if (axi_history != 2'b10) fail("bench: axi_rst_n not sampled low at the edge after the write was presented");
+
+    // read back once the port is out of reset
+    wait_for("axi reset", 200);
+    reg_read(addr, data);
+    if (aw_first && w_first) begin
+      result = "taken at the first edge";
+      ready_watch = 1'b0;
+      if (data == value) apply_write(addr, value, 4'hF, first_edge, cycle, 1'b0);
+      else if (data != old)
+        fail($sformatf("%s reads %08h after a write cut by a register-port reset: neither old %08h nor new %08h",
+                       name, data, old, value));
+    end else begin
+      result = "no handshake";
+      if (data != old)
+        fail($sformatf("%s reads %08h after a write with no handshake, expected %08h (presented %08h)",
+                       name, data, old, value));
+    end
+    if (addr >= 12'h400) reg_check(addr ^ 12'h004, "FACTOR partner");
+    clocks(20);
+    ready_watch = 1'b0;
+    $display("reset_axi: %s write presented for one edge: ready %0b/%0b at it, %0b/%0b at the next with valid low, %s",
+             name, aw_first, w_first, aw_next, w_next, result);
   endtask
 
   task automatic test_reset_axi();
@@ -1919,6 +2133,18 @@ module mvpbs_tb;
     reg_check(12'h000, "CTRL after register-port reset");
     reg_check(12'h004, "TABLE_SELECT after register-port reset");
     reg_check(12'h010, "FRAME_ERRORS after register-port reset");
+
+    // writes dropped by a master put in reset, with the port idle and ENABLE switched both ways
+    wait_for("sent", 4000);
+    wait_for("idle", 4000);
+    write_cut_before_handshake(12'h400 + 12'(4 * 44), ~factor_model[44], 1'b0, "FACTOR[44]");
+    write_cut_before_handshake(12'h400 + 12'(4 * 47), ~factor_model[47], 1'b1, "FACTOR[47]");
+    write_cut_before_handshake(12'h004, other_select(ts_model, 16), 1'b0, "TABLE_SELECT");
+    write_cut_before_handshake(12'h004, other_select(ts_model, 16), 1'b1, "TABLE_SELECT");
+    write_cut_before_handshake(12'h000, 32'h0, 1'b0, "CTRL");
+    reg_write(12'h000, 32'h0);
+    write_cut_before_handshake(12'h000, 32'h1, 1'b0, "CTRL");
+    reg_write(12'h000, 32'h1);
   endtask
 
   task automatic test_reset_both();

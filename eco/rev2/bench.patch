@@ -151,7 +151,7 @@
    // responses only for a transaction in flight, none while the port is in reset
    always @(negedge clk) begin
      if (axi_clk == 1'b0 && axi_judge) begin
-@@ -977,11 +1055,26 @@
+@@ -999,11 +1077,26 @@
  
    task automatic status_check(input logic [31:0] value, input logic [31:0] care, input string when);
      logic [31:0] data;
@@ -178,7 +178,7 @@
    // sequencing helpers
    task automatic clocks(int n);
      repeat (n) @(negedge clk);
-@@ -1188,6 +1281,10 @@
+@@ -1211,6 +1304,10 @@
      wait_for("delivered", 8000);
      rate = steady_rate(2, frames - 1);
      $display("workload: accumulators completed at edges %0d to %0d", done_edges[2], done_edges[frames - 1]);
@@ -189,7 +189,7 @@
      $display("FIGURE cycles_per_acc %0d", rate);
    endtask
  
-@@ -1353,6 +1450,12 @@
+@@ -1376,6 +1473,12 @@
            2 * (t % TABLES_PER_PASS) + (p / SEGMENT) % 2, ROUNDING ? round_top(value) : value, name);
    endfunction
  
@@ -202,7 +202,7 @@
    // the body rides in word 2 of the last mask beat of the pass with one table a pass
    function automatic void probe_body(int acc, int stream, int t, word_t value, string name);
      if (TABLES_PER_PASS == 1) probe(acc, stream, t * PASS_SLOTS + SEGMENT - 1, 2, value, name);
-@@ -1464,6 +1567,255 @@
+@@ -1487,6 +1590,255 @@
      wait_for("delivered", 8000);
    endtask
  
@@ -458,7 +458,7 @@
    task automatic test_regs();
      accumulator frame;
      logic [31:0] data;
-@@ -1990,6 +2342,8 @@
+@@ -2216,6 +2568,8 @@
        "reset_core": test_reset_core();
        "reset_axi": test_reset_axi();
        "reset_both": test_reset_both();

@@ -6,6 +6,13 @@ create_clock -name axi_clk -period 2000 [get_ports axi_clk]
 
 source constraints/common.sdc
 
+# Skew between clk and axi_clk at the ports is reserved on the paths between the two clocks (integration
+# notes, Clocks): 50 ps in either direction, on top of each clock's own uncertainty.
+set_clock_uncertainty -setup 80 -from clk -to axi_clk
+set_clock_uncertainty -setup 80 -from axi_clk -to clk
+set_clock_uncertainty -hold 58 -from clk -to axi_clk
+set_clock_uncertainty -hold 58 -from axi_clk -to clk
+
 # the factor macro has a typical view only
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_128x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_128x64]

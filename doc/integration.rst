@@ -200,10 +200,14 @@ Clocks
 unit, with its rising edges on those of ``clk`` at the unit's ports. The
 constraints declare it as a clock of its own port, and sign-off takes the two
 clocks as related. Transfers between them are timed paths without a
-synchronizer, and the constraints put both clocks' edges at their ports at
-the same time, so skew between the two ports comes out of the slack of those
-paths. Both clocks carry 30 ps of setup and 8 ps of hold uncertainty and 5%
-derates on cells and nets.
+synchronizer: the register port's request, address, data and strobes into
+the core, and the core's acknowledge, read data, error and busy and its
+first reset register into the register port. The constraints reserve 50 ps
+of skew between the two clock ports in either direction on those paths, as
+80 ps of setup and 58 ps of hold uncertainty between the clocks, so the skew
+at the ports must stay within 50 ps. Within each clock the uncertainty is
+30 ps for setup and 8 ps for hold, and both clocks carry 5% derates on cells
+and nets.
 
 Inside the unit the ``clk`` tree is balanced against the partitions' own
 trees and reaches the top's registers about 930 ps after its port at SS. The
@@ -319,9 +323,10 @@ top's grid. Its targets hold at SS, 0.63 V.
    * - Item
      - Value
    * - Bumps
-     - each rail on a 50 um grid with a 16 um pad, VDD at x = 25 + 50i um and
-       VSS at x = 50 + 50i um, both at y = 12.5 + 50j um, wherever an M9
-       strap of the rail lies under the pad (``flow/bumps.tcl``)
+     - each rail on a 50 um grid with a 16 um pad, VDD at x = 12.5 + 50i um
+       and VSS at x = 37.5 + 50i um, both at y = 12.5 + 50j um, wherever an
+       M9 strap of the rail lies under the pad (``flow/bumps.tcl``). The
+       unit's IR drop result holds for this bump map
    * - Top grid
      - M8 straps of 1.6 um every 10 um a rail, M9 straps of 2.0 um every 6 um
        a rail, M7 vias only, M1 and M2 rails and M5 straps in the top's own
@@ -530,4 +535,7 @@ OVERRUN is set whenever ingress waits at beat 2 of an accumulator for its
 bank. At one table per pass that happens in normal operation once the engine
 sends accumulators faster than one every 1,024 cycles. Whether the flag is to
 mark this wait goes to the customer with the register map. Revision 2's
-databases, and so its views, are not built yet (Revision 2, Open items).
+lane has been built through its views and GDS and signs off (runs 173 and
+177). Its top has been edited and routed on the base's top but not repaired
+or signed off, so the revision's top views are not built (Revision 2, Open
+items).

@@ -171,8 +171,8 @@ The unit counts the beats that it takes. A beat taken with ``in_first``
 starts a new accumulator as its beat 0. An accumulator is complete when
 beat 513 is taken with ``in_last``. Any other combination is a framing
 error: ``in_last`` on a beat other than 513, beat 513 without ``in_last``,
-``in_first`` on a beat other than 0, or ``in_first`` and ``in_last`` on one
-beat. Each framing error is counted once in ``FRAME_ERRORS`` and discards
+``in_first`` on a beat other than 0, a beat without ``in_first`` where beat 0
+is due, or ``in_first`` and ``in_last`` on one beat. Each framing error is counted once in ``FRAME_ERRORS`` and discards
 the partial accumulator.
 
 After a framing error the unit takes and drops every beat until one arrives
@@ -180,6 +180,8 @@ with ``in_first``, which it takes as beat 0. The beat that shows the error is
 dropped too, except an ``in_first`` in mid-accumulator while
 ``CTRL.ENABLE`` is 1, which is taken as beat 0 of the next accumulator. Beats
 dropped while the unit waits for ``in_first`` are not counted as errors.
+A beat with both ``in_first`` and ``in_last`` is one framing error wherever
+it arrives, and is dropped.
 After a core reset the unit drops beats in the same way. The accumulator
 that follows a discarded one uses the same bank and body-tap set.
 
@@ -195,7 +197,9 @@ depend only on its own beats: a late or stalled beat never changes them.
   body-tap sets hold accumulators whose body terms the hub has not yet
   computed;
 - at beat 2, until the segment bank that the accumulator will use has been
-  released by the sequencer.
+  released by the sequencer. The sequencer releases the bank at the edge at
+  which it issues the bank's last read slot, and ``in_ready`` rises at beat 2
+  at the next edge.
 
 Otherwise ``in_ready`` is high, and the engine may hold ``in_valid`` low for
 any number of cycles between beats. Results are computed only after the
@@ -263,7 +267,9 @@ this bound.
 Seen from the ports, when the lanes are idle and every stream holds a
 credit, the first mask beat of an accumulator is presented 12 cycles after
 the edge at which its beat 513 is taken: beat 513 is taken at edge L and
-``resK_valid`` is high after edge L + 12.
+``resK_valid`` is high after edge L + 12. The first slot of an accumulator
+is issued at the later of edge L + 2 and the edge after the previous
+accumulator's final slot, once every stream holds a credit.
 
 Credits
 -------
@@ -333,8 +339,9 @@ ignored.
      - RO
      - 0
      - bit 0 WAITING: ingress holds beat 2 of an accumulator, the start of
-       its segment buffer, because the bank has not been released (live). Bit 1: reserved, reads 0. Bit 2 ACTIVE: the
-       sequencer holds an accumulator (live). Other bits read 0.
+       its segment buffer, because the bank has not been released (live). Bit 1: reserved, reads 0. Bit 2 ACTIVE: an
+       accumulator has started and its final slot has not been issued
+       (live). Other bits read 0.
    * - 0x00C
      - ACC_COUNT
      - RO
@@ -358,8 +365,14 @@ which no reset clears.
 Every register access, read or write, is carried out by the core. The
 register port takes one transaction at a time, a write before a read when
 both are presented in the same cycle, and holds it until the core has
-completed it. A factor write is a read-modify-write of the SRAM row that
-holds factors 2r and 2r+1.
+completed it. The response is registered 2 ``axi_clk`` cycles after the
+address handshake, 3 for a factor, and a factor access that meets a factor
+fetch waits for it. A factor write is a read-modify-write of the SRAM row
+that holds factors 2r and 2r+1. A read returns the core registers as they
+are one ``clk`` edge after the ``axi_clk`` edge at which the register port
+takes it, so ACC_COUNT includes every accumulator whose final slot was
+issued at or before that edge, and FRAME_ERRORS every framing error shown by
+a beat taken at or before it.
 
 Configuration sampling
 ----------------------
@@ -374,8 +387,8 @@ already started. A factor write whose response was given before beat 0 was
 taken is seen by that accumulator. A factor write accepted on the register
 port more than 8 clk cycles after beat 0 was taken is not. For a write in
 between the order is free: either the old or the new factor is used, never a
-mix of the two. CTRL.ENABLE is looked at only at beat 0 and while dropping
-beats.
+mix of the two. CTRL.ENABLE is looked at only at beat 0, at an ``in_first`` in
+mid-accumulator and while dropping beats.
 
 Resets
 ------

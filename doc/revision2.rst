@@ -303,26 +303,14 @@ script gave the same added, removed, moved and resized figures as the
 Open items
 ----------
 
-- The ECO stage has run on development copies of older routed databases only
-  (runs/019-revision-2.rst, runs 090 to 095 and 100 to 105): the lane
-  through its edit, route and final stage, the top through its edit and
-  legalization. The repair stage, the lane's views, both GDS and the whole
-  sign-off run of revision 2 wait for the base's final databases.
-- On the development base the lane meets timing before repair, with 21.7 ps
-  of setup at SS into ``origin_request_reg`` (650 ps input budget on
-  ``rd_addr``), 34.4 ps into the rounded E6 bits, whose stage had 213.3 ps
-  in the base, and 23.2 ps of hold at FF on the mark
-  (runs/019-revision-2.rst, run 103). Both margins rest on that base's clock
-  latencies and on which low bits arrive last, so they must be measured
-  again on the current base. The lane's hold at FF is 3.4 ps at an untouched
-  input register, as in the base.
-- Each ``rd_addr`` port drives the decode's NOR2 beside its buffer, which
-  raises the load on ``rd_addr[5]`` from 12.2 to 16.4 fF
-  (runs/019-revision-2.rst, run 103). The lane's views, which give the top
-  that load, were not written again.
-- Counted with its 192 removed cells, the lane's change is 358 cells, over
+- The lane's stage has run on the base's final lane: 174 cells added and
+  192 removed, routed with no violation, and the lane's revision signs off
+  with setup +17.0 ps at SS and hold +4.4 ps at FF (runs 173 and 177). The
+  top's stage has edited and routed the base's top of run 208 (run 212). Its
+  repair, GDS and views and the revision's sign-off of the top are not done.
+- Counted with its 192 removed cells, the lane's change is 366 cells, over
   300. The specification bounds what a change adds or moves, and the lane
-  adds 166.
+  adds 174.
 - The meaning of OVERRUN awaits the customer's approval of the register map.
 - The testbench patch was written together with the RTL patches, not
   independently of them. Each of its checks was seen to fail on a changed

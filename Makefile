@@ -89,7 +89,8 @@ $(FLAT_TIMING): flat-timing-%:
 	@mkdir -p build/flat
 	@MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) SIGNOFF_RUNS=build/signoff \
 		REPORT=build/flat/$*.rpt sta -no_init -exit checks/flat_timing.tcl > build/flat/$*.log 2>&1; \
-		status=$$?; grep "^check" build/flat/$*.log || { echo "check flat_timing_$*: FAIL no verdict"; status=1; }; \
+		status=$$?; grep "^figure" build/flat/$*.log; \
+		grep "^check" build/flat/$*.log || { echo "check flat_timing_$*: FAIL no verdict"; status=1; }; \
 		exit $$status
 
 # sign-off's feed points under the top's bumps, from its floorplan

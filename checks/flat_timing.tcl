@@ -47,6 +47,23 @@ report_checks -path_delay max -group_path_count 5 -digits 1 >> $report
 report_checks -path_delay min -group_path_count 5 -digits 1 >> $report
 report_check_types -violators -max_slew -max_capacitance >> $report
 
+# slack of the paths between clk and axi_clk, which sets the skew that the two clock ports can take
+set crossing {}
+foreach {from to} {clk axi_clk axi_clk clk} {
+  foreach {side label} {max setup min hold} {
+    set paths [find_timing_paths -path_delay $side -from [get_clocks $from] -to [get_clocks $to]]
+    if {![llength $paths]} {
+      puts "check flat_timing_${mode}_${corner}: FAIL no $label path from $from to $to"
+      exit 1
+    }
+    lappend crossing [format "%s %s to %s %.1f ps" $label $from $to [get_property [lindex $paths 0] slack]]
+  }
+}
+set text [open $report a]
+puts $text "crossing: [join $crossing {, }]"
+close $text
+puts "figure flat_timing_${mode}_${corner} crossing: [join $crossing {, }]"
+
 set worst [expr {min($setup, $hold)}]
 set figure [format "%s %s: setup %.1f ps, hold %.1f ps" $mode $corner [sta::time_sta_ui $setup] [sta::time_sta_ui $hold]]
 if {$worst < 0} {

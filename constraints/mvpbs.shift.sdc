@@ -38,17 +38,23 @@ set outside_min [at_corner_mean clk min]
 set axi_outside_max [at_corner_mean axi_clk max]
 set axi_outside_min [at_corner_mean axi_clk min]
 
-# register port and its reset
+# register port, its reset and scan chain 12, which axi_clk clocks
 set axi_inputs [get_ports -filter "direction == input" {s_axi_* axi_rst_n}]
+lappend axi_inputs [get_ports {scan_in[12]}]
 set axi_outputs [get_ports -filter "direction == output" s_axi_*]
+lappend axi_outputs [get_ports {scan_out[12]}]
 set_input_delay {*}$axi_outside_max -max 3000 $axi_inputs
 set_input_delay {*}$axi_outside_min -min 0 $axi_inputs
 set_output_delay {*}$axi_outside_max -max 3000 $axi_outputs
 set_output_delay {*}$axi_outside_min -min 0 $axi_outputs
 
 # every other port
-set inputs [get_ports -filter "direction == input" {in_* res* rst_n scan_* test_mode}]
-set outputs [get_ports -filter "direction == output" {in_* res* scan_*}]
+set inputs [get_ports -filter "direction == input" {in_* res* rst_n scan_en test_mode}]
+set outputs [get_ports -filter "direction == output" {in_* res*}]
+for {set chain 0} {$chain < 12} {incr chain} {
+  lappend inputs [get_ports "scan_in\[$chain\]"]
+  lappend outputs [get_ports "scan_out\[$chain\]"]
+}
 set_input_delay {*}$outside_max -max 3000 $inputs
 set_input_delay {*}$outside_min -min 0 $inputs
 set_output_delay {*}$outside_max -max 3000 $outputs

@@ -205,7 +205,11 @@ the core, and the core's acknowledge, read data, error and busy and its
 first reset register into the register port. The constraints reserve 50 ps
 of skew between the two clock ports in either direction on those paths, as
 80 ps of setup and 58 ps of hold uncertainty between the clocks, so the skew
-at the ports must stay within 50 ps. Within each clock the uncertainty is
+at the ports must stay within 50 ps. On the routed top of run 221, timed
+flat on sign-off's extraction (run 229), those paths keep a further 15.4 ps
+of hold with ``axi_clk`` late and 6.6 ps with it early at FF (87.6 and 87.8
+ps at SS), and at least 135.8 ps of setup, so that layout takes 65.4 ps of
+skew with ``axi_clk`` late and 56.6 ps with it early. Within each clock the uncertainty is
 30 ps for setup and 8 ps for hold, and both clocks carry 5% derates on cells
 and nets.
 

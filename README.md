@@ -14,26 +14,27 @@ holds the AXI4-Lite register port, the sequencer and the 128x64 factor SRAM.
 ![Routed top level: lanes blue, hub orange, factor SRAM grey, top-level cells green, the engine's notch light grey](doc/layout.png)
 
 The picture is drawn by `flow/picture.py` (`make picture` on the routed
-top) from the routed top of run 208, built by make at 93c4567: the outline
-at RTL freeze (414.72 x 276.48 um) with the lane of run 133 and the hub of
-run 187.
+top) from the routed top of run 221, built by make at 38fc1c6: the outline
+at RTL freeze (414.72 x 276.48 um) with the lane and the hub of run 218,
+which repeat runs 133 and 187.
 
 ## Targets and results
 
 Figures from the runs named (runs/runs.csv has every run). Every level has
-been built by make, routed, streamed to GDS and run whole through sign-off
-in both modes: the lane of run 133 (its own run 198 on the GDS streamed
-with fixed dates: SIGNOFF PASS), the hub of run 187 (run 199: SIGNOFF OPEN
-on its listed setup miss) and the top of run 208 on those two (run 210,
-with `--record`). Paths that touch an SRAM rest on its typical-only timing
-view and are estimates.
+been built by make from an empty build folder, routed, streamed to GDS and
+run whole through sign-off in both modes: the lane and the hub of run 218,
+which repeat runs 133 and 187 stage for stage (the lane's run 220: SIGNOFF
+PASS; the hub's run 219: SIGNOFF OPEN on its listed setup miss), and the
+top of run 221 on those two, with the register port mend (run 222, and run
+228 on the present constraints). Paths that touch an SRAM rest on its
+typical-only timing view and are estimates.
 
 | Target | Bar | Measured | Run |
 |---|---|---|---|
-| Flat timing | no violation across the hierarchy | on the top of run 208: functional setup -27.2 ps at SS (`in_valid` into the hub's ingress data gate clones, the hub's own listed miss), hold -3.9 ps at FF in both modes (a factor store path of the top's own, which sign-off's slack lists too); shift setup and hold at SS pass (listed). Run 061 read -60.4, -24.4 and -25.8 ps. Inside the hub the view and flat timing agree within 2 ps on `in_valid`; the rest is the port budget's reference register (run 209) | `make flat-timing`, 213 |
+| Flat timing | no violation across the hierarchy | on the top of run 221: functional setup -40.6 ps at SS (`rst_n` into the top's first reset register, and `in_valid` into the hub's ingress data gate clones at -29.9 ps, the hub's own listed miss), inputs that sign-off's slack passes on the views, since the flat session picks the port budget's reference register among every level's registers (run 209); hold at FF passes in both modes (+2.9 and +6.6 ps), and shift mode passes at SS (listed). Run 061 read -60.4, -24.4 and -25.8 ps | `checks/flat_timing.tcl`, 229 |
 | Core clock, lane | 1.0 GHz at SS, 0.63 V, 100 C | sign-off `slack` passes in both modes at SS, TT and FF: setup +13.47 ps at SS, hold +2.0 ps at FF, on the GDS streamed with fixed dates | 198 |
 | Core clock, hub | 1.0 GHz at SS | sign-off `slack`: setup -11.8 ps at SS, `in_valid` into the ingress data gate's clones, 8 endpoints; missed by three attempts at its path (runs 188, 192, 202; listed); hold +8.5 ps | 199 |
-| Core clock, top | 1.0 GHz at SS | sign-off `slack` on the partitions' views: setup -12.1 ps at SS, `u_sequencer.fac_data[29]_reg` into lane 3, 3 endpoints, launched late by the top's own register tree (listed); hold -3.9 ps at FF on a factor store path, 2 endpoints (listed); the hub's inputs pass | 210 |
+| Core clock, top | 1.0 GHz at SS | sign-off `slack` on the partitions' views: setup -3.3 ps at SS, `u_sequencer.fac_data[117]_reg` into lane 3, 2 endpoints, launched late by the top's own register tree (listed); hold passes in both modes at every corner (+4.4 ps at FF); the hub's inputs pass | 222, 228 |
 | Cells | about 122,000 | 144,561 at first synthesis; after routing lane 34,228 (x4), hub 19,730, top 7,719 (run 060): 164,361 | 001, 134, 081, 060 |
 | SRAMs | 17 | 16 fakeram_256x64 and 1 fakeram7_128x64 | design |
 | Throughput | at most 1,024 cycles per accumulator | 1,024 (`bench_cycles_per_acc`) | testbench workload run |
@@ -43,14 +44,14 @@ view and are estimates.
 | Channels | at most 12 um | 8.64 to 9.77 um between lanes, 10.8 um above the hub, 9.2 um beside the factor SRAM | `make checks-mvpbs`, 214 |
 | Routing layers | partitions M6, top M7 | lane and hub on M2 to M6, top on M2 to M7 (sign-off `routing`) | 053, 081, 060 |
 | Vt mix | SLVT at most 32% of cells | 0%: every cell is LVT | checks |
-| Static IR drop | 3% per rail (2.5% top, 0.5% a partition) | lane 0.249% VDD, 0.294% VSS (passes); hub 0.269% VDD, 0.274% VSS with M5 straps every 2.7 um (passes); top 1.60% VDD and 2.37% VSS (passes; 18.67% VSS in run 060), with the bump columns inside the die | 135, 191, 210 |
-| Hold at FF | no violation | lane +2.0 ps; hub +8.5 ps; top -3.9 ps on a factor store path, 2 endpoints (listed) | 198, 199, 210 |
+| Static IR drop | 3% per rail (2.5% top, 0.5% a partition) | lane 0.249% VDD, 0.294% VSS (passes); hub 0.269% VDD, 0.274% VSS with M5 straps every 2.7 um (passes); top 1.49% VDD and 2.45% VSS (passes; 18.67% VSS in run 060), with the bump columns inside the die | 135, 191, 222 |
+| Hold at FF | no violation | lane +2.0 ps; hub +8.5 ps; top +4.4 ps | 220, 219, 228 |
 | Testbench | every run passes | 9 of 9 runs pass, on RTL and on each level's final netlist (`gatesim`); the lane's own bench passes its 2 runs on RTL with the enable checker | `make bench`, 135, 081, 060; `make enables` |
 | Coverage | 90% of lines and branches | 100% lines at every level; branches 100% lane and hub, 99.4% top; in CI | `make coverage` |
 | Mutants | 85% of 30, 70% of 20 in control logic | top 30 of 30 and 20 of 20; hub passes both; lane 28 of 30 and control 16 of 20 with its own bench, 27 and 13 by the unit's bench alone | `make mutants`, 063 |
 | Scan | every chain shifts | on the final netlists: lane 1,734 and 1,735 flops, hub 1,255, 1,256 and 1,256, top 13 chains with 18,497 flops (run 214, on run 208) | tests/gatesim, 134, 078, 214 |
-| DRC | clean | lane, hub and top clean: sign-off `drc` and `lvs` pass on each level's GDS (the top's deck on 236 of 1,176 windows, as sign-off draws them) | 198, 199, 210 |
-| Sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS (run 198); hub OPEN on its listed setup miss (run 199); top SIGNOFF FAIL in run 210 only on three pending rows that had nothing under them, since removed, with every other miss listed (port_buffers, slack, the hub's levels item); on the present pending list its electrical, slack and ir checks read OPEN, OPEN and PASS (run 215). Not signed off | 198, 199, 210, 215 |
+| DRC | clean | sign-off `drc` passes on each level's GDS (the top's deck on 236 of 1,176 windows, as sign-off draws them) and `lvs` on the lane's and the hub's; the top's `routing` and `lvs` fail on one M6 short of `net8088` with VSS at lane 0's left edge, left by its ECO stage (listed) | 220, 219, 222 |
+| Sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS (run 220); hub OPEN on its listed setup miss (run 219); top SIGNOFF FAIL (run 222): routing and lvs on the short above, electrical on two slew pins, slack and record on a shift hold that the shift constraints then mended (run 228), each miss now listed; drc, ir, goals, clocks and the rest pass. Not signed off | 220, 219, 222, 228 |
 
 ## Status
 
@@ -63,40 +64,35 @@ modes, with the scan shift, four-state and layout checks on the final
 netlists and databases. The top routes with no violation on M2 to M7 and
 meets setup and hold in sign-off at every corner (runs/014-top-transition-and-skew.rst).
 
-Latest runs (runs/032-ingress-tracks-and-partition-clock-feeds.rst): the
-top was built by make twice more on the lane of run 133 and the hub of run
-187. In run 201 each ingress port takes an M7 track on the grid that runs
-free of the supply strips down to the hub; run 196's detailed route had
-stopped on DRT-0255 at two ports beside the notch's corner, and run 201's
-routed clean. Its ECO stage then put delay cells on `in_valid`,
-`in_first` and `in_last` for their hold at FF and left setup at -44.7 ps.
-The cause was the hub's clock feed: its pin hung on a leaf 148 um away,
-behind about 450 um of wire, whose delay does not scale from SS to FF as
-the top's chain of cells does, so the hub's registers came 40 ps after the
-top's mean at FF. Each partition's clock pin now has a chain of its own
-from the clock port's buffer (`partition_clock_feeds` in `flow/mvpbs.tcl`),
-and M6 obstructions close the partitions' unpinned side margins, where the
-router had twice left a short at lane 0's edge. Built by make at 93c4567
-(run 208), the top routed clean in detailed route and in the ECO stage. Its
-sign-off run (run 210, `--record`) passes routing, LVS, IR drop (VDD 1.60%,
-VSS 2.37%) and slew, and misses setup by 12.1 ps at SS on three paths from
-the sequencer into lanes 3 and 0, launched late by the top's own register
-tree, and hold by 3.9 ps at FF on one factor store path; both are listed.
-Flat timing on it (run 213) reads -27.2 ps at SS on `in_valid` inside the
-hub, the hub's own listed miss, and -3.9 ps at FF on the same factor store
-path, against -60.4 and -24.4 ps in run 061. The hub's third attempt at its
-setup miss, the critical nets' layers by resistance, gained 27 ps at global
-route and 1.3 ps after its ECO stage (run 202), with a longer `in_valid`
-arc in its view, and was not taken. Revision 2's lane was built again by
-make, in a second worktree at 3164eb4, on the lane's final database as run
-194 wrote it (run 211: 174 cells added, 192 removed, routed clean, SS +18.1
-ps, FF hold +4.6 ps); its folder was taken into this build, and make found
-its stages current. Revision 2's top was started by make on the top of run
-208 (run 212).
+Latest runs (runs/033-register-port-mend-and-rebuild.rst): the register
+port now starts a request only on a handshake, so a write whose valid bits
+fall as `axi_rst_n` is asserted is not carried out, and it reads the core's
+first reset register as busy, so it takes no transfer after the first edge
+at which the core is held in reset. The testbench's `reset_axi` and
+`reset_core` runs fail without the change and pass with it, in both
+revisions. The top's constraints reserve 50 ps of skew between `clk` and
+`axi_clk` at the ports (integration notes, Clocks). On a machine with an
+empty build folder every level was built again by make: the lane and the
+hub repeat runs 133 and 187 stage for stage (run 218) and sign off as
+before (runs 220 and 219). The top, built on them with the mend (run 221),
+misses setup by 3.3 ps at SS on two paths from the sequencer into lane 3
+(12.1 ps in run 208) and meets hold in both modes at every corner once the
+shift constraints count scan chain 12's ports from `axi_clk` (runs 222 and
+228). Its ECO stage left one M6 short at lane 0's left edge, where a
+repeater's net drops from M7 inside the lane's outline, and two slew pins
+on nets that its repair buffered on placement estimates, so its sign-off
+fails routing, LVS and electrical on them (run 222, listed); DRC, IR drop
+(VDD 1.49%, VSS 2.45%) and the rest pass. Flat timing on it reads
+-40.6 ps at SS on `rst_n` and `in_valid`, inputs that sign-off passes on
+the views, and passes hold (run 229). Revision 2's lane was built again on
+the new base and signs off (runs 223 and 225); the hub's revision run fails
+only on its `frozen` check, which the command stops on a level whose start
+and final layout are one database (listed as a tool item), and on its
+record row (run 226). Revision 2's top was started on run 221 (run 227).
 
-RTL freeze is declared at commit 8bb864b, the last commit that changed
-rtl/; this pass ran on that RTL. From here an RTL change needs a reason from
-a report, a review or a failing test.
+RTL freeze was declared at commit 8bb864b. The register port mend above
+changed rtl/ after it (5a7eefc), on two failing tests, and every run from
+221 on carries it.
 
 Since the first pass: the partitions' views were found to pass what flat
 timing failed, for want of derates and input slew in their check arcs, and
@@ -158,10 +154,11 @@ as wide metal, and via stacks into the hub's left-edge pins (run 178,
 runs/029-hub-wires-and-top-pad-columns.rst). The figures in the table are
 those of the first pass where no newer run is named.
 
-Open, and listed in signoff/pending with their figures: the top's setup and
-hold misses and flat timing (above), the hub's setup miss and its
-utilization, the top's levels item for the hub (whose own run is OPEN), and
-588 result ports with no top cell between port and hub pin. The design is
+Open, and listed in signoff/pending with their figures: the top's setup
+miss, its M6 short and two slew pins, and flat timing (above), the hub's
+setup miss and its utilization, the top's levels item for the hub (whose
+own run is OPEN), 588 result ports with no top cell between port and hub
+pin, and the hub's revision-2 `frozen` check (a tool item). The design is
 not signed off.
 
 Revision 2, the two ECOs of the specification (rounding in the lanes and the
@@ -194,8 +191,13 @@ sign-off run (run 154, on the build before the `rd_addr` port buffers)
 failed only on `port_buffers` at the eight `rd_addr` ports, which the edit
 now buffers, and on the missing record row. The rebuilt lane passes its
 revision's sign-off whole: SIGNOFF PASS mvpbs_lane-rev2 (run 158, 29 checks
-passed, setup +17.0 ps at SS, hold +4.4 ps at FF, 174 ECO cells). The
-revised top and the revision's whole sign-off run are open.
+passed, setup +17.0 ps at SS, hold +4.4 ps at FF, 174 ECO cells), and on
+the rebuilt base of run 218 again (runs 223 and 225: SIGNOFF PASS, 30
+checks). The hub's revision run is FAIL on its `frozen` check, which
+signoff 1.6d stops with "frozen.start is the final layout itself", and on
+its missing record row (run 226). The revised top, its views and its
+sign-off run are open: its ECO stage was started on the top of run 221
+(run 227).
 
 Known weaknesses, found by reasoning, by the runs or by the review of the
 changed specification (doc/design_review.rst):
@@ -212,9 +214,10 @@ changed specification (doc/design_review.rst):
   stack to the deck's cut rules, M9 at 2 um every 6 um, and a bump of each
   rail over the hub, and the partitions' abstracts give their straps as 12 um
   pins, since sign-off's solver draws a partition's current at the middle
-  of each pin shape. On the routed top of run 208 sign-off's DRC passes and
-  its IR drop is 1.60% on VDD and 2.37% on VSS (run 210); VSS has 0.13
-  points of margin.
+  of each pin shape. On the routed top of run 221 sign-off's DRC passes and
+  its IR drop is 1.49% on VDD and 2.45% on VSS (run 222), at the first
+  buffer of lane 0's clock feed; VSS has 0.05 points of margin against the
+  top's share of 2.5%.
 - The partitions' views passed paths that flat timing failed (run 061),
   because `write_timing_model` leaves the SDC's derates out of its setup and
   hold arcs and times them at an ideal input edge (run 016). The views now
@@ -249,9 +252,9 @@ changed specification (doc/design_review.rst):
   paths, 233 ps, against the top's mean of 511.5 ps), since its own
   tree's delay scales less than the top's cells from SS to FF.
 - The top's own register tree, built by the tool's builder, has 329.8 ps of
-  skew at SS (run 214): a branch to the sequencer runs through long wires
-  and their repair buffers, and its late registers set the top's setup miss
-  into lane 3 (run 210).
+  skew at SS (run 214) and 264 ps in sign-off of run 221 (run 222): a branch
+  to the sequencer runs through long wires and their repair buffers, and
+  its late registers set the top's setup miss into lane 3.
 - The hub's minimum input delay of 20 ps on the lanes' data and the top's
   registers rests on the top's tree of run 061 (specification, Budgets);
   on sign-off's extraction of the hub the bound is 16 ps.
@@ -265,7 +268,17 @@ changed specification (doc/design_review.rst):
   slew at FF against 320. A second round, on either parasitics source,
   found the net and inserted nothing (runs 113 and 114). The lane's
   rebuild on its own grid did not make that net again and left no slew
-  pin (run 133), so the weakness stands but does not show.
+  pin (run 133). At the top of run 221 the round left two slew pins at SS,
+  `place4828/A` at 384 ps behind its own BUFx16f `wire8101` about 170 um
+  away, and `u_lane3/fac_data[7]` at 322 ps (run 222, listed).
+- The router can drop a top-level net from an M7 track over a partition's
+  margin through V6 inside the partition's outline. Run 201 left such a
+  short at lane 0's left edge; the M6 strips over the partitions' unpinned
+  margins kept run 208 clean, but the ECO stage of run 221 left one again
+  (`net8088` at 34.06 um, 171.92 um), between two of its repeaters in the
+  left channel, where no M7 track is free to drop outside the lane. A
+  scratch reroute of that net with M7 taken out of the guide over the
+  lane's margin is recorded in runs/033-register-port-mend-and-rebuild.rst.
 - On the lane the ECO stage's incremental detailed route stops on DRT-1231
   at pins far from any change, and on the hub it did so after the repair
   of run 097. The stage then routes the repaired placement again whole, in
@@ -350,7 +363,7 @@ changed specification (doc/design_review.rst):
 
 The project needs these installed tools, and uses them where they lie:
 
-- `signoff` 1.6 (the sign-off command; only SIGNOFF PASS is signed off)
+- `signoff` 1.6d (the sign-off command; only SIGNOFF PASS is signed off)
 - OpenROAD and OpenSTA (`sta`, for flat timing), Yosys 0.69 with
   `read_slang`, Verilator 5, Icarus Verilog (the four-state and scan
   simulations), KLayout (the GDS stream and the picture)

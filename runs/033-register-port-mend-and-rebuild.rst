@@ -1,7 +1,7 @@
 Register port mend and the rebuild of every level
 =================================================
 
-Runs 212 and 216 to 233. The register port was mended for two faults around
+Runs 212 and 216 to 232. The register port was mended for two faults around
 its resets, the top's constraints gained a skew reservation between its two
 clocks, and every level was built again by make on a machine whose build
 folder was empty. Runs 212, 216 and 217 were still running when the
@@ -112,7 +112,8 @@ equivalence, gate-level simulation, bench and mutants pass. It fails on:
 The short and the slew pins are listed in signoff/pending. A scratch reroute
 of ``net8088`` alone (run 232) holds every other net as special, gives M7 no
 capacity in the global route over lane 0's left 4 um and routes again. Its
-result is in runs.csv; it is not part of the flow.
+detailed route ended with no violation after 49 minutes. It is not part of
+the flow, and the result was neither extracted nor signed off.
 
 Revision 2
 ----------
@@ -123,13 +124,15 @@ The revision's lane, built again on run 218's lane (run 223), repeats run
 "frozen.start is the final layout itself", since the revision's hub is the
 base's database, and on its record row, which run 231 writes with
 ``--record``. The ``frozen`` item is listed as a tool item, with
-``make rev2-unchanged`` standing in. The revised top's ECO stage was started
-on run 221 (run 227); its repair, views and sign-off are not in this
-record.
+``make rev2-unchanged`` standing in. The revised top (run 227) was edited (13 cells added, 404 nets routed
+clean) and repaired (11 added, 3 resized) on run 221. It ends at -24.3 ps of
+setup at SS on the same sequencer path into lane 3, -5.5 ps of hold at FF
+and the base's two slew pins. Its views and GDS are written; its sign-off
+was not run.
 
 Not checked here
 ----------------
 
-The top's own checks on run 221 are run 230. The top's sign-off was not
+The top's own checks on run 221 pass (run 230). The top's sign-off was not
 run whole with ``--record`` on run 221, so runs/signoff.csv keeps run 210's
 figures for the top.

@@ -27,6 +27,20 @@ mvpbs_hub,setup_slack_ns,-0.011843
 mvpbs_hub,synth_cells,12463
 mvpbs_hub,timed_endpoints,20470
 mvpbs_hub,wire_length_um,303938
+mvpbs_hub-rev2,bench_cycles,6995
+mvpbs_hub-rev2,bench_cycles_per_acc,1024
+mvpbs_hub-rev2,cell_area_um2,3012.59
+mvpbs_hub-rev2,core_area_um2,7734.63
+mvpbs_hub-rev2,die_area_um2,8640.69
+mvpbs_hub-rev2,excepted_endpoints,0
+mvpbs_hub-rev2,exceptions,4
+mvpbs_hub-rev2,hold_slack_ns,0.008468
+mvpbs_hub-rev2,period_ns,1
+mvpbs_hub-rev2,power_mw,11.073
+mvpbs_hub-rev2,setup_slack_ns,-0.011843
+mvpbs_hub-rev2,synth_cells,12463
+mvpbs_hub-rev2,timed_endpoints,20470
+mvpbs_hub-rev2,wire_length_um,303938
 mvpbs_lane,bench_cycles,6983
 mvpbs_lane,bench_cycles_per_acc,1024
 mvpbs_lane,cell_area_um2,4564.43

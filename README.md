@@ -38,10 +38,10 @@ typical-only timing view and are estimates.
 | Cells | about 122,000 | 144,561 at first synthesis; after routing lane 34,228 (x4), hub 19,730, top 7,719 (run 060): 164,361 | 001, 134, 081, 060 |
 | SRAMs | 17 | 16 fakeram_256x64 and 1 fakeram7_128x64 | design |
 | Throughput | at most 1,024 cycles per accumulator | 1,024 (`bench_cycles_per_acc`) | testbench workload run |
-| Latency | lane SRAM read to result port, at most 8 cycles | 8 registers on every path, counted on the final netlists (`checks/latency.py`) | `make checks-mvpbs`, 214 |
+| Latency | lane SRAM read to result port, at most 8 cycles | 8 registers on every path, counted on the final netlists (`checks/latency.py`) | `make checks-mvpbs`, 230 |
 | Utilization | 46% lanes, 50% hub, on the routed database | lane 46.72% (passes); hub 39.21% at 21.6 um (listed); top 55.3% with the partitions | 134, 187, 060 |
 | Outline | bounding box at most 115,000 um2 (goal) | 414.72 x 276.48 um (114,663 um2), routed by make (run 190); sign-off `goals` passes | 195 |
-| Channels | at most 12 um | 8.64 to 9.77 um between lanes, 10.8 um above the hub, 9.2 um beside the factor SRAM | `make checks-mvpbs`, 214 |
+| Channels | at most 12 um | 8.64 to 9.77 um between lanes, 10.8 um above the hub, 9.2 um beside the factor SRAM | `make checks-mvpbs`, 230 |
 | Routing layers | partitions M6, top M7 | lane and hub on M2 to M6, top on M2 to M7 (sign-off `routing`) | 053, 081, 060 |
 | Vt mix | SLVT at most 32% of cells | 0%: every cell is LVT | checks |
 | Static IR drop | 3% per rail (2.5% top, 0.5% a partition) | lane 0.249% VDD, 0.294% VSS (passes); hub 0.269% VDD, 0.274% VSS with M5 straps every 2.7 um (passes); top 1.49% VDD and 2.45% VSS (passes; 18.67% VSS in run 060), with the bump columns inside the die | 135, 191, 222 |
@@ -49,7 +49,7 @@ typical-only timing view and are estimates.
 | Testbench | every run passes | 9 of 9 runs pass, on RTL and on each level's final netlist (`gatesim`); the lane's own bench passes its 2 runs on RTL with the enable checker | `make bench`, 135, 081, 060; `make enables` |
 | Coverage | 90% of lines and branches | 100% lines at every level; branches 100% lane and hub, 99.4% top; in CI | `make coverage` |
 | Mutants | 85% of 30, 70% of 20 in control logic | top 30 of 30 and 20 of 20; hub passes both; lane 28 of 30 and control 16 of 20 with its own bench, 27 and 13 by the unit's bench alone | `make mutants`, 063 |
-| Scan | every chain shifts | on the final netlists: lane 1,734 and 1,735 flops, hub 1,255, 1,256 and 1,256, top 13 chains with 18,497 flops (run 214, on run 208) | tests/gatesim, 134, 078, 214 |
+| Scan | every chain shifts | on the final netlists: lane 1,734 and 1,735 flops, hub 1,255, 1,256 and 1,256, top 13 chains with 18,497 flops (run 230, on run 221) | tests/gatesim, 134, 078, 230 |
 | DRC | clean | sign-off `drc` passes on each level's GDS (the top's deck on 236 of 1,176 windows, as sign-off draws them) and `lvs` on the lane's and the hub's; the top's `routing` and `lvs` fail on one M6 short of `net8088` with VSS at lane 0's left edge, left by its ECO stage (listed) | 220, 219, 222 |
 | Sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS (run 220); hub OPEN on its listed setup miss (run 219); top SIGNOFF FAIL (run 222): routing and lvs on the short above, electrical on two slew pins, slack and record on a shift hold that the shift constraints then mended (run 228), each miss now listed; drc, ir, goals, clocks and the rest pass. Not signed off | 220, 219, 222, 228 |
 
@@ -88,7 +88,10 @@ the views, and passes hold (run 229). Revision 2's lane was built again on
 the new base and signs off (runs 223 and 225); the hub's revision run fails
 only on its `frozen` check, which the command stops on a level whose start
 and final layout are one database (listed as a tool item), and on its
-record row (run 226). Revision 2's top was started on run 221 (run 227).
+record row (run 226); with the tool item listed and its record written it
+reads OPEN (run 231). Revision 2's top was built on run 221 (run 227: SS
+-24.3 ps on the same sequencer path, FF hold -5.5 ps, the base's two slew
+pins) and not signed off.
 
 RTL freeze was declared at commit 8bb864b. The register port mend above
 changed rtl/ after it (5a7eefc), on two failing tests, and every run from
@@ -195,9 +198,10 @@ passed, setup +17.0 ps at SS, hold +4.4 ps at FF, 174 ECO cells), and on
 the rebuilt base of run 218 again (runs 223 and 225: SIGNOFF PASS, 30
 checks). The hub's revision run is FAIL on its `frozen` check, which
 signoff 1.6d stops with "frozen.start is the final layout itself", and on
-its missing record row (run 226). The revised top, its views and its
-sign-off run are open: its ECO stage was started on the top of run 221
-(run 227).
+its missing record row (run 226). With the tool item listed and its record
+row written it reads OPEN (run 231). The revised top was built by its ECO
+stages on the top of run 221, with views and GDS (run 227: setup -24.3 ps
+at SS, hold -5.5 ps at FF, two slew pins); its sign-off run is open.
 
 Known weaknesses, found by reasoning, by the runs or by the review of the
 changed specification (doc/design_review.rst):
@@ -278,7 +282,8 @@ changed specification (doc/design_review.rst):
   (`net8088` at 34.06 um, 171.92 um), between two of its repeaters in the
   left channel, where no M7 track is free to drop outside the lane. A
   scratch reroute of that net with M7 taken out of the guide over the
-  lane's margin is recorded in runs/033-register-port-mend-and-rebuild.rst.
+  lane's margin routed with no violation (scratch run 232), and is not yet
+  part of the flow.
 - On the lane the ECO stage's incremental detailed route stops on DRT-1231
   at pins far from any change, and on the hub it did so after the repair
   of run 097. The stage then routes the repaired placement again whole, in

@@ -137,12 +137,22 @@ $(REV2)/$(1)/5_3_eco.odb: $(REV2)/$(1)/repair.hash | $(REV2_RUN)/links.stamp
 	@echo "repair $(1) revision 2"
 	@$$(call run_logged,$(CURDIR)/$(REV2)/$(1)/5_3_eco.log,$(call rev2_env,$(1)) $(OPENROAD) eco/rev2/repair.tcl)
 
-$(REV2)/$(1)/final.hash: $(REV2)/$(1)/5_3_eco.odb flow/final.tcl FORCE | $(REV2_RUN)/links.stamp
+# the fix stage, on the levels that have it in the base's flow (FIX_LEVELS)
+$(REV2)/$(1)/fix.hash: $(REV2)/$(1)/5_3_eco.odb flow/fix.tcl flow/eco_load.tcl flow/extract.tcl flow/transition.tcl \
+		FORCE | $(REV2_RUN)/links.stamp
+	@$$(call content_hash,$$@,$$(filter-out FORCE,$$^))
+
+$(REV2)/$(1)/5_4_fix.odb: $(REV2)/$(1)/fix.hash | $(REV2_RUN)/links.stamp
+	@echo "fix $(1) revision 2"
+	@$$(call run_logged,$(CURDIR)/$(REV2)/$(1)/5_4_fix.log,$(call rev2_env,$(1)) $(OPENROAD) flow/fix.tcl)
+
+$(REV2)/$(1)/final.hash: $(REV2)/$(1)/$(call final_input,$(1)) flow/final.tcl FORCE | $(REV2_RUN)/links.stamp
 	@$$(call content_hash,$$@,$$(filter-out FORCE,$$^))
 
 $(REV2)/$(1)/6_final.odb: $(REV2)/$(1)/final.hash | $(REV2_RUN)/links.stamp
 	@echo "final $(1) revision 2"
-	@$$(call run_logged,$(CURDIR)/$(REV2)/$(1)/6_final.log,$(call rev2_env,$(1)) $(OPENROAD) flow/final.tcl)
+	@$$(call run_logged,$(CURDIR)/$(REV2)/$(1)/6_final.log,$(call rev2_env,$(1)) \
+		DATABASE=build/$(1)/$(call final_input,$(1)) $(OPENROAD) flow/final.tcl)
 
 $(REV2)/$(1)/6_final.def $(REV2)/$(1)/views/$(1).v $(REV2)/$(1)/views/$(1).spef $(REV2)/$(1)/views/$(1).sdc: \
 	$(REV2)/$(1)/6_final.odb

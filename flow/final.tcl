@@ -17,7 +17,8 @@ foreach corner {SS FF} {
     read_liberty -corner $corner build/$name/views/${name}_$corner.lib
   }
 }
-read_db $results/5_3_eco.odb
+# the last routed stage's database: the fix stage's where the level has one, else the ECO stage's
+read_db $::env(DATABASE)
 global_connect
 write_db $results/6_final.odb
 

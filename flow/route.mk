@@ -20,8 +20,13 @@ $(FLOW_BUILD)/$(1)/$(2).hash: $(FLOW_BUILD)/$(1)/$(3) $($(1)_UPSTREAM) FORCE
 
 $(FLOW_BUILD)/$(1)/$(4): $(FLOW_BUILD)/$(1)/$(2).hash
 	@echo "$(2) $(1)"
-	@$$(call run_logged,$(FLOW_BUILD)/$(1)/$(basename $(4)).log,$(call stage_env,$(1)) $(OPENROAD) $(5))
+	@$$(call run_logged,$(FLOW_BUILD)/$(1)/$(basename $(4)).log,$(call stage_env,$(1)) \
+		DATABASE=$(FLOW_BUILD)/$(1)/$(3) $(OPENROAD) $(5))
 endef
+
+# levels with the fix stage (flow/fix.tcl) between the ECO stage and the final one
+FIX_LEVELS := mvpbs
+final_input = $(if $(filter $(1),$(FIX_LEVELS)),5_4_fix.odb,5_3_eco.odb)
 
 define route_level
 $(eval $(call route_stage,$(1),cts,3_place.odb,4_cts.odb,flow/cts.tcl))
@@ -29,7 +34,9 @@ $(eval $(call route_stage,$(1),groute,4_cts.odb,5_1_grt.odb,flow/route_global.tc
 $(eval $(call route_stage,$(1),droute,5_1_grt.odb,5_2_route.odb,flow/route_detail.tcl))
 $(eval $(call route_stage,$(1),eco,5_2_route.odb,5_3_eco.odb,flow/eco.tcl,flow/eco_load.tcl flow/eco_route.tcl flow/eco_figures.tcl \
 	flow/extract.tcl flow/transition.tcl))
-$(eval $(call route_stage,$(1),final,5_3_eco.odb,6_final.odb,flow/final.tcl))
+$(if $(filter $(1),$(FIX_LEVELS)),$(eval $(call route_stage,$(1),fix,5_3_eco.odb,5_4_fix.odb,flow/fix.tcl,\
+	flow/eco_load.tcl flow/extract.tcl flow/transition.tcl)))
+$(eval $(call route_stage,$(1),final,$(call final_input,$(1)),6_final.odb,flow/final.tcl))
 
 $(FLOW_BUILD)/$(1)/6_final.def $(FLOW_BUILD)/$(1)/views/$(1).v $(FLOW_BUILD)/$(1)/views/$(1).spef \
 	$(FLOW_BUILD)/$(1)/views/$(1).sdc: $(FLOW_BUILD)/$(1)/6_final.odb
@@ -51,11 +58,12 @@ $(FLOW_BUILD)/$(1)/6_final.gds: $(FLOW_BUILD)/$(1)/6_final.odb $($(1)_STREAM_GDS
 views-$(1): $(FLOW_BUILD)/$(1)/6_final.gds $(call partition_views,$(1)) $(FLOW_BUILD)/$(1)/views/$(1).v \
 	$(FLOW_BUILD)/$(1)/views/$(1).spef $(FLOW_BUILD)/$(1)/views/$(1).sdc
 
-.PHONY: cts-$(1) groute-$(1) droute-$(1) eco-$(1) final-$(1) gds-$(1) views-$(1)
+.PHONY: cts-$(1) groute-$(1) droute-$(1) eco-$(1) fix-$(1) final-$(1) gds-$(1) views-$(1)
 cts-$(1): $(FLOW_BUILD)/$(1)/4_cts.odb
 groute-$(1): $(FLOW_BUILD)/$(1)/5_1_grt.odb
 droute-$(1): $(FLOW_BUILD)/$(1)/5_2_route.odb
 eco-$(1): $(FLOW_BUILD)/$(1)/5_3_eco.odb
+fix-$(1): $(FLOW_BUILD)/$(1)/$(call final_input,$(1))
 final-$(1): $(FLOW_BUILD)/$(1)/6_final.odb
 gds-$(1): $(FLOW_BUILD)/$(1)/6_final.gds
 endef

@@ -259,6 +259,7 @@ $(REV2_FLAT_RUNS)/runs.stamp:
 $(FLAT_TIMING_REV2): flat-timing-rev2-%: | $(REV2_FLAT_RUNS)/runs.stamp
 	@MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) SIGNOFF_RUNS=$(REV2_FLAT_RUNS) \
 		REPORT=$(REV2_FLAT_RUNS)/$*.rpt sta -no_init -exit checks/flat_timing.tcl > $(REV2_FLAT_RUNS)/$*.log 2>&1; \
-		status=$$?; sed -n "s/^check flat_timing/check rev2_flat_timing/p" $(REV2_FLAT_RUNS)/$*.log; \
+		status=$$?; sed -n "s/^figure flat_timing/figure rev2_flat_timing/p" $(REV2_FLAT_RUNS)/$*.log; \
+		sed -n "s/^check flat_timing/check rev2_flat_timing/p" $(REV2_FLAT_RUNS)/$*.log; \
 		grep -q "^check" $(REV2_FLAT_RUNS)/$*.log || { echo "check rev2_flat_timing_$*: FAIL no verdict"; status=1; }; \
 		exit $$status

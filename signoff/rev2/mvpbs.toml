@@ -42,11 +42,11 @@ report = "build/signoff/mvpbs_hub/report.json"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/mvpbs.func.sdc"]
+sdc = ["constraints/mvpbs.func.sdc", "eco/rev2/mvpbs.rounding.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/mvpbs.shift.sdc"]
+sdc = ["constraints/mvpbs.shift.sdc", "eco/rev2/mvpbs.rounding.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -205,11 +205,17 @@ the core, and the core's acknowledge, read data, error and busy and its
 first reset register into the register port. The constraints reserve 50 ps
 of skew between the two clock ports in either direction on those paths, as
 80 ps of setup and 58 ps of hold uncertainty between the clocks, so the skew
-at the ports must stay within 50 ps. On the routed top of run 221, timed
-flat on sign-off's extraction (run 229), those paths keep a further 15.4 ps
-of hold with ``axi_clk`` late and 6.6 ps with it early at FF (87.6 and 87.8
-ps at SS), and at least 135.8 ps of setup, so that layout takes 65.4 ps of
-skew with ``axi_clk`` late and 56.6 ps with it early. Within each clock the uncertainty is
+at the ports must stay within 50 ps. Flat timing on sign-off's extraction
+of the routed top adds what the layout leaves beyond that reservation. On
+the base's top (run 235, flat timing run 240) those paths keep a further
+15.4 ps of hold with ``axi_clk`` late and 6.6 ps with it early at FF (87.6
+and 87.8 ps at SS), and at least 136.0 ps of setup, so that layout takes
+65.4 ps of skew with ``axi_clk`` late and 56.6 ps with it early. On revision
+2's top (run 241, flat timing run 244), whose paths also include the
+register port's reset register into OVERRUN, the further hold is 10.9 ps
+with ``axi_clk`` late and 6.6 ps with it early at FF (77.5 and 88.0 ps at
+SS), with at least 113.0 ps of setup, so it takes 60.9 ps late and 56.6 ps
+early. Within each clock the uncertainty is
 30 ps for setup and 8 ps for hold, and both clocks carry 5% derates on cells
 and nets.
 
@@ -539,7 +545,7 @@ OVERRUN is set whenever ingress waits at beat 2 of an accumulator for its
 bank. At one table per pass that happens in normal operation once the engine
 sends accumulators faster than one every 1,024 cycles. Whether the flag is to
 mark this wait goes to the customer with the register map. Revision 2's
-lane has been built through its views and GDS and signs off (runs 173 and
-177). Its top has been edited and routed on the base's top but not repaired
-or signed off, so the revision's top views are not built (Revision 2, Open
-items).
+lane has been built through its views and GDS and signs off (runs 223 and
+225). Its top has been built through its views and GDS on the base's top
+(run 241) and its sign-off run is OPEN on the same listed items as the base's
+top (run 245) (Revision 2, Open items).

@@ -268,7 +268,11 @@ files are the patched copy and whose bench adds the run ``rounding`` at every
 level and ``overrun`` at the top. The macros, modes, port budgets and
 allowances are the base's. The lane's configuration runs the patched lane
 bench as its extra bench, as the base's runs the lane bench, and allows the
-96 cleared result bits as constant outputs.
+96 cleared result bits as constant outputs. The top's modes read
+``eco/rev2/mvpbs.rounding.sdc`` after the base's SDC: it holds those 96 lane
+pins of each lane at 0 by case analysis, since the revised lane's timing
+view has no arc for them and the hub's pins behind them would be
+unconstrained.
 
 The ``[frozen]`` table of each level names the base's final database as the
 start and keeps what netlist freeze fixes: ports, pin shapes and order, the
@@ -305,9 +309,13 @@ Open items
 
 - The lane's stage has run on the base's final lane: 174 cells added and
   192 removed, routed with no violation, and the lane's revision signs off
-  with setup +17.0 ps at SS and hold +4.4 ps at FF (runs 173 and 177). The
-  top's stage has edited and routed the base's top of run 208 (run 212). Its
-  repair, GDS and views and the revision's sign-off of the top are not done.
+  with setup +17.0 ps at SS and hold +4.4 ps at FF (runs 223 and 225). The
+  top's ECO, repair and fix stages have run on the base's top of run 235
+  (run 241): 37 cells added, moved or resized, setup +3.9 ps at SS, no slew
+  pin and no router violation. The revision's
+  top signs off OPEN with 28 checks passed (run 245), open only on the
+  base's listed result ports and on the hub's OPEN run, like the base's top;
+  its flat timing misses setup at SS on the base hub's inputs (run 244).
 - Counted with its 192 removed cells, the lane's change is 366 cells, over
   300. The specification bounds what a change adds or moves, and the lane
   adds 174.

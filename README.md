@@ -14,7 +14,7 @@ holds the AXI4-Lite register port, the sequencer and the 128x64 factor SRAM.
 ![Routed top level: lanes blue, hub orange, factor SRAM grey, top-level cells green, the engine's notch light grey](doc/layout.png)
 
 The picture is drawn by `flow/picture.py` (`make picture` on the routed
-top) from the routed top of run 221, built by make at 38fc1c6: the outline
+top) from the routed top of run 235, built by make at c0dc179: the outline
 at RTL freeze (414.72 x 276.48 um) with the lane and the hub of run 218,
 which repeat runs 133 and 187.
 
@@ -25,33 +25,33 @@ been built by make from an empty build folder, routed, streamed to GDS and
 run whole through sign-off in both modes: the lane and the hub of run 218,
 which repeat runs 133 and 187 stage for stage (the lane's run 220: SIGNOFF
 PASS; the hub's run 219: SIGNOFF OPEN on its listed setup miss), and the
-top of run 221 on those two, with the register port mend (run 222, and run
-228 on the present constraints). Paths that touch an SRAM rest on its
+top of run 221 on those two, with the register port mend, after its fix
+stage (run 235; sign-off run 238, SIGNOFF OPEN on listed items). Paths that touch an SRAM rest on its
 typical-only timing view and are estimates.
 
 | Target | Bar | Measured | Run |
 |---|---|---|---|
-| Flat timing | no violation across the hierarchy | on the top of run 221: functional setup -40.6 ps at SS (`rst_n` into the top's first reset register, and `in_valid` into the hub's ingress data gate clones at -29.9 ps, the hub's own listed miss), inputs that sign-off's slack passes on the views, since the flat session picks the port budget's reference register among every level's registers (run 209); hold at FF passes in both modes (+2.9 and +6.6 ps), and shift mode passes at SS (listed). Run 061 read -60.4, -24.4 and -25.8 ps | `checks/flat_timing.tcl`, 229 |
+| Flat timing | no violation across the hierarchy | on the top of run 235: functional setup -29.3 ps at SS (`in_valid` into the hub's ingress data gate clones, the hub's own listed miss, and `res3_credit` into a hub credit register at -29.0 ps), inputs that sign-off's slack passes on the views, since the flat session picks the port budget's reference register among every level's registers (run 209); hold at FF passes in both modes (+2.9 and +6.6 ps), and shift mode passes at SS (listed). Runs 229 and 061 read -40.6 and -60.4 ps | `checks/flat_timing.tcl`, 240 |
 | Core clock, lane | 1.0 GHz at SS, 0.63 V, 100 C | sign-off `slack` passes in both modes at SS, TT and FF: setup +13.47 ps at SS, hold +2.0 ps at FF, on the GDS streamed with fixed dates | 198 |
 | Core clock, hub | 1.0 GHz at SS | sign-off `slack`: setup -11.8 ps at SS, `in_valid` into the ingress data gate's clones, 8 endpoints; missed by three attempts at its path (runs 188, 192, 202; listed); hold +8.5 ps | 199 |
-| Core clock, top | 1.0 GHz at SS | sign-off `slack` on the partitions' views: setup -3.3 ps at SS, `u_sequencer.fac_data[117]_reg` into lane 3, 2 endpoints, launched late by the top's own register tree (listed); hold passes in both modes at every corner (+4.4 ps at FF); the hub's inputs pass | 222, 228 |
+| Core clock, top | 1.0 GHz at SS | sign-off `slack` on the partitions' views passes in both modes at SS, TT and FF: setup +3.7 ps at SS (`u_sequencer.fac_data[21]_reg` into lane 3), hold +4.4 ps at FF | 238 |
 | Cells | about 122,000 | 144,561 at first synthesis; after routing lane 34,228 (x4), hub 19,730, top 7,719 (run 060): 164,361 | 001, 134, 081, 060 |
 | SRAMs | 17 | 16 fakeram_256x64 and 1 fakeram7_128x64 | design |
 | Throughput | at most 1,024 cycles per accumulator | 1,024 (`bench_cycles_per_acc`) | testbench workload run |
-| Latency | lane SRAM read to result port, at most 8 cycles | 8 registers on every path, counted on the final netlists (`checks/latency.py`) | `make checks-mvpbs`, 230 |
+| Latency | lane SRAM read to result port, at most 8 cycles | 8 registers on every path, counted on the final netlists (`checks/latency.py`) | `make checks-mvpbs`, 239 |
 | Utilization | 46% lanes, 50% hub, on the routed database | lane 46.72% (passes); hub 39.21% at 21.6 um (listed); top 55.3% with the partitions | 134, 187, 060 |
 | Outline | bounding box at most 115,000 um2 (goal) | 414.72 x 276.48 um (114,663 um2), routed by make (run 190); sign-off `goals` passes | 195 |
-| Channels | at most 12 um | 8.64 to 9.77 um between lanes, 10.8 um above the hub, 9.2 um beside the factor SRAM | `make checks-mvpbs`, 230 |
+| Channels | at most 12 um | 8.64 to 9.77 um between lanes, 10.8 um above the hub, 9.2 um beside the factor SRAM | `make checks-mvpbs`, 239 |
 | Routing layers | partitions M6, top M7 | lane and hub on M2 to M6, top on M2 to M7 (sign-off `routing`) | 053, 081, 060 |
 | Vt mix | SLVT at most 32% of cells | 0%: every cell is LVT | checks |
-| Static IR drop | 3% per rail (2.5% top, 0.5% a partition) | lane 0.249% VDD, 0.294% VSS (passes); hub 0.269% VDD, 0.274% VSS with M5 straps every 2.7 um (passes); top 1.49% VDD and 2.45% VSS (passes; 18.67% VSS in run 060), with the bump columns inside the die | 135, 191, 222 |
-| Hold at FF | no violation | lane +2.0 ps; hub +8.5 ps; top +4.4 ps | 220, 219, 228 |
+| Static IR drop | 3% per rail (2.5% top, 0.5% a partition) | lane 0.249% VDD, 0.294% VSS (passes); hub 0.269% VDD, 0.274% VSS with M5 straps every 2.7 um (passes); top 1.49% VDD and 2.45% VSS (passes; 18.67% VSS in run 060), with the bump columns inside the die | 135, 191, 238 |
+| Hold at FF | no violation | lane +2.0 ps; hub +8.5 ps; top +4.4 ps | 220, 219, 238 |
 | Testbench | every run passes | 9 of 9 runs pass, on RTL and on each level's final netlist (`gatesim`); the lane's own bench passes its 2 runs on RTL with the enable checker | `make bench`, 135, 081, 060; `make enables` |
 | Coverage | 90% of lines and branches | 100% lines at every level; branches 100% lane and hub, 99.4% top; in CI | `make coverage` |
 | Mutants | 85% of 30, 70% of 20 in control logic | top 30 of 30 and 20 of 20; hub passes both; lane 28 of 30 and control 16 of 20 with its own bench, 27 and 13 by the unit's bench alone | `make mutants`, 063 |
-| Scan | every chain shifts | on the final netlists: lane 1,734 and 1,735 flops, hub 1,255, 1,256 and 1,256, top 13 chains with 18,497 flops (run 230, on run 221) | tests/gatesim, 134, 078, 230 |
-| DRC | clean | sign-off `drc` passes on each level's GDS (the top's deck on 236 of 1,176 windows, as sign-off draws them) and `lvs` on the lane's and the hub's; the top's `routing` and `lvs` fail on one M6 short of `net8088` with VSS at lane 0's left edge, left by its ECO stage (listed) | 220, 219, 222 |
-| Sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS (run 220); hub OPEN on its listed setup miss (run 219); top SIGNOFF FAIL (run 222): routing and lvs on the short above, electrical on two slew pins, slack and record on a shift hold that the shift constraints then mended (run 228), each miss now listed; drc, ir, goals, clocks and the rest pass. Not signed off | 220, 219, 222, 228 |
+| Scan | every chain shifts | on the final netlists: lane 1,734 and 1,735 flops, hub 1,255, 1,256 and 1,256, top 13 chains with 18,497 flops (run 239, on run 235) | tests/gatesim, 134, 078, 239 |
+| DRC | clean | sign-off `drc` passes on each level's GDS (the top's deck on 236 of 1,176 windows, as sign-off draws them), and `routing` and `lvs` pass at every level | 220, 219, 238 |
+| Sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS (run 220); hub OPEN on its listed setup miss (run 219); top SIGNOFF OPEN with 27 checks passed (run 238), open only on listed items: 588 result ports with no top buffer (`port_buffers`) and the hub's OPEN run (`levels`). Revision 2: lane SIGNOFF PASS (run 225), hub OPEN (run 231), top OPEN on the same two items (run 245). Not signed off | 220, 219, 238, 225, 231, 245 |
 
 ## Status
 
@@ -64,34 +64,39 @@ modes, with the scan shift, four-state and layout checks on the final
 netlists and databases. The top routes with no violation on M2 to M7 and
 meets setup and hold in sign-off at every corner (runs/014-top-transition-and-skew.rst).
 
-Latest runs (runs/033-register-port-mend-and-rebuild.rst): the register
-port now starts a request only on a handshake, so a write whose valid bits
-fall as `axi_rst_n` is asserted is not carried out, and it reads the core's
-first reset register as busy, so it takes no transfer after the first edge
-at which the core is held in reset. The testbench's `reset_axi` and
+Latest runs (runs/033-register-port-mend-and-rebuild.rst and
+runs/034-top-fix-stage-and-revision-2-top.rst): the register port starts a
+request only on a handshake, so a write whose valid bits fall as
+`axi_rst_n` is asserted is not carried out, and it reads the core's first
+reset register as busy, so it takes no transfer after the first edge at
+which the core is held in reset. The testbench's `reset_axi` and
 `reset_core` runs fail without the change and pass with it, in both
 revisions. The top's constraints reserve 50 ps of skew between `clk` and
 `axi_clk` at the ports (integration notes, Clocks). On a machine with an
 empty build folder every level was built again by make: the lane and the
 hub repeat runs 133 and 187 stage for stage (run 218) and sign off as
-before (runs 220 and 219). The top, built on them with the mend (run 221),
-misses setup by 3.3 ps at SS on two paths from the sequencer into lane 3
-(12.1 ps in run 208) and meets hold in both modes at every corner once the
-shift constraints count scan chain 12's ports from `axi_clk` (runs 222 and
-228). Its ECO stage left one M6 short at lane 0's left edge, where a
-repeater's net drops from M7 inside the lane's outline, and two slew pins
-on nets that its repair buffered on placement estimates, so its sign-off
-fails routing, LVS and electrical on them (run 222, listed); DRC, IR drop
-(VDD 1.49%, VSS 2.45%) and the rest pass. Flat timing on it reads
--40.6 ps at SS on `rst_n` and `in_valid`, inputs that sign-off passes on
-the views, and passes hold (run 229). Revision 2's lane was built again on
-the new base and signs off (runs 223 and 225); the hub's revision run fails
-only on its `frozen` check, which the command stops on a level whose start
-and final layout are one database (listed as a tool item), and on its
-record row (run 226); with the tool item listed and its record written it
-reads OPEN (run 231). Revision 2's top was built on run 221 (run 227: SS
--24.3 ps on the same sequencer path, FF hold -5.5 ps, the base's two slew
-pins) and not signed off.
+before (runs 220 and 219). The top was built on them with the mend (run
+221). Its ECO stage left one M6 short at lane 0's left edge, two slew pins
+and 3.3 ps of setup at SS. The top's fix stage (`flow/fix.tcl`, between
+the ECO and final stages) mends them on the routed database: a repeater
+half way to each slew pin's load, a sizing-only setup pass, and a new route
+for the nets it touches and the nets the router's markers name, with no M7
+capacity along the partitions' vertical edges (run 235). The top's sign-off
+on it is SIGNOFF OPEN with 27 checks passed (run 238): setup +3.7 ps at SS,
+hold +4.4 ps at FF, no slew pin, routing, LVS, DRC and IR drop (VDD 1.49%,
+VSS 2.45%) pass, and it is open only on the 588 result ports and the hub's
+OPEN run, both listed. Flat timing on it reads -29.3 ps at SS on
+`in_valid` and `res3_credit` into the hub, inputs that sign-off passes on
+the views, and passes hold (run 240). Revision 2's lane was built again on
+the new base and signs off (runs 223 and 225); the hub's revision run
+stops its `frozen` check, since its start and final layout are one
+database (a tool item; signoff 1.6d still stops it, run 236) and reads
+OPEN (run 231). Revision 2's top was built on run 235 (run 241: setup
++3.9 ps at SS after the fix stage, no slew pin, no router violation)
+and signed off whole: SIGNOFF OPEN with 28 checks passed (run 245), open
+only on the same two listed items as the base's top, once its sign-off
+constraints hold the lanes' rounded-off result bits by case analysis
+(`eco/rev2/mvpbs.rounding.sdc`).
 
 RTL freeze was declared at commit 8bb864b. The register port mend above
 changed rtl/ after it (5a7eefc), on two failing tests, and every run from
@@ -157,12 +162,12 @@ as wide metal, and via stacks into the hub's left-edge pins (run 178,
 runs/029-hub-wires-and-top-pad-columns.rst). The figures in the table are
 those of the first pass where no newer run is named.
 
-Open, and listed in signoff/pending with their figures: the top's setup
-miss, its M6 short and two slew pins, and flat timing (above), the hub's
-setup miss and its utilization, the top's levels item for the hub (whose
-own run is OPEN), 588 result ports with no top cell between port and hub
-pin, and the hub's revision-2 `frozen` check (a tool item). The design is
-not signed off.
+Open, and listed in signoff/pending with their figures: flat timing
+(above), the hub's setup miss and its utilization, the top's levels item
+for the hub (whose own run is OPEN), 588 result ports with no top cell
+between port and hub pin and the same two items at revision 2's top,
+revision 2's flat timing (-29.4 ps on the same hub inputs, run 244), and the hub's revision-2 `frozen`
+check (a tool item). The design is not signed off.
 
 Revision 2, the two ECOs of the specification (rounding in the lanes and the
 overrun flag at the top), exists as patches in eco/rev2/ on a copy of the
@@ -200,8 +205,11 @@ checks). The hub's revision run is FAIL on its `frozen` check, which
 signoff 1.6d stops with "frozen.start is the final layout itself", and on
 its missing record row (run 226). With the tool item listed and its record
 row written it reads OPEN (run 231). The revised top was built by its ECO
-stages on the top of run 221, with views and GDS (run 227: setup -24.3 ps
-at SS, hold -5.5 ps at FF, two slew pins); its sign-off run is open.
+and fix stages on the top of run 235, with views and GDS (run 241: setup
++3.9 ps at SS, no slew pin, no router violation); its sign-off is SIGNOFF OPEN with 28 checks
+passed (run 245: setup +3.9 ps at SS, hold +5.1 ps at FF, DRC, LVS, IR and
+`frozen` with 33 ECO cells pass), open on the base's listed result ports
+and the hub's OPEN run.
 
 Known weaknesses, found by reasoning, by the runs or by the review of the
 changed specification (doc/design_review.rst):
@@ -258,7 +266,8 @@ changed specification (doc/design_review.rst):
 - The top's own register tree, built by the tool's builder, has 329.8 ps of
   skew at SS (run 214) and 264 ps in sign-off of run 221 (run 222): a branch
   to the sequencer runs through long wires and their repair buffers, and
-  its late registers set the top's setup miss into lane 3.
+  its late registers set the top's tightest setup paths, into lane 3
+  (+3.7 ps at SS in run 238, after the fix stage's sizing).
 - The hub's minimum input delay of 20 ps on the lanes' data and the top's
   registers rests on the top's tree of run 061 (specification, Budgets);
   on sign-off's extraction of the hub the bound is 16 ps.
@@ -274,16 +283,32 @@ changed specification (doc/design_review.rst):
   rebuild on its own grid did not make that net again and left no slew
   pin (run 133). At the top of run 221 the round left two slew pins at SS,
   `place4828/A` at 384 ps behind its own BUFx16f `wire8101` about 170 um
-  away, and `u_lane3/fac_data[7]` at 322 ps (run 222, listed).
+  away, and `u_lane3/fac_data[7]` at 322 ps (run 222). The top's fix stage
+  now puts a repeater half way along each such net, and sign-off finds no
+  slew pin on its result (run 238). The lane and the hub have no fix stage.
 - The router can drop a top-level net from an M7 track over a partition's
   margin through V6 inside the partition's outline. Run 201 left such a
   short at lane 0's left edge; the M6 strips over the partitions' unpinned
   margins kept run 208 clean, but the ECO stage of run 221 left one again
   (`net8088` at 34.06 um, 171.92 um), between two of its repeaters in the
-  left channel, where no M7 track is free to drop outside the lane. A
-  scratch reroute of that net with M7 taken out of the guide over the
-  lane's margin routed with no violation (scratch run 232), and is not yet
-  part of the flow.
+  left channel, where no M7 track is free to drop outside the lane. The
+  top's fix stage routes the nets that the router's markers name again,
+  with no M7 capacity in their global route from 1 um outside to 4 um
+  inside each vertical edge of a partition; run 235 then has no router
+  violation, and sign-off's routing and LVS pass (run 238). The ECO stage's
+  own route still has no such rule, so the fix stage depends on the
+  markers to find such a net.
+- The fix stage's setup pass sizes cells and swaps pins only, with a 20 ps
+  margin, since the nets it changes are timed on estimates until the next
+  extraction. With buffering and a 5 ps margin it took the top from -3.3
+  to -7.0 ps once extracted (run 233); without a setup pass the top stayed
+  at -3.3 ps (scratch run 234). A repeater goes half way along an L from
+  driver to load, not along the routed wire, and the legalizer moved one
+  of run 235's by 25 um. The stage repeats about 90 lines of
+  `flow/eco.tcl` (freezing the clock tree, legalizing only changed cells,
+  finding and routing the touched nets): moving the ECO stage onto shared
+  procedures changes its hash and builds every level's ECO stage again, and
+  was not done.
 - On the lane the ECO stage's incremental detailed route stops on DRT-1231
   at pins far from any change, and on the hub it did so after the repair
   of run 097. The stage then routes the repaired placement again whole, in
@@ -355,7 +380,10 @@ changed specification (doc/design_review.rst):
   crossing for the same reason.
 - The top's SDC holds the result words that the hub ties low at one table
   per pass by case analysis on the hub's pins. It must change if
-  `TABLES_PER_PASS` changes.
+  `TABLES_PER_PASS` changes. Revision 2's top holds the 96 result bits of
+  each lane that rounding clears the same way (`eco/rev2/mvpbs.rounding.sdc`,
+  read by its sign-off only; its flow reads them from the lane's
+  `.constants` view).
 - Stage hashes were refreshed by hand in the first pass where a flow script
   changed without changing a level's output, and where a stage was run by
   hand with make's own command line (runs 051 to 060). No hash has been

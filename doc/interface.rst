@@ -370,9 +370,10 @@ address handshake, 3 for a factor, and a factor access that meets a factor
 fetch waits for it. A factor write is a read-modify-write of the SRAM row
 that holds factors 2r and 2r+1. A read returns the core registers as they
 are one ``clk`` edge after the ``axi_clk`` edge at which the register port
-takes it, so ACC_COUNT includes every accumulator whose final slot was
-issued at or before that edge, and FRAME_ERRORS every framing error shown by
-a beat taken at or before it.
+takes it. The counters add an event at the edge after it, so ACC_COUNT
+includes every accumulator whose final slot was issued at or before the edge
+that takes the read, and FRAME_ERRORS every framing error shown by a beat
+taken at or before that edge.
 
 Configuration sampling
 ----------------------

@@ -138,7 +138,7 @@ $(REV2)/$(1)/5_3_eco.odb: $(REV2)/$(1)/repair.hash | $(REV2_RUN)/links.stamp
 	@$$(call run_logged,$(CURDIR)/$(REV2)/$(1)/5_3_eco.log,$(call rev2_env,$(1)) $(OPENROAD) eco/rev2/repair.tcl)
 
 # the fix stage, on the levels that have it in the base's flow (FIX_LEVELS)
-$(REV2)/$(1)/fix.hash: $(REV2)/$(1)/5_3_eco.odb flow/fix.tcl flow/eco_load.tcl flow/extract.tcl flow/transition.tcl \
+$(REV2)/$(1)/fix.hash: $(REV2)/$(1)/5_3_eco.odb flow/fix.tcl flow/clock_offset.tcl flow/eco_load.tcl flow/extract.tcl flow/transition.tcl \
 		FORCE | $(REV2_RUN)/links.stamp
 	@$$(call content_hash,$$@,$$(filter-out FORCE,$$^))
 

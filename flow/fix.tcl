@@ -51,7 +51,156 @@ extract $database $results/5_4_fix.before.spef
 set before [corner_figures]
 puts "ECO database\n[figure_lines $before]\n$markers router violations"
 
-if {![violating $before] && !$markers} {
+# A partition's clock pin set later by weaker buffers in place of the last stages of its feed
+# (settings in flow/clock_offset.tcl). Flat timing counts the top's input budgets from a reference register near
+# the mean arrival of every level's registers, most of them the lanes', while the tree stage aligns each
+# partition's feed to the top's own registers in stages of about 23 ps at SS. The hub's ingress controls and
+# credits, which have the top's worst flat setup, therefore gain what the hub's pin arrives later against the
+# lanes' pins. How much later is bound by the hold at FF of the hub inputs that can take no hold delay (setup at
+# SS below offset_setup_keep), less offset_hold_floor; by the lanes' data into the hub, which flat timing reads
+# offset_lane_allowance tighter at FF than the views; and by the setup at SS of the partition's own outputs, less
+# offset_setup_floor. Inputs with setup to spare that fall below the hold margin are left to the hold pass below.
+# Where one of those stages is no longer a BUFx12, as in a revision built on the base's routed top, the offset
+# stands as it is.
+source flow/clock_offset.tcl
+set offset_lines {}
+set offset_protected {}
+set offset_changes 0
+proc clock_arrival_ps {pin corner} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [[get_pins $pin] vertices] 0]
+  return [expr {[dict get [::clock_arrival::at_vertex $vertex rise] clk $corner] * 1e12}]
+}
+proc worst_by_port {side corner partition} {
+  set worst {}
+  foreach path [find_timing_paths -from [all_inputs] -to [get_cells $partition] -path_delay $side -scenes $corner \
+                  -group_path_count 100000 -endpoint_path_count 1] {
+    set start [get_property $path startpoint]
+    if {![get_property $start is_port]} continue
+    set port [get_full_name $start]
+    set slack [get_property $path slack]
+    if {![dict exists $worst $port] || $slack < [dict get $worst $port]} {
+      dict set worst $port $slack
+    }
+  }
+  return $worst
+}
+# pins of the feed's stages, or the partition's clock pin, over their slew limit at either corner
+proc feed_slew_violations {stages pin} {
+  set names [lmap stage $stages {$stage getName}]
+  lappend names $pin
+  set count 0
+  foreach corner {SS FF} {
+    set file [file tempfile name]
+    close $file
+    report_check_types -max_slew -violators -scenes $corner > $name
+    set channel [open $name]
+    foreach line [split [read $channel] \n] {
+      if {![string match "*VIOLATED*" $line]} continue
+      set first [lindex $line 0]
+      foreach prefix $names {
+        if {[string match "$prefix/*" $first] || $first eq $pin} { incr count }
+      }
+    }
+    close $channel
+    file delete $name
+  }
+  return $count
+}
+proc worst_slack_of {args} {
+  set path [lindex [find_timing_paths {*}$args] 0]
+  if {$path eq ""} { return "" }
+  return [get_property $path slack]
+}
+if {[info exists clock_offset_partition]} {
+  set partition $clock_offset_partition
+  set pin $partition/clk
+  # the feed's stages from the pin back towards the clock port
+  set stages {}
+  set net [[sta::sta_to_db_pin [get_pins $pin]] getNet]
+  while {[llength $stages] < $offset_stages} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || [[$driver getMaster] getName] ne "BUFx12_ASAP7_75t_L" || [llength [$net getITerms]] != 2} break
+    lappend stages $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  set ss0 [clock_arrival_ps $pin SS]
+  set ff0 [clock_arrival_ps $pin FF]
+  set setups [worst_by_port max SS $partition]
+  set holds [worst_by_port min FF $partition]
+  set room ""
+  set binding ""
+  dict for {port setup} $setups {
+    if {$setup >= $offset_setup_keep || ![dict exists $holds $port]} continue
+    lappend offset_protected $port
+    set free [expr {[dict get $holds $port] - $offset_hold_floor}]
+    if {$room eq "" || $free < $room} {
+      set room $free
+      set binding "$port hold [format %.1f [dict get $holds $port]] ps"
+    }
+  }
+  set lane_hold [worst_slack_of -from [get_cells $offset_sources] -to [get_cells $partition] -path_delay min -scenes FF]
+  set lane_free [expr {$lane_hold - $offset_lane_allowance - $offset_hold_floor}]
+  if {$room eq "" || $lane_free < $room} {
+    set room $lane_free
+    set binding "data from $offset_sources hold [format %.1f $lane_hold] ps"
+  }
+  set out_setup [worst_slack_of -from [get_cells $partition] -path_delay max -scenes SS]
+  set late_room [expr {$out_setup - $offset_setup_floor}]
+  lappend offset_lines [format "clock offset %s: pin %.1f ps at SS, %.1f ps at FF; room %.1f ps at FF (%s), %.1f ps at SS (outputs' setup %.1f ps); inputs kept from the hold pass: %s" \
+    $pin $ss0 $ff0 $room $binding $late_room $out_setup [join $offset_protected {, }]]
+  if {[llength $stages] < $offset_stages} {
+    lappend offset_lines "clock offset $pin: a stage of the feed is no longer a BUFx12, offset left as it is"
+  } else {
+    # Rounds: each takes, among the stages not yet changed and the masters named, the change that sets the pin
+    # latest at SS within both rooms. A weaker buffer at the pin gains about twice as much at SS as at FF.
+    set changed {}
+    while {1} {
+      set ss_base [clock_arrival_ps $pin SS]
+      set pick ""
+      set pick_gain 0.5
+      foreach stage $stages {
+        set name [$stage getName]
+        if {$name in $changed} continue
+        foreach master $offset_masters {
+          replace_cell $name [get_name [lindex [get_lib_cells */$master] 0]]
+          set ss [clock_arrival_ps $pin SS]
+          set ff [clock_arrival_ps $pin FF]
+          if {$ff - $ff0 <= $room && $ss - $ss0 <= $late_room && $ss - $ss_base > $pick_gain} {
+            set pick [list $name $master]
+            set pick_gain [expr {$ss - $ss_base}]
+          }
+        }
+        replace_cell $name [get_name [lindex [get_lib_cells */BUFx12_ASAP7_75t_L] 0]]
+      }
+      if {$pick eq ""} break
+      lassign $pick name master
+      replace_cell $name [get_name [lindex [get_lib_cells */$master] 0]]
+      if {[feed_slew_violations $stages $pin]} {
+        replace_cell $name [get_name [lindex [get_lib_cells */BUFx12_ASAP7_75t_L] 0]]
+        lappend offset_lines "clock offset $pin: $name to $master left out, over the clock slew limit"
+        break
+      }
+      lappend changed $name
+      incr offset_changes
+      lappend offset_lines [format "clock offset %s: %s BUFx12_ASAP7_75t_L to %s, %+.1f ps at SS" $pin $name $master $pick_gain]
+    }
+    lappend offset_lines [format "clock offset %s: %d stages resized, pin %.1f ps at SS (%+.1f), %.1f ps at FF (%+.1f)" $pin \
+      $offset_changes [clock_arrival_ps $pin SS] [expr {[clock_arrival_ps $pin SS] - $ss0}] [clock_arrival_ps $pin FF] \
+      [expr {[clock_arrival_ps $pin FF] - $ff0}]]
+  }
+  foreach line $offset_lines {
+    utl::info FLW 141 $line
+  }
+  if {$offset_changes} {
+    puts "after the clock offset\n[figure_lines [corner_figures]]"
+  }
+}
+
+if {![violating $before] && !$markers && !$offset_changes} {
   file copy -force $database $results/5_4_fix.odb
   file mtime $results/5_4_fix.odb [clock seconds]
   set text [open $results/5_4_fix.corners.rpt w]
@@ -69,10 +218,18 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
-# cells and net pins before the edits
+# cells and net pins before the edits; the clock offset's stages count with the masters that the ECO database
+# gives them, so that their nets are routed again (runs 250 to 252 left them out and the detailed route left them
+# open)
 set placed {}
 foreach inst [$block getInsts] {
   dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+if {[info exists changed]} {
+  foreach name $changed {
+    set inst [$block findInst $name]
+    dict set placed $name [list BUFx12_ASAP7_75t_L [$inst getLocation]]
+  }
 }
 set connected {}
 foreach net [$block getNets] {
@@ -249,7 +406,44 @@ if {$setup_ends} {
 if {$hold_ends || [lindex [dict get $figures SS] 3]} {
   route_for_estimates
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
+  # the inputs that bound the clock offset take no hold delay, which would come off their setup
+  set kept_nets {}
+  foreach port $offset_protected {
+    foreach path [find_timing_paths -from [get_ports $port] -path_delay min -scenes FF -group_path_count 1000 -endpoint_path_count 1] {
+      foreach point [get_property $path points] {
+        set sta_net [get_nets -quiet -of_objects [get_property $point pin]]
+        if {$sta_net eq ""} continue
+        set net [sta::sta_to_db_net $sta_net]
+        if {$net ne "NULL" && ![$net isDoNotTouch]} {
+          $net setDoNotTouch 1
+          lappend kept_nets $net
+        }
+      }
+    }
+  }
   repair_timing -hold -hold_margin 5 -verbose
+  # Endpoints that the pass leaves below zero at FF (RSZ-0064: it left the hub's in_first pin at -0.2 ps with no
+  # buffer, run 250) get a hold buffer at the pin where their setup at SS has room for it.
+  set left_hold {}
+  foreach path [find_timing_paths -path_delay min -scenes FF -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+    lappend left_hold [get_full_name [get_property $path endpoint]]
+  }
+  set index 0
+  foreach name $left_hold {
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin direction] ne "input"} continue
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if {[$net isDoNotTouch]} continue
+    set setup [worst_slack_of -to $pin -path_delay max -scenes SS]
+    if {$setup eq "" || $setup < 50} continue
+    insert_buffer -buffer_cell [get_name [lindex [get_lib_cells */HB1xp67_ASAP7_75t_L] 0]] -load_pins $pin \
+      -location [pin_xy $pin] -buffer_name fix_hold_$index -net_name fix_hold_net_$index
+    utl::info FLW 142 [format "hold buffer fix_hold_%d at %s, setup %.1f ps at SS before it" $index $name $setup]
+    incr index
+  }
+  foreach net $kept_nets {
+    $net setDoNotTouch 0
+  }
 }
 
 # legalize only new and resized cells
@@ -387,6 +581,9 @@ set after [corner_figures]
 set text [open $results/5_4_fix.corners.rpt w]
 puts $text "ECO database\n[figure_lines $before]\n$markers router violations"
 puts $text "after the fix\n[figure_lines $after]"
+foreach line $offset_lines {
+  puts $text $line
+}
 puts $text "$repeaters slew repeaters, $added cells added, $resized resized, [dict size $touched] nets routed again, $left router violations"
 puts $text [format "run time %.1f min" [expr {([clock seconds] - $start) / 60.0}]]
 close $text

@@ -35,7 +35,7 @@ $(eval $(call route_stage,$(1),droute,5_1_grt.odb,5_2_route.odb,flow/route_detai
 $(eval $(call route_stage,$(1),eco,5_2_route.odb,5_3_eco.odb,flow/eco.tcl,flow/eco_load.tcl flow/eco_route.tcl flow/eco_figures.tcl \
 	flow/extract.tcl flow/transition.tcl))
 $(if $(filter $(1),$(FIX_LEVELS)),$(eval $(call route_stage,$(1),fix,5_3_eco.odb,5_4_fix.odb,flow/fix.tcl,\
-	flow/eco_load.tcl flow/extract.tcl flow/transition.tcl)))
+	flow/eco_load.tcl flow/extract.tcl flow/transition.tcl flow/clock_offset.tcl)))
 $(eval $(call route_stage,$(1),final,$(call final_input,$(1)),6_final.odb,flow/final.tcl))
 
 $(FLOW_BUILD)/$(1)/6_final.def $(FLOW_BUILD)/$(1)/views/$(1).v $(FLOW_BUILD)/$(1)/views/$(1).spef \

@@ -87,8 +87,13 @@ Each changed level is revised on its base's routed database
 database, removes fill, applies the level's edit (``eco/rev2/LEVEL.tcl``),
 places the new cells and routes what changed. Its result is
 ``build/rev2/LEVEL/5_2_route.odb``, the name that the flow's repair stage
-reads. The flow's own stages then run unchanged on the revised folder:
+reads. The flow's own scripts then run on the revised folder:
 ``flow/eco.tcl`` (extraction, repair at SS and FF, incremental route),
+on the top the fix stage ``flow/fix.tcl``, whose setup pass sizes cells
+only there (``eco/rev2/fix_settings.tcl``: the base's pass has already
+swapped the pins it judged worth it, and a second swap judged on estimates
+undid one and left -5.7 ps at SS once routed, run 255), and the hub's clock
+offset of the base stands as built,
 ``flow/final.tcl`` (final database, netlist, SPEF, SDC and DEF),
 ``flow/abstract.tcl`` for the lane's views and the GDS stream of
 ``flow/route.mk``. Those scripts read partitions from ``build/NAME``, so

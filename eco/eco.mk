@@ -138,13 +138,13 @@ $(REV2)/$(1)/5_3_eco.odb: $(REV2)/$(1)/repair.hash | $(REV2_RUN)/links.stamp
 	@$$(call run_logged,$(CURDIR)/$(REV2)/$(1)/5_3_eco.log,$(call rev2_env,$(1)) $(OPENROAD) eco/rev2/repair.tcl)
 
 # the fix stage, on the levels that have it in the base's flow (FIX_LEVELS)
-$(REV2)/$(1)/fix.hash: $(REV2)/$(1)/5_3_eco.odb flow/fix.tcl flow/clock_offset.tcl flow/eco_load.tcl flow/extract.tcl flow/transition.tcl \
+$(REV2)/$(1)/fix.hash: $(REV2)/$(1)/5_3_eco.odb flow/fix.tcl flow/clock_offset.tcl eco/rev2/fix_settings.tcl flow/eco_load.tcl flow/extract.tcl flow/transition.tcl \
 		FORCE | $(REV2_RUN)/links.stamp
 	@$$(call content_hash,$$@,$$(filter-out FORCE,$$^))
 
 $(REV2)/$(1)/5_4_fix.odb: $(REV2)/$(1)/fix.hash | $(REV2_RUN)/links.stamp
 	@echo "fix $(1) revision 2"
-	@$$(call run_logged,$(CURDIR)/$(REV2)/$(1)/5_4_fix.log,$(call rev2_env,$(1)) $(OPENROAD) flow/fix.tcl)
+	@$$(call run_logged,$(CURDIR)/$(REV2)/$(1)/5_4_fix.log,$(call rev2_env,$(1)) FIX_SETTINGS=$(CURDIR)/eco/rev2/fix_settings.tcl $(OPENROAD) flow/fix.tcl)
 
 $(REV2)/$(1)/final.hash: $(REV2)/$(1)/$(call final_input,$(1)) flow/final.tcl FORCE | $(REV2_RUN)/links.stamp
 	@$$(call content_hash,$$@,$$(filter-out FORCE,$$^))

@@ -396,12 +396,16 @@ proc route_for_estimates {} {
   blockages_to_obstructions
   set ::routed_for_estimates 1
 }
-# Sizing and pin swaps alone, so that no net changes its pins. The margin allows for estimates that read
+# Sizing and pin swaps alone, so that no net gains or loses a cell. The margin allows for estimates that read
 # better than the extraction: with buffering and a margin of 5 ps, one upsized buffer's rerouted net took the
-# top from -3.3 to -7.0 ps once extracted (run 233).
+# top from -3.3 to -7.0 ps once extracted (run 233). A file named by FIX_SETTINGS may set setup_moves.
+set setup_moves "sizeup,swap"
+if {[info exists ::env(FIX_SETTINGS)]} {
+  source $::env(FIX_SETTINGS)
+}
 if {$setup_ends} {
   route_for_estimates
-  repair_timing -setup -setup_margin 20 -sequence "sizeup,swap" -skip_buffer_removal -verbose
+  repair_timing -setup -setup_margin 20 -sequence $setup_moves -skip_buffer_removal -verbose
 }
 if {$hold_ends || [lindex [dict get $figures SS] 3]} {
   route_for_estimates

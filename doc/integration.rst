@@ -207,14 +207,14 @@ of skew between the two clock ports in either direction on those paths, as
 80 ps of setup and 58 ps of hold uncertainty between the clocks, so the skew
 at the ports must stay within 50 ps. Flat timing on sign-off's extraction
 of the routed top adds what the layout leaves beyond that reservation. On
-the base's top (run 235, flat timing run 240) those paths keep a further
-15.4 ps of hold with ``axi_clk`` late and 6.6 ps with it early at FF (87.6
-and 87.8 ps at SS), and at least 136.0 ps of setup, so that layout takes
-65.4 ps of skew with ``axi_clk`` late and 56.6 ps with it early. On revision
-2's top (run 241, flat timing run 244), whose paths also include the
-register port's reset register into OVERRUN, the further hold is 10.9 ps
-with ``axi_clk`` late and 6.6 ps with it early at FF (77.5 and 88.0 ps at
-SS), with at least 113.0 ps of setup, so it takes 60.9 ps late and 56.6 ps
+the base's top (run 253, flat timing run 258) those paths keep a further
+15.4 ps of hold with ``axi_clk`` late and 6.7 ps with it early at FF (87.6
+and 88.0 ps at SS), and at least 136.0 ps of setup, so that layout takes
+65.4 ps of skew with ``axi_clk`` late and 56.7 ps with it early. On revision
+2's top (run 261, flat timing run 264), whose paths also include the
+register port's reset register into OVERRUN, the further hold is 12.0 ps
+with ``axi_clk`` late and 6.7 ps with it early at FF (76.1 and 88.6 ps at
+SS), with at least 153.3 ps of setup, so it takes 62.0 ps late and 56.7 ps
 early. Within each clock the uncertainty is
 30 ps for setup and 8 ps for hold, and both clocks carry 5% derates on cells
 and nets.
@@ -547,5 +547,5 @@ sends accumulators faster than one every 1,024 cycles. Whether the flag is to
 mark this wait goes to the customer with the register map. Revision 2's
 lane has been built through its views and GDS and signs off (runs 223 and
 225). Its top has been built through its views and GDS on the base's top
-(run 241) and its sign-off run is OPEN on the same listed items as the base's
-top (run 245) (Revision 2, Open items).
+(run 261) and its sign-off run is OPEN on the same listed items as the base's top
+(run 262) (Revision 2, Open items).

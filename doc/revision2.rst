@@ -315,12 +315,13 @@ Open items
 - The lane's stage has run on the base's final lane: 174 cells added and
   192 removed, routed with no violation, and the lane's revision signs off
   with setup +17.0 ps at SS and hold +4.4 ps at FF (runs 223 and 225). The
-  top's ECO, repair and fix stages have run on the base's top of run 235
-  (run 241): 37 cells added, moved or resized, setup +3.9 ps at SS, no slew
-  pin and no router violation. The revision's
-  top signs off OPEN with 28 checks passed (run 245), open only on the
-  base's listed result ports and on the hub's OPEN run, like the base's top;
-  its flat timing misses setup at SS on the base hub's inputs (run 244).
+  top's ECO, repair and fix stages have run on the base's top of run 253
+  (run 261): 38 cells added, moved or resized, setup +13.6 ps at SS, no
+  slew pin and no router violation. The revision's top signs off OPEN with 28 checks passed
+  (run 262), open only on the base's listed result ports and on the hub's
+  OPEN run, like the base's top. Its flat timing misses setup at SS on the base hub's inputs
+  and hold at FF by 1.4 ps on lane 2's result bits into the hub (run 264),
+  since the base's hub clock offset was sized on the base's lanes.
 - Counted with its 192 removed cells, the lane's change is 366 cells, over
   300. The specification bounds what a change adds or moves, and the lane
   adds 174.

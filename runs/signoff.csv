@@ -1,33 +1,33 @@
 name,figure,value
 mvpbs,bench_cycles,6983
 mvpbs,bench_cycles_per_acc,1024
-mvpbs,cell_area_um2,1104.61
+mvpbs,cell_area_um2,1104.45
 mvpbs,core_area_um2,113173
 mvpbs,die_area_um2,114662
 mvpbs,excepted_endpoints,26
 mvpbs,exceptions,8
-mvpbs,hold_slack_ns,0.004369
+mvpbs,hold_slack_ns,0.002842
 mvpbs,period_ns,1
-mvpbs,power_mw,187.486
-mvpbs,setup_slack_ns,0.003743
+mvpbs,power_mw,187.478
+mvpbs,setup_slack_ns,0.002303
 mvpbs,synth_cells,3200
 mvpbs,timed_endpoints,13570
-mvpbs,wire_length_um,388737
+mvpbs,wire_length_um,388771
 mvpbs-rev2,bench_cycles,6995
 mvpbs-rev2,bench_cycles_per_acc,1024
-mvpbs-rev2,cell_area_um2,1108.66
+mvpbs-rev2,cell_area_um2,1108.56
 mvpbs-rev2,core_area_um2,113173
 mvpbs-rev2,die_area_um2,114662
 mvpbs-rev2,eco_cells,33
 mvpbs-rev2,excepted_endpoints,26
 mvpbs-rev2,exceptions,9
-mvpbs-rev2,hold_slack_ns,0.005076
+mvpbs-rev2,hold_slack_ns,0.003587
 mvpbs-rev2,period_ns,1
-mvpbs-rev2,power_mw,187.869
-mvpbs-rev2,setup_slack_ns,0.00391
+mvpbs-rev2,power_mw,187.862
+mvpbs-rev2,setup_slack_ns,0.013626
 mvpbs-rev2,synth_cells,3178
 mvpbs-rev2,timed_endpoints,12806
-mvpbs-rev2,wire_length_um,389649
+mvpbs-rev2,wire_length_um,389648
 mvpbs_hub,bench_cycles,6983
 mvpbs_hub,bench_cycles_per_acc,1024
 mvpbs_hub,cell_area_um2,3012.59

@@ -14,7 +14,7 @@ holds the AXI4-Lite register port, the sequencer and the 128x64 factor SRAM.
 ![Routed top level: lanes blue, hub orange, factor SRAM grey, top-level cells green, the engine's notch light grey](doc/layout.png)
 
 The picture is drawn by `flow/picture.py` (`make picture` on the routed
-top) from the routed top of run 235, built by make at c0dc179: the outline
+top) from the routed top of run 253, built by make at 2a2a0c1: the outline
 at RTL freeze (414.72 x 276.48 um) with the lane and the hub of run 218,
 which repeat runs 133 and 187.
 
@@ -26,32 +26,32 @@ run whole through sign-off in both modes: the lane and the hub of run 218,
 which repeat runs 133 and 187 stage for stage (the lane's run 220: SIGNOFF
 PASS; the hub's run 219: SIGNOFF OPEN on its listed setup miss), and the
 top of run 221 on those two, with the register port mend, after its fix
-stage (run 235; sign-off run 238, SIGNOFF OPEN on listed items). Paths that touch an SRAM rest on its
+stage with the hub's clock offset (run 253; sign-off run 256, SIGNOFF OPEN on listed items). Paths that touch an SRAM rest on its
 typical-only timing view and are estimates.
 
 | Target | Bar | Measured | Run |
 |---|---|---|---|
-| Flat timing | no violation across the hierarchy | on the top of run 235: functional setup -29.3 ps at SS (`in_valid` into the hub's ingress data gate clones, the hub's own listed miss, and `res3_credit` into a hub credit register at -29.0 ps), inputs that sign-off's slack passes on the views, since the flat session picks the port budget's reference register among every level's registers (run 209); hold at FF passes in both modes (+2.9 and +6.6 ps), and shift mode passes at SS (listed). Runs 229 and 061 read -40.6 and -60.4 ps | `checks/flat_timing.tcl`, 240 |
+| Flat timing | no violation across the hierarchy | on the top of run 253: functional setup -22.9 ps at SS (`in_valid` into the hub's ingress data gate clones, the hub's own listed miss, and `res3_credit` into a hub credit register at -22.6 ps), inputs that sign-off's slack passes on the views, since the flat session picks the port budget's reference register among every level's registers (run 209); hold at FF passes in both modes (+1.2 and +6.7 ps), and shift mode passes at SS (listed). `res3_credit` read -19.0 ps on the top of run 208 (run 248), 3.6 ps better than now, and its later hub clock is bounded by `in_valid`'s hold at FF (runs/035-hub-clock-offset.rst). Runs 240, 213 and 061 read -29.3, -27.2 and -60.4 ps | `checks/flat_timing.tcl`, 258 |
 | Core clock, lane | 1.0 GHz at SS, 0.63 V, 100 C | sign-off `slack` passes in both modes at SS, TT and FF: setup +13.47 ps at SS, hold +2.0 ps at FF, on the GDS streamed with fixed dates | 198 |
 | Core clock, hub | 1.0 GHz at SS | sign-off `slack`: setup -11.8 ps at SS, `in_valid` into the ingress data gate's clones, 8 endpoints; missed by three attempts at its path (runs 188, 192, 202; listed); hold +8.5 ps | 199 |
-| Core clock, top | 1.0 GHz at SS | sign-off `slack` on the partitions' views passes in both modes at SS, TT and FF: setup +3.7 ps at SS (`u_sequencer.fac_data[21]_reg` into lane 3), hold +4.4 ps at FF | 238 |
+| Core clock, top | 1.0 GHz at SS | sign-off `slack` on the partitions' views passes in both modes at SS, TT and FF: setup +2.3 ps at SS (the hub's `bc_high[131]` into lane 0), hold +2.8 ps at FF (`in_valid` into the hub) | 256 |
 | Cells | about 122,000 | 144,561 at first synthesis; after routing lane 34,228 (x4), hub 19,730, top 7,719 (run 060): 164,361 | 001, 134, 081, 060 |
 | SRAMs | 17 | 16 fakeram_256x64 and 1 fakeram7_128x64 | design |
 | Throughput | at most 1,024 cycles per accumulator | 1,024 (`bench_cycles_per_acc`) | testbench workload run |
-| Latency | lane SRAM read to result port, at most 8 cycles | 8 registers on every path, counted on the final netlists (`checks/latency.py`) | `make checks-mvpbs`, 239 |
+| Latency | lane SRAM read to result port, at most 8 cycles | 8 registers on every path, counted on the final netlists (`checks/latency.py`) | `make checks-mvpbs`, 259 |
 | Utilization | 46% lanes, 50% hub, on the routed database | lane 46.72% (passes); hub 39.21% at 21.6 um (listed); top 55.3% with the partitions | 134, 187, 060 |
 | Outline | bounding box at most 115,000 um2 (goal) | 414.72 x 276.48 um (114,663 um2), routed by make (run 190); sign-off `goals` passes | 195 |
-| Channels | at most 12 um | 8.64 to 9.77 um between lanes, 10.8 um above the hub, 9.2 um beside the factor SRAM | `make checks-mvpbs`, 239 |
+| Channels | at most 12 um | 8.64 to 9.77 um between lanes, 10.8 um above the hub, 9.2 um beside the factor SRAM | `make checks-mvpbs`, 259 |
 | Routing layers | partitions M6, top M7 | lane and hub on M2 to M6, top on M2 to M7 (sign-off `routing`) | 053, 081, 060 |
 | Vt mix | SLVT at most 32% of cells | 0%: every cell is LVT | checks |
-| Static IR drop | 3% per rail (2.5% top, 0.5% a partition) | lane 0.249% VDD, 0.294% VSS (passes); hub 0.269% VDD, 0.274% VSS with M5 straps every 2.7 um (passes); top 1.49% VDD and 2.45% VSS (passes; 18.67% VSS in run 060), with the bump columns inside the die | 135, 191, 238 |
-| Hold at FF | no violation | lane +2.0 ps; hub +8.5 ps; top +4.4 ps | 220, 219, 238 |
+| Static IR drop | 3% per rail (2.5% top, 0.5% a partition) | lane 0.249% VDD, 0.294% VSS (passes); hub 0.269% VDD, 0.274% VSS with M5 straps every 2.7 um (passes); top 1.49% VDD and 2.44% VSS (passes; 18.67% VSS in run 060), with the bump columns inside the die | 135, 191, 256 |
+| Hold at FF | no violation | lane +2.0 ps; hub +8.5 ps; top +2.8 ps | 220, 219, 256 |
 | Testbench | every run passes | 9 of 9 runs pass, on RTL and on each level's final netlist (`gatesim`); the lane's own bench passes its 2 runs on RTL with the enable checker | `make bench`, 135, 081, 060; `make enables` |
 | Coverage | 90% of lines and branches | 100% lines at every level; branches 100% lane and hub, 99.4% top; in CI | `make coverage` |
 | Mutants | 85% of 30, 70% of 20 in control logic | top 30 of 30 and 20 of 20; hub passes both; lane 28 of 30 and control 16 of 20 with its own bench, 27 and 13 by the unit's bench alone | `make mutants`, 063 |
-| Scan | every chain shifts | on the final netlists: lane 1,734 and 1,735 flops, hub 1,255, 1,256 and 1,256, top 13 chains with 18,497 flops (run 239, on run 235) | tests/gatesim, 134, 078, 239 |
-| DRC | clean | sign-off `drc` passes on each level's GDS (the top's deck on 236 of 1,176 windows, as sign-off draws them), and `routing` and `lvs` pass at every level | 220, 219, 238 |
-| Sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS (run 220); hub OPEN on its listed setup miss (run 219); top SIGNOFF OPEN with 27 checks passed (run 238), open only on listed items: 588 result ports with no top buffer (`port_buffers`) and the hub's OPEN run (`levels`). Revision 2: lane SIGNOFF PASS (run 225), hub OPEN (run 231), top OPEN on the same two items (run 245). Not signed off | 220, 219, 238, 225, 231, 245 |
+| Scan | every chain shifts | on the final netlists: lane 1,734 and 1,735 flops, hub 1,255, 1,256 and 1,256, top 13 chains with 18,497 flops (run 259, on run 253) | tests/gatesim, 134, 078, 259 |
+| DRC | clean | sign-off `drc` passes on each level's GDS (the top's deck on 236 of 1,176 windows, as sign-off draws them), and `routing` and `lvs` pass at every level | 220, 219, 256 |
+| Sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS (run 220); hub OPEN on its listed setup miss (run 219); top SIGNOFF OPEN with 27 checks passed (run 256), open only on listed items: 588 result ports with no top buffer (`port_buffers`) and the hub's OPEN run (`levels`). Revision 2: lane SIGNOFF PASS (run 225), hub OPEN (run 231), top OPEN on the same two items (run 262). Not signed off | 220, 219, 256, 225, 231, 262 |
 
 ## Status
 
@@ -64,39 +64,46 @@ modes, with the scan shift, four-state and layout checks on the final
 netlists and databases. The top routes with no violation on M2 to M7 and
 meets setup and hold in sign-off at every corner (runs/014-top-transition-and-skew.rst).
 
-Latest runs (runs/033-register-port-mend-and-rebuild.rst and
-runs/034-top-fix-stage-and-revision-2-top.rst): the register port starts a
-request only on a handshake, so a write whose valid bits fall as
-`axi_rst_n` is asserted is not carried out, and it reads the core's first
-reset register as busy, so it takes no transfer after the first edge at
-which the core is held in reset. The testbench's `reset_axi` and
-`reset_core` runs fail without the change and pass with it, in both
-revisions. The top's constraints reserve 50 ps of skew between `clk` and
-`axi_clk` at the ports (integration notes, Clocks). On a machine with an
-empty build folder every level was built again by make: the lane and the
+Latest runs (runs/033-register-port-mend-and-rebuild.rst,
+runs/034-top-fix-stage-and-revision-2-top.rst and
+runs/035-hub-clock-offset.rst): the register port starts a request only on
+a handshake, and reads the core's first reset register as busy, so it takes
+no transfer after the first edge at which the core is held in reset; the
+testbench's `reset_axi` and `reset_core` runs fail without the change and
+pass with it, in both revisions. On an empty build folder the lane and the
 hub repeat runs 133 and 187 stage for stage (run 218) and sign off as
 before (runs 220 and 219). The top was built on them with the mend (run
-221). Its ECO stage left one M6 short at lane 0's left edge, two slew pins
-and 3.3 ps of setup at SS. The top's fix stage (`flow/fix.tcl`, between
-the ECO and final stages) mends them on the routed database: a repeater
-half way to each slew pin's load, a sizing-only setup pass, and a new route
+221). The top's fix stage (`flow/fix.tcl`, between the ECO and final
+stages) mends what the ECO stage leaves on the routed database: a repeater
+half way to each slew pin's load, a setup pass that sizes cells and swaps
+pins, a hold buffer at an endpoint the hold pass leaves, and a new route
 for the nets it touches and the nets the router's markers name, with no M7
-capacity along the partitions' vertical edges (run 235). The top's sign-off
-on it is SIGNOFF OPEN with 27 checks passed (run 238): setup +3.7 ps at SS,
-hold +4.4 ps at FF, no slew pin, routing, LVS, DRC and IR drop (VDD 1.49%,
-VSS 2.45%) pass, and it is open only on the 588 result ports and the hub's
-OPEN run, both listed. Flat timing on it reads -29.3 ps at SS on
-`in_valid` and `res3_credit` into the hub, inputs that sign-off passes on
-the views, and passes hold (run 240). Revision 2's lane was built again on
-the new base and signs off (runs 223 and 225); the hub's revision run
-stops its `frozen` check, since its start and final layout are one
-database (a tool item; signoff 1.6d still stops it, run 236) and reads
-OPEN (run 231). Revision 2's top was built on run 235 (run 241: setup
-+3.9 ps at SS after the fix stage, no slew pin, no router violation)
-and signed off whole: SIGNOFF OPEN with 28 checks passed (run 245), open
-only on the same two listed items as the base's top, once its sign-off
-constraints hold the lanes' rounded-off result bits by case analysis
-(`eco/rev2/mvpbs.rounding.sdc`).
+capacity along the partitions' vertical edges. It also sets the hub's clock
+pin later by weaker clock buffers in the last stages of its feed
+(`flow/clock_offset.tcl`), as far as the hold at FF of the hub inputs that
+can take no hold delay and the setup at SS of the hub's outputs allow:
++8.6 ps at SS and +3.2 ps at FF (run 253). The top's sign-off on it is
+SIGNOFF OPEN with 27 checks passed (run 256): setup +2.3 ps at SS, hold
++2.8 ps at FF, no slew pin, routing, LVS, DRC and IR drop (VDD 1.49%, VSS
+2.44%) pass, and it is open only on the 588 result ports and the hub's
+OPEN run, both listed. Flat timing on it reads -22.9 ps at SS on
+`in_valid` and -22.6 ps on `res3_credit` into the hub, against -29.3 and
+-29.0 ps on the top of run 235 (run 240), and passes hold (run 258).
+`res3_credit` read -19.0 ps on the top of run 208 (run 248), so it stays
+3.6 ps worse than there: the register port mend put the top's registers,
+and with them the partitions' clock alignment, about 13.5 ps earlier,
+which took the hub's pin earlier against the flat session's reference
+register, and the offset can give back only what `in_valid`'s hold at FF
+allows. Revision 2's lane was built again on the new base and signs off
+(runs 223 and 225); the hub's revision run stops its `frozen` check, since
+its start and final layout are one database (a tool item; signoff 1.6d
+still stops it, runs 236 and 257) and reads OPEN (run 231). Revision 2's
+top was built again on run 253 (run 261: setup +13.6 ps at SS after the
+fix stage, whose setup pass sizes only there, no slew pin, no router
+violation); its sign-off (`eco/rev2/mvpbs.rounding.sdc` holding the lanes'
+rounded-off result bits by case analysis) is SIGNOFF OPEN with 28 checks passed (run 262: setup +13.6 ps at SS,
+hold +3.6 ps at FF, DRC, LVS, IR and `frozen` with 33 ECO cells pass),
+open only on the same two listed items as the base's top.
 
 RTL freeze was declared at commit 8bb864b. The register port mend above
 changed rtl/ after it (5a7eefc), on two failing tests, and every run from
@@ -166,7 +173,7 @@ Open, and listed in signoff/pending with their figures: flat timing
 (above), the hub's setup miss and its utilization, the top's levels item
 for the hub (whose own run is OPEN), 588 result ports with no top cell
 between port and hub pin and the same two items at revision 2's top,
-revision 2's flat timing (-29.4 ps on the same hub inputs, run 244), and the hub's revision-2 `frozen`
+revision 2's flat timing (-22.8 ps at SS on the same hub inputs, and hold at FF -1.4 ps on lane 2's result bits into the hub, run 264), and the hub's revision-2 `frozen`
 check (a tool item). The design is not signed off.
 
 Revision 2, the two ECOs of the specification (rounding in the lanes and the
@@ -205,11 +212,13 @@ checks). The hub's revision run is FAIL on its `frozen` check, which
 signoff 1.6d stops with "frozen.start is the final layout itself", and on
 its missing record row (run 226). With the tool item listed and its record
 row written it reads OPEN (run 231). The revised top was built by its ECO
-and fix stages on the top of run 235, with views and GDS (run 241: setup
-+3.9 ps at SS, no slew pin, no router violation); its sign-off is SIGNOFF OPEN with 28 checks
-passed (run 245: setup +3.9 ps at SS, hold +5.1 ps at FF, DRC, LVS, IR and
-`frozen` with 33 ECO cells pass), open on the base's listed result ports
-and the hub's OPEN run.
+and fix stages on the top of run 253, with views and GDS (run 261: setup
++13.6 ps at SS, no slew pin, no router violation, 38 cells added, moved or
+resized); its sign-off is SIGNOFF OPEN with 28 checks passed, open only on the base's listed result ports and the hub's OPEN run (run 262). Flat timing on it misses setup at SS on
+the base hub's inputs (-22.8 ps) and, new on this layout, hold at FF by
+1.4 ps on three of lane 2's result bits into the hub (run 264, listed; +3.9 ps
+in run 244): the base's hub clock offset spends the room that the base's
+lanes leave, and the revised lane reads 2.6 ps tighter.
 
 Known weaknesses, found by reasoning, by the runs or by the review of the
 changed specification (doc/design_review.rst):
@@ -266,8 +275,10 @@ changed specification (doc/design_review.rst):
 - The top's own register tree, built by the tool's builder, has 329.8 ps of
   skew at SS (run 214) and 264 ps in sign-off of run 221 (run 222): a branch
   to the sequencer runs through long wires and their repair buffers, and
-  its late registers set the top's tightest setup paths, into lane 3
-  (+3.7 ps at SS in run 238, after the fix stage's sizing).
+  its late registers set the top's tightest setup paths from its own
+  registers, into lane 3 (+3.7 ps at SS in run 256, after the fix stage's
+  sizing); the hub's outputs into lane 0 come first (+2.3 ps), since the
+  hub's clock offset spends their setup.
 - The hub's minimum input delay of 20 ps on the lanes' data and the top's
   registers rests on the top's tree of run 061 (specification, Budgets);
   on sign-off's extraction of the hub the bound is 16 ps.
@@ -285,7 +296,7 @@ changed specification (doc/design_review.rst):
   `place4828/A` at 384 ps behind its own BUFx16f `wire8101` about 170 um
   away, and `u_lane3/fac_data[7]` at 322 ps (run 222). The top's fix stage
   now puts a repeater half way along each such net, and sign-off finds no
-  slew pin on its result (run 238). The lane and the hub have no fix stage.
+  slew pin on its result (run 256). The lane and the hub have no fix stage.
 - The router can drop a top-level net from an M7 track over a partition's
   margin through V6 inside the partition's outline. Run 201 left such a
   short at lane 0's left edge; the M6 strips over the partitions' unpinned
@@ -295,14 +306,25 @@ changed specification (doc/design_review.rst):
   top's fix stage routes the nets that the router's markers name again,
   with no M7 capacity in their global route from 1 um outside to 4 um
   inside each vertical edge of a partition; run 235 then has no router
-  violation, and sign-off's routing and LVS pass (run 238). The ECO stage's
+  violation, and sign-off's routing and LVS pass (run 238, and run 256 on
+  run 253). The ECO stage's
   own route still has no such rule, so the fix stage depends on the
   markers to find such a net.
+- The hub's clock offset at the top (`flow/clock_offset.tcl`) is sized on
+  the base's top alone: its room for the lanes' data into the hub is the
+  flow session's hold at FF less 11.5 ps, the difference between flat
+  timing and the views on run 235. Revision 2 keeps the base's offset, and
+  its revised lane's data into the hub miss flat hold at FF by 1.4 ps (run
+  264). The offset changes only clock buffers in the last three stages of
+  the hub's feed, and runs 250 to 252 died in the fix stage's detailed
+  route until the stage counted those stages as resized.
 - The fix stage's setup pass sizes cells and swaps pins only, with a 20 ps
   margin, since the nets it changes are timed on estimates until the next
   extraction. With buffering and a 5 ps margin it took the top from -3.3
   to -7.0 ps once extracted (run 233); without a setup pass the top stayed
-  at -3.3 ps (scratch run 234). A repeater goes half way along an L from
+  at -3.3 ps (scratch run 234). On revision 2's top a pin swap undid the
+  base's on one cell and left -5.7 ps once routed (run 255), so the
+  revision's pass sizes only (`eco/rev2/fix_settings.tcl`). A repeater goes half way along an L from
   driver to load, not along the routed wire, and the legalizer moved one
   of run 235's by 25 um. The stage repeats about 90 lines of
   `flow/eco.tcl` (freezing the clock tree, legalizing only changed cells,

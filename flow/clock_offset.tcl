@@ -1,11 +1,10 @@
-# Settings of the fix stage's clock offset (flow/fix.tcl), by level. The top's hub clock pin is set later by a
-# weaker buffer in place of the last stage of its feed, by what the hold of the hub's ingress controls and
-# credits allows at FF. Flat timing read the lanes' data into the hub 11.5 ps tighter at FF than the views (run
-# 240: 6.0 against 17.5 ps), which offset_lane_allowance keeps back. Stages further up the feed gain more at SS
-# against FF (a HB1xp67 in place of clkbuf_feed_hub_14: +8.2 and +2.3 ps). Runs 250 to 252 died in the stage's
-# detailed route with the resized stages' nets open (DRT-0206, FLW-0128): the stage took its list of nets to route
-# again after the offset, so those nets were left out; flow/fix.tcl now counts the offset's stages as resized.
-# The masters are clock buffers only; three stages from the pin are open to the rounds.
+# Settings of the fix stage's clock offset (flow/fix.tcl), by level. The top's hub clock pin is set later by
+# weaker clock buffers in place of the last stages of its feed, within the hold at FF of the hub inputs that take
+# no hold delay (setup at SS under offset_setup_keep) and the setup at SS of the hub's outputs. Flat timing reads
+# the lanes' data into the hub offset_lane_allowance tighter at FF than the views (run 240: 6.0 against
+# 17.5 ps), so the views hold those data to the allowance plus offset_hold_floor: on the base's top by the
+# offset's room, and on a revision's top, whose lanes can read tighter under the base's offset, by hold delay
+# cells at the hub's pins. The masters are clock buffers only; three stages from the pin are open to the rounds.
 if {$::env(LEVEL) eq "mvpbs"} {
   set clock_offset_partition u_hub
   set offset_sources {u_lane0 u_lane1 u_lane2 u_lane3}

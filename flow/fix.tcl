@@ -2,6 +2,8 @@
 #  - a load pin over its slew limit gets a repeater half way along an L from its driver, on the side whose
 #    midpoint lies outside the partitions and macros;
 #  - setup endpoints still failing get a sizing and buffering pass of repair_timing, hold ones a delay pass;
+#  - the partition whose clock pin is set later (below) gets a hold delay cell at each pin where the lanes' data
+#    reads under the flat allowance at FF with the offset as it stands;
 #  - the nets that these edits touch, and the nets named in the router's violation markers, are routed again.
 #    Their global route has no M7 capacity over a strip along the vertical edges of each partition, so that a
 #    via down from M7 lands outside the partition's M6 obstruction (the top's one short after the ECO stage,
@@ -61,7 +63,7 @@ puts "ECO database\n[figure_lines $before]\n$markers router violations"
 # offset_lane_allowance tighter at FF than the views; and by the setup at SS of the partition's own outputs, less
 # offset_setup_floor. Inputs with setup to spare that fall below the hold margin are left to the hold pass below.
 # Where one of those stages is no longer a BUFx12, as in a revision built on the base's routed top, the offset
-# stands as it is.
+# stands as it is, and the lanes' data that read short under it get hold delay cells (below).
 source flow/clock_offset.tcl
 set offset_lines {}
 set offset_protected {}
@@ -200,7 +202,35 @@ if {[info exists clock_offset_partition]} {
   }
 }
 
-if {![violating $before] && !$markers && !$offset_changes} {
+# The lanes' data into the partition whose hold at FF, with the offset as it now stands, is under
+# offset_lane_allowance and offset_hold_floor. The base's offset is sized within that room, so on the base's
+# top none is left; a revision keeps the base's clock tree and offset, and its own lanes can read tighter into
+# the partition. Such an endpoint gets a hold delay cell at the partition's pin below, as the clock tree can't
+# change there.
+proc lane_hold_short {} {
+  set short {}
+  if {![info exists ::clock_offset_partition]} {
+    return $short
+  }
+  set bar [expr {$::offset_lane_allowance + $::offset_hold_floor}]
+  foreach path [find_timing_paths -from [get_cells $::offset_sources] -to [get_cells $::clock_offset_partition] \
+                  -path_delay min -scenes FF -slack_max $bar -group_path_count 100000 -endpoint_path_count 1] {
+    dict set short [get_full_name [get_property $path endpoint]] [get_property $path slack]
+  }
+  return $short
+}
+set lane_short [lane_hold_short]
+if {[info exists clock_offset_partition]} {
+  set line [format "lanes' data into %s: %d endpoints under %.1f ps of hold at FF" $clock_offset_partition \
+    [dict size $lane_short] [expr {$offset_lane_allowance + $offset_hold_floor}]]
+  if {[dict size $lane_short]} {
+    append line [format ", the worst %.1f ps" [tcl::mathfunc::min {*}[dict values $lane_short]]]
+  }
+  lappend offset_lines $line
+  utl::info FLW 143 $line
+}
+
+if {![violating $before] && !$markers && !$offset_changes && ![dict size $lane_short]} {
   file copy -force $database $results/5_4_fix.odb
   file mtime $results/5_4_fix.odb [clock seconds]
   set text [open $results/5_4_fix.corners.rpt w]
@@ -219,8 +249,7 @@ proc net_pins {net} {
 }
 
 # cells and net pins before the edits; the clock offset's stages count with the masters that the ECO database
-# gives them, so that their nets are routed again (runs 250 to 252 left them out and the detailed route left them
-# open)
+# gives them, so that their nets are routed again
 set placed {}
 foreach inst [$block getInsts] {
   dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -450,6 +479,40 @@ if {$hold_ends || [lindex [dict get $figures SS] 3]} {
   }
 }
 
+# Hold delay cells for the lanes' data found short above, each at the partition's pin: the smallest of the
+# masters that lifts the endpoint's hold at FF to the bar, on estimates for the new nets, where the setup at SS
+# has offset_setup_keep to spare before it.
+set lane_hold_masters {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set lane_buffers 0
+if {[dict size $lane_short]} {
+  set bar [expr {$offset_lane_allowance + $offset_hold_floor}]
+  set lane_short [lane_hold_short]
+  foreach name [lsort [dict keys $lane_short]] {
+    set pin [get_pins $name]
+    set setup [worst_slack_of -to $pin -path_delay max -scenes SS]
+    if {$setup eq "" || $setup < $offset_setup_keep} {
+      set line [format "lanes' data at %s: hold %.1f ps at FF, setup %s ps at SS, under %.1f: no hold delay" \
+        $name [dict get $lane_short $name] $setup $offset_setup_keep]
+      lappend offset_lines $line
+      utl::warn FLW 144 $line
+      continue
+    }
+    set buffer fix_lane_hold_$lane_buffers
+    insert_buffer -buffer_cell [get_name [lindex [get_lib_cells */[lindex $lane_hold_masters 0]] 0]] \
+      -load_pins $pin -location [pin_xy $pin] -buffer_name $buffer -net_name fix_lane_hold_net_$lane_buffers
+    foreach master $lane_hold_masters {
+      replace_cell $buffer [get_name [lindex [get_lib_cells */$master] 0]]
+      set hold [worst_slack_of -to $pin -path_delay min -scenes FF]
+      if {$hold >= $bar} break
+    }
+    set line [format "lanes' data at %s: %s (%s), hold %.1f to %.1f ps at FF, setup %.1f to %.1f ps at SS" $name \
+      $buffer $master [dict get $lane_short $name] $hold $setup [worst_slack_of -to $pin -path_delay max -scenes SS]]
+    lappend offset_lines $line
+    utl::info FLW 145 $line
+    incr lane_buffers
+  }
+}
+
 # legalize only new and resized cells
 set locked {}
 set added 0
@@ -588,7 +651,7 @@ puts $text "after the fix\n[figure_lines $after]"
 foreach line $offset_lines {
   puts $text $line
 }
-puts $text "$repeaters slew repeaters, $added cells added, $resized resized, [dict size $touched] nets routed again, $left router violations"
+puts $text "$repeaters slew repeaters, $lane_buffers lane hold delay cells, $added cells added, $resized resized, [dict size $touched] nets routed again, $left router violations"
 puts $text [format "run time %.1f min" [expr {([clock seconds] - $start) / 60.0}]]
 close $text
 report_checks -path_delay min_max -group_path_count 5 -digits 1 > $results/5_4_fix.paths.rpt

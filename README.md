@@ -173,7 +173,7 @@ Open, and listed in signoff/pending with their figures: flat timing
 (above), the hub's setup miss and its utilization, the top's levels item
 for the hub (whose own run is OPEN), 588 result ports with no top cell
 between port and hub pin and the same two items at revision 2's top,
-revision 2's flat timing (-22.8 ps at SS on the same hub inputs, and hold at FF -1.4 ps on lane 2's result bits into the hub, run 264), and the hub's revision-2 `frozen`
+revision 2's flat timing (-22.8 ps at SS on the same hub inputs, and hold at FF -1.4 ps on lane 2's result bits into the hub, run 264 on the revised top of run 261 at aa3667a), and the hub's revision-2 `frozen`
 check (a tool item). The design is not signed off.
 
 Revision 2, the two ECOs of the specification (rounding in the lanes and the
@@ -218,7 +218,11 @@ resized); its sign-off is SIGNOFF OPEN with 28 checks passed, open only on the b
 the base hub's inputs (-22.8 ps) and, new on this layout, hold at FF by
 1.4 ps on three of lane 2's result bits into the hub (run 264, listed; +3.9 ps
 in run 244): the base's hub clock offset spends the room that the base's
-lanes leave, and the revised lane reads 2.6 ps tighter.
+lanes leave, and the revised lane reads 2.6 ps tighter. The fix stage now
+gives each of the lanes' data endpoints that reads under the flat allowance
+at FF a hold delay cell at the hub's pin (5d0930a); on the base's top it
+finds none and repeats run 253 (run 271). The last finished revised top is
+still run 261's, built at aa3667a without those cells.
 
 Known weaknesses, found by reasoning, by the runs or by the review of the
 changed specification (doc/design_review.rst):
@@ -313,11 +317,12 @@ changed specification (doc/design_review.rst):
 - The hub's clock offset at the top (`flow/clock_offset.tcl`) is sized on
   the base's top alone: its room for the lanes' data into the hub is the
   flow session's hold at FF less 11.5 ps, the difference between flat
-  timing and the views on run 235. Revision 2 keeps the base's offset, and
-  its revised lane's data into the hub miss flat hold at FF by 1.4 ps (run
-  264). The offset changes only clock buffers in the last three stages of
-  the hub's feed, and runs 250 to 252 died in the fix stage's detailed
-  route until the stage counted those stages as resized.
+  timing and the views on run 235, one figure for every lane pin and both
+  revisions. A revision keeps the base's offset with its frozen clock
+  tree; its lanes' data that read under that allowance get hold delay
+  cells at the hub's pins in the fix stage, which count against the
+  revision's 300 cells. The offset changes only clock buffers in the last
+  three stages of the hub's feed.
 - The fix stage's setup pass sizes cells and swaps pins only, with a 20 ps
   margin, since the nets it changes are timed on estimates until the next
   extraction. With buffering and a 5 ps margin it took the top from -3.3

@@ -321,7 +321,9 @@ Open items
   (run 262), open only on the base's listed result ports and on the hub's
   OPEN run, like the base's top. Its flat timing misses setup at SS on the base hub's inputs
   and hold at FF by 1.4 ps on lane 2's result bits into the hub (run 264),
-  since the base's hub clock offset was sized on the base's lanes.
+  since the base's hub clock offset was sized on the base's lanes. The
+  top's fix stage now gives such lanes' data hold delay cells at the hub's
+  pins (5d0930a); it has not yet run on the revised top.
 - Counted with its 192 removed cells, the lane's change is 366 cells, over
   300. The specification bounds what a change adds or moves, and the lane
   adds 174.

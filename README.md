@@ -220,7 +220,7 @@ the base hub's inputs (-22.8 ps) and, new on this layout, hold at FF by
 in run 244): the base's hub clock offset spends the room that the base's
 lanes leave, and the revised lane reads 2.6 ps tighter. The fix stage now
 gives each of the lanes' data endpoints that reads under the flat allowance
-at FF a hold delay cell at the hub's pin (5d0930a); on the base's top it
+at FF a hold delay cell at the hub's pin (5d0930a, runs/036-revision-lane-hold.rst); on the base's top it
 finds none and repeats run 253 (run 271). The last finished revised top is
 still run 261's, built at aa3667a without those cells.
 

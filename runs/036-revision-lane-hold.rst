@@ -55,10 +55,15 @@ again by make at 9854a93 and 5d0930a:
   func SS setup -22.9 ps (listed), func FF hold +1.2 ps, shift passes.
 - run 275: revision 2's top on run 271 at 5d0930a. The edit stage added
   13 cells and routed 404 nets with no violation (55.4 min beside the
-  sign-off runs); the repair stage was still routing when the session's
-  time ran out, so the fix stage's lanes' hold check has not yet run on
-  revision 2's top, and the last finished revised top is run 261's
-  (aa3667a), whose flat hold at FF stays -1.4 ps (run 264, listed).
+  sign-off runs). In the fix stage the lanes' data into the hub read
+  +12.7 ps hold at FF on the views with the base's offset (FLW-0141), and
+  FLW-0143 found no endpoint under 12.5 ps, so the check adds no cell on
+  revision 2's top. Flat timing read -1.4 ps on the same lanes and offset
+  (run 264): the revised lanes' gap between views and flat timing is about
+  14 ps, not the 11.5 ps measured on the base, and the mend as written does
+  not reach the miss. The stage was still running when the session's time
+  ran out; the last finished revised top is run 261's (aa3667a), whose
+  flat hold at FF stays -1.4 ps (listed).
 
 Open
 ----
@@ -68,5 +73,7 @@ gds-rev2-mvpbs``), signed off (``signoff run signoff/rev2/mvpbs.toml
 --record``) and run flat (``make -k flat-timing-rev2``); the pending row
 ``mvpbs-rev2 flat_timing_func_FF`` stays until that passes. The 11.5 ps
 allowance is one figure measured on the base's top of run 235 for every
-lane pin; whether the revised lanes' gap between views and flat timing is
-the same has not been measured.
+lane pin, and run 275 shows that the revised lanes' gap is about 2.6 ps
+larger: the allowance has to be measured for the lanes that each revision
+has (for instance from a flat session on the revised lane's sign-off
+extraction) before the hold cells can mend the miss.

@@ -221,8 +221,12 @@ in run 244): the base's hub clock offset spends the room that the base's
 lanes leave, and the revised lane reads 2.6 ps tighter. The fix stage now
 gives each of the lanes' data endpoints that reads under the flat allowance
 at FF a hold delay cell at the hub's pin (5d0930a, runs/036-revision-lane-hold.rst); on the base's top it
-finds none and repeats run 253 (run 271). The last finished revised top is
-still run 261's, built at aa3667a without those cells.
+finds none and repeats run 253 (run 271). On revision 2's top it reads the
+lanes' data at +12.7 ps on the views, over its 12.5 ps bar, and adds none
+(run 275, not finished), while flat timing read -1.4 ps on the same lanes:
+the revised lanes' gap between views and flat is about 14 ps, not the
+base's 11.5 ps, so the mend does not yet reach the miss. The last finished
+revised top is still run 261's, built at aa3667a.
 
 Known weaknesses, found by reasoning, by the runs or by the review of the
 changed specification (doc/design_review.rst):
